@@ -3,22 +3,22 @@
 // ============================================================================
 
 module efmd_chip (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
-  input  logic        fe_clk,
-  input  logic [7:0]  fe_bits,
-  input  logic [7:0]  fe_wob,
-  input  logic        fe_lpp,
-  input  logic        hc_clk,
-  input  logic        hc_rst_n,
-  input  logic        hc_valid,
-  input  logic [3:0]  hc_data,
-  output logic        ho_clk,
-  output logic        ho_valid,
-  output logic        ho_start,
-  output logic [15:0] ho_data
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         scan_en,
+  input  wire         fe_clk,
+  input  wire  [7:0]  fe_bits,
+  input  wire  [7:0]  fe_wob,
+  input  wire         fe_lpp,
+  input  wire         hc_clk,
+  input  wire         hc_rst_n,
+  input  wire         hc_valid,
+  input  wire  [3:0]  hc_data,
+  output wire         ho_clk,
+  output wire         ho_valid,
+  output wire         ho_start,
+  output wire  [15:0] ho_data
 );
 
   // Core side of the pads
