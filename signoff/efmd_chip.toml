@@ -1,0 +1,58 @@
+# ============================================================================
+# efmd_chip.toml   Sign-off configuration of the decoder chip
+# ============================================================================
+
+include = "signoff/efmd_chip.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/efmd_chip.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Corners: the kit's three, with the pad cells' Liberty at the matching core
+# supply (I/O supply at its own nominal for that corner)
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+rc        = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+rc        = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+rc        = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
