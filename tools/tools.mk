@@ -1,0 +1,93 @@
+# ============================================================================
+# tools.mk   Tool commands and options for synthesis, layout, simulation, equivalence
+# ============================================================================
+
+TOOL_THREADS     := 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL       := gatesyn
+SYNTH_SCRIPT     := tools/synth.tcl
+SYNTH_EFFORT     ?= medium
+
+# Modules kept as levels of the netlist, so that cells can be counted by unit
+SYNTH_KEEP       ?= efmd_core clock_reset fe_capture wobble_channel sync_search \
+                    efm_decoder frame_buffer host_link cmd_port mbist status_regs
+
+# Pad cells must never serve as logic buffers. The others are barred as on the
+# layout platform.
+SYNTH_DONT_USE   := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+SYNTH_ENV         = SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' \
+                    SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(STDCELL_LEF)' \
+                    SYNTH_SDC='$(FLOW_SDC_SOURCE)' SYNTH_OUT='$(SYNTH_DIR)' \
+                    SYNTH_KEEP='$(SYNTH_KEEP)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+                    SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(TOOL_THREADS)'
+
+# Writes the netlist, reference, stages and reports to SYNTH_DIR, and prints
+# the self-check and the timing estimate.
+define SYNTH_RUN
+$(SYNTH_ENV) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+grep -h 'PROOF-001\|FLOW-040' $(SYNTH_DIR)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PNR_TOOL         := laypnr
+PNR_RUN           = $(PNR_TOOL) -exit -no_init -threads $(TOOL_THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_TOOL         := poppy
+SIM_RUN           = $(SIM_TOOL) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_TOOL       := eqcheck
+EQUIV_JOB        := tools/eqcheck.yaml
+EQUIV_BUDGET_S   ?= 3600
+EQUIV_CLOCKS     := clk fe_clk hc_clk
+
+# Inputs held during the proof. Once scan is stitched, give scan_en and
+# test_mode as 0: the netlist then carries chains that the RTL ties off.
+EQUIV_CONSTANTS  ?=
+
+comma            := ,
+empty            :=
+space            := $(empty) $(empty)
+EQUIV_LIB_LIST    = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'in/$(notdir $(lib))'))
+EQUIV_CLOCK_LIST  = $(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))
+
+# Findings of the reference that mark values the RTL leaves open; with any of
+# them the job takes such values as free.
+EQUIV_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$(TOP).ref.findings
+
+# Proves NETLIST against the reference of the last synthesis. eqcheck refuses
+# inputs in its working folder and paths through links, so the job runs in the
+# real folder of EQUIV_DIR with its inputs in in/. Only exit code 0 passes.
+define EQUIV_RUN
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+cp $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/$(TOP).ref.v.boxes $(SLOW_LIBS) $(EQUIV_DIR)/in/
+cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+@echo "Values that the RTL leaves open:"; $(EQUIV_OPEN_VALUES) || echo none
+sed -e "s|@TOP@|$(TOP)|g" \
+    -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
+    -e "s|@CLOCKS@|$(EQUIV_CLOCK_LIST)|" \
+    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS)|" \
+    -e "s|@GOLDEN_X@|$$($(EQUIV_OPEN_VALUES) > /dev/null && echo dont_care || echo free)|" \
+    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+    -e "s|@THREADS@|$(TOOL_THREADS)|" \
+    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -3 eqcheck.log; exit $$status
+endef
