@@ -56,3 +56,34 @@ sdc  = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Board load and shift-mode budgets, which the specification leaves to the
+# implementation: 5 pF is about 2 pF of trace and 3 pF of controller input;
+# shift gives each side 16 ns of the 40 ns test cycle
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "ho_*"
+load_ff = 5000
+
+[[timing.port]]
+name     = "fe_*"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name     = "hc_*"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "ho_*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+# The output pads' Liberty caps their pin at 2.1 pF and 1.2 ns, below any
+# board load, while their tables reach well beyond 5 pF
+[[timing.macro_pin]]
+name   = ["u_pad_ho_*/pad"]
+reason = "board load of 5 pF on the host output pads, inside the pad's own delay tables"
