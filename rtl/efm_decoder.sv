@@ -1,0 +1,100 @@
+// ============================================================================
+// efm_decoder.sv   EFMPlus codeword to byte decoding with erasures
+// ============================================================================
+
+module efm_decoder
+  import efmd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        word_valid,
+  input  logic [15:0] word,
+  input  logic [6:0]  word_index,
+  input  logic [4:0]  frame_index,
+  output logic        byte_valid,
+  output logic [7:0]  data,
+  output logic        erasure,
+  output logic [4:0]  byte_frame,
+  output logic [6:0]  byte_index
+);
+
+  localparam int FIRST_CODEWORD = 2;
+  localparam int LAST_WORD      = FRAME_WORDS - 1;
+
+  // ==========================================================================
+  // Held word
+  // ==========================================================================
+
+  logic        held_valid;
+  logic [15:0] held_word;
+  logic [6:0]  held_index;
+  logic [4:0]  held_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (word_valid) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      held_word  <= word;
+      held_index <= word_index;
+      held_frame <= frame_index;
+    end
+  end
+
+  // ==========================================================================
+  // Successor check
+  // ==========================================================================
+
+  logic [4:0] held_frame_next;
+  logic       same_frame_next;
+  logic       next_frame_first;
+  logic       follows;
+  logic       decode;
+
+  assign held_frame_next  = (held_frame == 5'(FRAMES_SECTOR - 1)) ? 5'd0 : held_frame + 5'd1;
+  assign same_frame_next  = (frame_index == held_frame) && (word_index == held_index + 7'd1);
+  assign next_frame_first = (held_index == 7'(LAST_WORD)) && (word_index == 7'd0) && (frame_index == held_frame_next);
+  assign follows          = held_valid && (same_frame_next || next_frame_first);
+  assign decode           = word_valid && follows && (held_index >= 7'(FIRST_CODEWORD));
+
+  // ==========================================================================
+  // Table lookup
+  // ==========================================================================
+
+  logic       next_state3;
+  logic [7:0] table_data;
+  logic       table_valid;
+
+  assign next_state3 = word[15] | word[3];
+
+  efm_decode_table u_table (
+    .codeword    (held_word),
+    .next_state3 (next_state3),
+    .data        (table_data),
+    .valid       (table_valid)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_valid <= 1'b0;
+      data       <= '0;
+      erasure    <= 1'b0;
+      byte_frame <= '0;
+      byte_index <= '0;
+    end else begin
+      byte_valid <= decode;
+      if (decode) begin
+        data       <= table_valid ? table_data : 8'h00;
+        erasure    <= ~table_valid;
+        byte_frame <= held_frame;
+        byte_index <= held_index - 7'(FIRST_CODEWORD);
+      end
+    end
+  end
+
+endmodule
