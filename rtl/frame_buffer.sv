@@ -246,6 +246,7 @@ module frame_buffer (
   for (genvar m = 0; m < 10; m++) begin : gen_sram
     sram_1024x64 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (men[m]),
       .wen       (wen[m]),
       .ren       (ren[m]),

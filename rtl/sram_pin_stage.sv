@@ -86,7 +86,7 @@ module sram_pin_stage (
 
   assign busy = |men || row_written;
 
-  ports_apart : assert property (@(posedge clk) (write_select & read_select) == 10'd0);
+  ports_apart : assert property (@(posedge clk) disable iff (!rst_n) (write_select & read_select) == 10'd0);
 
   // ==========================================================================
   // Addresses per block and group
