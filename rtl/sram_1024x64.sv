@@ -49,15 +49,15 @@ module sram_1024x64 (
 
   // The reset input serves the checks alone: before the first reset the
   // enables may hold any value
-  ports_exclusive : assert property (@(posedge clk) disable iff (!rst_n)
+  ports_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $isunknown({men, bist_men}) || !(men && bist_men));
 
   // The macro allows no access one cycle before and after A_BIST_EN changes.
   // The checks cover the last cycle of the old value and the first two of the
   // new one, so they hold whichever edge the macro takes as the change.
-  bist_switch_before : assert property (@(posedge clk) disable iff (!rst_n)
+  bist_switch_before : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$isunknown($past(bist_en)) && $changed(bist_en) |-> quiet && $past(quiet));
-  bist_switch_after  : assert property (@(posedge clk) disable iff (!rst_n)
+  bist_switch_after  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$isunknown($past(bist_en, 2)) && $past(bist_en) != $past(bist_en, 2) |-> quiet);
 
 endmodule
