@@ -87,3 +87,16 @@ output_ns = [0.0, 16.0]
 [[timing.macro_pin]]
 name   = ["u_pad_ho_*/pad"]
 reason = "board load of 5 pF on the host output pads, inside the pad's own delay tables"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are stitched in the layout: scan inputs share fe_bits and fe_wob,
+# scan outputs share ho_data through the RTL's test mux, and the clock gates'
+# test pins follow scan_en
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and test_mode low"
