@@ -29,6 +29,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/crossings.sdc
+source $sdc_dir/scan.sdc
 
 # ----------------------------------------------------------------------------
 # Scan enable

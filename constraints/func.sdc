@@ -33,3 +33,4 @@ set_case_analysis 0 [get_pins -of_objects $sram_macros -filter "name == A_BIST_E
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/crossings.sdc
+source $sdc_dir/scan.sdc
