@@ -64,7 +64,9 @@ EQUIV_CONSTANTS  ?=
 comma            := ,
 empty            :=
 space            := $(empty) $(empty)
-EQUIV_LIB_LIST    = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'in/$(notdir $(lib))'))
+# The pad cells come from eqcheck_pads.v, so their library is left out
+EQUIV_LIBS        = $(filter-out $(IO_SLOW),$(SLOW_LIBS))
+EQUIV_LIB_LIST    = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'in/$(notdir $(lib))'))
 EQUIV_CLOCK_LIST  = $(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))
 
 # Findings of the reference that mark values the RTL leaves open; with any of
@@ -76,7 +78,7 @@ EQUIV_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(SYNTH_D
 # real folder of EQUIV_DIR with its inputs in in/. Only exit code 0 passes.
 define EQUIV_RUN
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-cp $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/$(TOP).ref.v.boxes $(SLOW_LIBS) $(EQUIV_DIR)/in/
+cp $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/$(TOP).ref.v.boxes $(EQUIV_LIBS) tools/eqcheck_pads.v $(EQUIV_DIR)/in/
 cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 @echo "Values that the RTL leaves open:"; $(EQUIV_OPEN_VALUES) || echo none
