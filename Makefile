@@ -68,3 +68,49 @@ NETLIST        ?= $(SYNTH_DIR)/$(TOP).v
 
 equiv: $(SYNTH_DIR)/$(TOP).v $(NETLIST) $(EQUIV_JOB)
 	$(EQUIV_RUN)
+
+# ----------------------------------------------------------------------------
+# Placed netlist and its equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+PLACED_NETLIST ?= $(LAYOUT_RESULTS)/5_place.v
+
+$(PLACED_NETLIST): $(LAYOUT_RESULTS)/5_place.odb flow/write_netlist.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_IN=$< LAYOUT_NETLIST=$@ \
+	  $(PNR_RUN) flow/write_netlist.tcl > $(LAYOUT_LOGS)/write_netlist.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/write_netlist.log; exit 1; }
+
+# The placed netlist carries the scan chains that the RTL ties off, so the
+# proof holds scan_en and test_mode low.
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) \
+	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=build/equiv_placed
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+# Bench, mutants and the locked limits, from the sources alone
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed layout
+signoff-early: $(LAYOUT_RESULTS)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/5_place.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory layout_check
+	$(MAKE) --no-print-directory equiv-placed
+	$(MAKE) --no-print-directory signoff-early
+
+.PHONY: equiv-placed signoff-function signoff-early ci
