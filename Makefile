@@ -92,9 +92,9 @@ equiv-placed: $(PLACED_NETLIST)
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-# Bench, mutants and the locked limits, from the sources alone
+# Bench, coverage, mutants and the locked limits, from the sources alone
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb

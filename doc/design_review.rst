@@ -1,0 +1,215 @@
+.. ============================================================================
+.. design_review.rst   Review findings of the decoder plan
+.. ============================================================================
+
+=====================================
+efmd_chip Design Review
+=====================================
+
+1 Method
+========
+
+The plan was reviewed against the requirements by reviewers who had no part in it.
+They worked concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case were
+recorded. A second reading of the plan and of the specification later added the
+findings from R12 on.
+
+2 Findings
+==========
+
+The table below lists each finding with its failing case, severity, the fix now in
+the specification (or the reason for none) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Host data launched half a clk_div period before the sampling edge of an
+       inverted ``ho_clk`` leave 9.433 - 8.5 - 0.566 = 0.37 ns for about 0.35 ns of
+       clock-to-output and 0.26 ns of pad derate, so setup fails by 0.2 to 0.45 ns
+       at the slow corner.
+     - high
+     - Data launch with the rising edge of an uninverted ``ho_clk`` and are sampled
+       one period later (9.8 ns of room). ``ho_clk`` leaves ahead of the clk_div tree,
+       so data trail it and the 0 ns minimum holds at the fast corner.
+     - Sign-off setup and output hold on ``ho_*`` in func and bist at both corners;
+       the testbench samples on the rising ``ho_clk`` edge.
+   * - R2
+     - No unit knew the sector position within the ECC block. After a seek whose
+       first sector is s = 5, its rows land in rows 0 to 11 and blocks straddle two
+       ECC blocks.
+     - high
+     - The position comes from the low four bits of the Data ID sector number,
+       checked by the IED, and is counted on through a bad IED. A block opens only at
+       s = 0.
+     - Testbench run ``mid_block``.
+   * - R3
+     - ``channel_mbps`` counted bits taken in, which cannot exceed the 418.56 Mb/s
+       offered at 52.32 MHz, so the minimum failed about half the time on FIFO
+       occupancy at the window edges.
+     - high
+     - The virus run drives ``fe_clk`` at 19.1 ns (418.85 Mb/s), counts whole sync
+       frames between two sync codes at least 1 ms apart, fails on FIFO overflow and
+       prints the idle share (at least 1 %).
+     - Goal ``bench_channel_mbps``; testbench run ``virus``.
+   * - R4
+     - Only an erasure count was kept, so a row with 7 invalid codewords reaches the
+       controller as 7 unknown errors (2 x 7 > 10) instead of 7 correctable erasures.
+     - medium
+     - Each row stores the positions of its first 8 erasures. A row takes 24 words,
+       42 rows use 1,008 words of an SRAM.
+     - Testbench run ``plus_r`` (rows with 7 and 9 erasures).
+   * - R5
+     - BIST accepted during a decode soft reset while the host link still drains a
+       block: the march overwrites rows in mid-stream, the host sends test patterns,
+       and host reads fall in the cycle next to an ``A_BIST_EN`` change.
+     - high
+     - BIST starts only with the decode path and the host link both in soft reset and
+       the pipelines empty. ``A_MEN`` and ``A_BIST_MEN`` are low one cycle on each
+       side of an ``A_BIST_EN`` change. Both blocks are empty after BIST.
+     - Testbench run ``bist`` (refused request during a drain); assertion in
+       ``sram_1024x64`` on the guard cycles.
+   * - R6
+     - Full scan through a reset synchronizer's last stage: each 0 shifted through
+       it clears the core asynchronously, so every chain flush fails.
+     - high
+     - In test mode each domain's reset comes straight from ``rst_n`` and the soft
+       resets are forced off. The reset crossing entry is limited to func mode.
+     - Scan shift simulation of every chain on the final netlist; sign-off crossings
+       in every mode.
+   * - R7
+     - The command domain was not reset by ``rst_n``, so from a random start the core
+       executed a stale packet on release. A packet could be accepted while the core
+       was in reset. The FIFO kept 8 stale words through a decode soft reset.
+     - high
+     - ``rst_n`` resets every domain. The receiver drops packets while the core is in
+       reset and starts a packet only after an idle cycle out of reset. The FIFO
+       write side is flushed during a decode reset.
+     - Testbench runs ``resets`` and ``reset_all``.
+   * - R8
+     - Metal5 straps run parallel to the Metal4 supply bars of rotated SRAMs, so 7 of
+       10 macros had no supply.
+     - medium
+     - Rotated macros get TopMetal1 straps with stacked vias to Metal4. Metal5 straps
+       serve the unrotated ones.
+     - Grid and macros checks from the first routed pass; the layout check script.
+   * - R9
+     - A comb of seven rotated SRAMs needs about 2.9 mm, wider than the 2.85 mm core
+       that 53 % utilization gives, and closed the passage into the east arm.
+     - medium
+     - Six SRAMs in the comb (about 2.45 mm) and four in the east arm. Utilization is
+       measured over the L by the project's script.
+     - Floorplan at the freeze outline with zero global-route overflow; the layout
+       check script.
+   * - R10
+     - About 1 ns of hold on the SRAM inputs at the slow corner, on 1,480 pins, needs
+       2,500 to 3,000 delay cells.
+     - medium
+     - Superseded by R14: the macros' clock pins are on a branch about 0.3 ns ahead
+       of the register tree, so the second write stage and the BIST drivers launch
+       after the macro's edge.
+     - Hold repair cell count and placed cell count in the run records.
+   * - R11
+     - ``cells = 62000`` lets synthesis reach 93,000 cells, three times the plan.
+     - medium
+     - Not changed. The limit is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The planned 31,000 placed cells stand
+       as the project's own target, counted at each synthesis.
+     - Placed cell count in the README's target table.
+   * - R12
+     - The EFMPlus tables and sync patterns are the project's own code, built by
+       the standard's construction rules. A codeword that stands for byte 0x35 in
+       the standard's table may stand for another byte here, or be unused, so on a
+       written disc the Data IDs fail their IED and no block opens. Every test uses
+       the same code, so every simulation passes.
+     - high
+     - Open. The standard's assignment is an outside data set that the project
+       does not hold. The table generator reads a table file, so a product build
+       substitutes the standard's tables and sync patterns without an RTL change.
+       The README lists the item.
+     - None yet. A test needs a few codewords typed in from the standard.
+   * - R13
+     - Block N is open with sectors 0 to 5 stored when a jump lands in block M at
+       s = 9. With only the low four bits compared, M's sectors 9 to 15 complete
+       block N, and rows 6 to 8 still hold an older block's data with good status.
+     - high
+     - Each good Data ID is compared with the expected full sector number, and a
+       mismatch discards the open block. Row-written flags are cleared when a block
+       opens, and a row never written is sent as not written.
+     - Testbench run ``mid_block``.
+   * - R14
+     - Clocking the second write stage 0.6 ns ahead of the macro raises the data
+       delay needed for the 1 ns hold on ``A_DIN`` from 1.05 to 1.65 ns on about
+       1,480 pins, which no hold budget allows.
+     - high
+     - The macros' clock pins are on a branch about 0.3 ns ahead of the register
+       tree, so the write stage and the BIST drivers launch after the macro's edge.
+       Offset and tree variation stay within the 0.6 ns skew target. Delay cells
+       supply the rest of the hold.
+     - Clock tree stage and hold repair count in the run records (not built yet).
+   * - R15
+     - A release of the soft resets while BIST runs lets the writer open a block on
+       macros that are still on their BIST ports. Rows are lost, BIST then marks the
+       blocks empty while the writer continues, and march patterns reach the host.
+     - high
+     - BIST holds both soft resets in hardware until it has ended and the ports
+       have switched back. A release command during BIST takes effect after that.
+       BIST takes 10,248 cycles (96.7 us).
+     - Testbench run ``bist``.
+   * - R16
+     - ``hc_rst_n`` falls while the core samples a held packet. The packet flops
+       clear at slightly different times, and a partly cleared packet can still pass
+       a 4-bit check, so the core executes a command that was never sent.
+     - high
+     - The held packet register has no reset. Only the receiver and the four-phase
+       request are reset, and a new packet loads only once the acknowledge has
+       returned low.
+     - Testbench run ``resets``; ``hc_rst_n`` at 40 points of the handshake in the
+       command port's unit runs.
+   * - R17
+     - The host port has no flow control, so a block completed while the other
+       drains can arise only if the controller can hold the stream off.
+     - medium
+     - ``CTRL.pause`` stops new row packets at a packet boundary. A block completed
+       during a drain or a pause is held, and sectors are dropped and counted while
+       both blocks are full.
+     - Testbench run ``drain``.
+   * - R18
+     - With a tolerance of 1 or more, a single 1 inside the 14T run of the sync tail
+       leaves two legal runs of zeros, so data can imitate a sync.
+     - low
+     - Not changed. The search hits only in SEARCH, and VERIFY rejects the false
+       position one frame later.
+     - The ``minus_r`` vectors contain one such hit.
+   * - R19
+     - At a quarter of the sample rate a phase detector that works sample by sample
+       has false lock points near 90 degrees, and some start phases never decode
+       ADIP.
+     - medium
+     - The phase detector works once a wobble on the I and Q integrals, and a
+       polarity count turns the NCO by half a turn when the integrals are mostly
+       negative.
+     - Testbench runs ``plus_r`` and ``minus_r``; the wobble channel's unit runs.
+   * - R20
+     - The address words' check is the project's own CRC-16, not the check codes of
+       the recordable-disc standards, so a written disc's addresses fail the check.
+     - high
+     - Open, for the same reason as R12. The word format keeps the standards'
+       structure (93-wobble units, 52-unit words, pre-pit frames of 8 wobbles).
+     - None yet.
+   * - R21
+     - A synchronizer for the host output stage's reset on clk_div gets no clock
+       while the divider is held in reset, so its release would hang on the divider.
+     - low
+     - The output stage's reset is released from a clk_core register at a falling
+       clk_div edge, which is a timed path of one clk_core period.
+     - Sign-off timing of the reset path; testbench runs ``resets`` and
+       ``reset_all``.
