@@ -1,0 +1,888 @@
+.. ============================================================================
+.. specification.rst   Design, floorplan and clocking of the decoder chip
+.. ============================================================================
+
+==================================
+EFMD decoder chip: specification
+==================================
+
+1 Design
+========
+
+The chip ``efmd_chip`` decodes the data channel (EFMPlus) and the address channel (wobble) of a DVD+R or
+DVD-R disc read at 16x. It sits between the analog front end of the drive and the drive controller. On each
+rising edge of its forwarded clock the front end delivers 8 detected channel bits, an 8-bit wobble sample
+and a land pre-pit flag. The chip finds the sync codes, decodes EFMPlus codewords to bytes, stores ECC
+blocks in ten SRAMs, computes the PI syndromes of every row and streams completed blocks to the controller.
+In parallel the wobble channel recovers the disc address, from ADIP on +R and from land pre-pits on -R.
+
+The design is one flat level in IHP SG13G2. The top module ``efmd_chip`` holds the 68 pads, 16 scan output
+muxes and one instance ``u_core`` of ``efmd_core``. The core clock is 106 MHz (9.433 ns) at the slow corner
+(slow_1p08V_125C), and hold is also checked at the fast corner (fast_1p32V_m40C). The memories are ten
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, each behind the wrapper ``sram_1024x64``. Ports, packets and
+registers are specified in the interface specification (``interface.rst``).
+
+1.1 Units and pipeline
+----------------------
+
+The core takes 4 channel bits per cycle, one 16-bit codeword every four cycles. Every decode unit advances
+on a common ``step`` signal from the front-end FIFO, so its behaviour depends only on the sample sequence and
+never on FIFO timing. The units are listed below in data-flow order, with the planned cell count and the
+count of the first synthesis, both at 16 FIR taps.
+
+=================  ==================  =================  ==================================  ======  =========
+Unit               Module              Clock              Function                            Plan    Synthesis
+=================  ==================  =================  ==================================  ======  =========
+Front-end capture  ``fe_capture``      clk_fe, clk_core   Input registers at the pads,        900     464
+                                                          8-entry asynchronous FIFO, 8-to-4
+                                                          bit unpacking
+Wobble channel     ``wobble_channel``  clk_core           Band-pass FIR, digital PLL, ADIP    11,000  8,759
+                                                          and pre-pit decoding, address
+                                                          check and flywheel
+Sync search        ``sync_search``     clk_core           Sync compare at 4 offsets,          7,000   3,128
+                                                          flywheel over 26 frames, codeword
+                                                          alignment
+EFMPlus decoder    ``efm_decoder``     clk_core           16-to-8 decoding, two-state         3,500   1,953
+                                                          codewords, erasures
+Frame buffer       ``frame_buffer``    clk_core           Data ID check, row assembly, PI     5,500   6,742
+                                                          syndromes, block control, SRAM
+                                                          pipelines, 10 SRAMs
+Memory BIST        ``mbist``           clk_core           March C- over all ten SRAMs         1,800   1,076
+Host link          ``host_link``       clk_core, clk_div  Row, address and status packets,    1,500   1,186
+                                                          16 bits per transfer
+Command port       ``cmd_port``        clk_hc, clk_core   Command receiver, handshake,        1,500   393
+                                                          configuration registers
+Status             ``status_regs``     clk_core           Sticky flags and counters of the            196
+                                                          status packet
+Clocks and resets  ``clock_reset``     all                Reset synchronizers, divider, test  200     40
+                                                          clock mux, soft resets
+Total                                                     Including 68 pads, 10 SRAMs, scan   32,500  24,096
+                                                          muxes and glue
+=================  ==================  =================  ==================================  ======  =========
+
+The plan counts cells before scan, clock tree and repair. The first synthesis gives 24,096 cells, of which
+24,018 are standard cells with 0.383 mm2 of area. The sync search and the EFMPlus decoder came out well under
+their plan. The clock tree, scan, repair and the
+hold cells at the macro pins are expected to add 2,000 to 4,000 cells.
+
+The FIR tap count is the sizing parameter. 16 taps are planned and 12 to 24 are accepted, set after the
+first synthesis to bring the placed count nearest 31,000. One tap costs about 310 cells (4,000 um2), and
+synthesis gives 22,945 cells at 12 taps, 24,096 at 16, 25,358 at 20 and 26,682 at 24. Function is neither
+padded nor cut to reach the figure.
+
+1.2 Timing loops
+----------------
+
+Three loops are fixed in cycles and shape the RTL.
+
+1. The sync compare over the 4 new bit offsets, all 16 patterns and the tolerance, together with the
+   selection of the alignment, completes in one cycle. The 18-bit tail is common to all patterns, so its
+   distance is counted once per offset and only the 14-bit heads are counted per pattern. Counts are kept
+   as thermometer codes saturated at 4, which needs no carry chain. The compare has about 19 cell levels
+   and takes 5.1 ns at the slow corner by the synthesis estimate with wires.
+2. The wobble loop has one register each for the mixer, phase detector, loop filter, phase accumulator and
+   sine lookup, on alternate steps. A mixer output reaches the sine registers four cycles later with the
+   steps back to back, and the mixer uses them in the fifth (section 5.1).
+3. The SRAM read leaves about 1 ns of the period after the access time of the macro at the slow corner.
+   Each macro output ``A_DOUT`` is registered by clock-gated capture flops at its pins, and the ten-way read
+   mux is a registered stage behind them.
+
+2 Channel format
+================
+
+2.1 Frames, sectors and blocks
+------------------------------
+
+A sync frame is a 32-bit sync code followed by 91 codewords of 16 bits, 1488 channel bits in all. A sector
+is 26 sync frames and carries 13 rows of 182 bytes. Frame f carries row f / 2 (integer division), bytes
+(f mod 2) x 91 to (f mod 2) x 91 + 90. Row 12 of each recorded sector is its PO row. An ECC block is 16
+sectors, so it holds 192 data rows and 16 PO rows.
+
+The first four bytes of row 0 of each sector are its Data ID. Byte 0 is the sector information and bytes
+1 to 3 are the 24-bit sector number, most significant byte first. Bytes 4 and 5 are the IED. The check
+polynomial ID(x) = I0 x^5 + I1 x^4 + I2 x^3 + I3 x^2 + E0 x + E1 must be divisible by (x + 1)(x + alpha) over
+GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. The sector
+position within the ECC block is s = sector_number[3:0].
+
+Every row, data or PO, is an RS(182,172) codeword for the PI check. The syndromes are S_j = r(alpha^j) for
+j = 0 to 9, with byte 0 of the row as the coefficient of x^181. The PI flag of a row is set when any S_j is
+nonzero.
+
+2.2 Sync codes
+--------------
+
+Eight sync codes SY0 to SY7 exist in two state variants each, which gives 16 patterns with index
+i = 2k + v for code SYk. Variant 0 serves states 1 and 2 and variant 1 serves states 3 and 4. Each 32-bit
+pattern is a 14-bit head, which differs between patterns, and an 18-bit tail common to all 16. The tail is
+0b000100000000000001. It holds the 14T run (13 zeros between two ones), which data cannot contain, and it
+ends on a one, so every sync code leads into state 1. Bit 31 is first in time. Any two patterns differ in
+at least 4 bits, and a copy of any pattern shifted by 1 to 3 bits differs from every pattern in more than 3
+of the overlapping bits, so a tolerance of up to 3 never matches a sync at a wrong offset. Data can imitate
+a sync once the tolerance is 1 or more, since a single one inside the 14T run leaves two legal runs of 6
+zeros. A hit in SEARCH is therefore confirmed in VERIFY.
+
+The sync codes of the 26 frames of a sector follow the arrangement of the standard. The table below gives
+the code of the even and the odd frame of each row.
+
+=====  ===========  ==========
+Row    Even frame   Odd frame
+=====  ===========  ==========
+0      SY0          SY5
+1      SY1          SY5
+2      SY2          SY5
+3      SY3          SY5
+4      SY4          SY5
+5      SY1          SY6
+6      SY2          SY6
+7      SY3          SY6
+8      SY4          SY6
+9      SY1          SY7
+10     SY2          SY7
+11     SY3          SY7
+12     SY4          SY7
+=====  ===========  ==========
+
+2.3 EFMPlus code
+----------------
+
+EFMPlus is an 8-to-16 code with four states, run-length limited to (2,10). Each state has a main table of
+256 entries and a substitute table of 88 entries for bytes 0 to 87. The next state follows from the
+trailing zeros of a codeword: 0 or 1 zeros lead to state 1, 2 to 5 zeros to state 2 or 3, and 6 to 9 zeros
+to state 4. State 1 codewords start with at least 2 zeros and state 4 codewords with at most 1 zero.
+Codewords of states 2 and 3 start with at most 5 zeros. In state 2 they have b15 = 0 and b3 = 0, and in
+state 3 they have b15 = 1 or b3 = 1 (b15 is first in time).
+
+Decoding does not depend on the state, except that a codeword whose next state is 2 or 3 may stand for two
+bytes. The decoder resolves it from the following codeword with next_state3 = next[15] | next[3]. Only a
+codeword with two different meanings uses next_state3, and every other valid codeword decodes to its byte
+whatever follows. A codeword that is in no table is invalid and is decoded as an erasure. The code of this
+build has 535 valid codewords, 209 of them with two meanings, and 23 words that obey the run-length rules
+are left unused and decode as invalid.
+
+2.4 Code tables and the standards
+---------------------------------
+
+The frame structure, the sync code arrangement and the construction rules of the code above are those of
+ECMA-267 "120 mm DVD - Read-Only Disk", in its clauses on 8-to-16 modulation and on the sync code. The code
+tables and the sync patterns in the chip are not the tables of that standard. They are the project's own
+code, built by the published construction rules with the same size and structure, by the table generator
+``model/tables.py``, which writes ``rtl/efmd_tables_pkg.sv`` and ``rtl/efm_decode_table.sv``. The chip as
+built therefore does not decode a disc written with the standard's code. A product build substitutes the
+standard's tables through the generator's table file input (``--table``), which is checked against the same
+rules as the generated code.
+
+The wobble formats of section 5 follow the structure of the address channels of ECMA-349 "Data Interchange
+on 120 mm and 80 mm Optical Disk using +R Format" (ADIP) and ECMA-359 "80 mm and 120 mm DVD Recordable Disk
+(DVD-R)" (land pre-pits). The address words carry the project's own CRC-16 check instead of the error
+correction codes of those standards.
+
+3 Data path
+===========
+
+3.1 Front-end capture
+---------------------
+
+The front-end inputs are captured on clk_fe by flops at the pads and written into an 8-entry asynchronous
+FIFO of 17-bit words {lpp, wob[7:0], bits[7:0]} with Gray pointers and two-flop synchronizers. The read side
+on clk_core uses a phase bit. With the phase at 0 and the FIFO not empty, a word is popped and the core sees
+a step with the high nibble bits[7:4] and the wobble sample. In the next cycle the phase is 1 and the core
+sees a second step with the low nibble bits[3:0] and no sample. With the phase at 0 and the FIFO empty the
+core idles. Steps therefore come in pairs, exactly two per front-end word, and ``fe_bits[7]`` is the first
+bit in time.
+
+The write side is held flushed (every word dropped, pointers at 0) while the decode path is in reset or in
+soft reset, so no stale words are decoded after a release. A word that meets a full FIFO is dropped and
+sets the sticky ``fifo_overflow`` flag, which crosses into clk_core as a toggle.
+
+3.2 Sync search
+---------------
+
+The search keeps the last 35 bits. At each step the 4 new bit offsets are compared with the 16 patterns.
+The distance is the number of differing head bits plus the number of differing tail bits, and an offset
+matches when the distance is at most the tolerance (``CTRL[1:0]``, 0 to 3). At one offset the lowest
+pattern index that matches is taken, and among offsets the earliest in time wins.
+
+The search has three states. SEARCH compares all 4 offsets at every step. VERIFY and LOCK compare only
+the expected position, 1488 bits after the end of the last sync. A hit in SEARCH enters VERIFY, a hit in
+VERIFY enters LOCK and a miss in VERIFY returns to SEARCH. In LOCK a hit clears the miss count, and a miss
+counts up while the frame continues at the expected position (flywheel). The third consecutive miss
+returns to SEARCH.
+
+A hit with SY0 (index 0 or 1) sets the frame index to 0 and marks it known. Any other hit, and a flywheel
+miss, advances a known frame index by one modulo 26. Entering SEARCH makes the frame index unknown. Words
+are emitted only in VERIFY and LOCK with the frame index known. They are taken every 16 bits at the current
+alignment, tagged with word index 0 and 1 for the two halves of the sync position and 2 to 92 for data
+codewords 0 to 90, and with the frame index. The words of a frame start with its sync position. A SEARCH hit
+on SY0 already sends its frame from word 0, so the Data ID of that sector is kept. No words are sent for the
+frame at which the lock is lost.
+
+The window has no reset. After a decode reset an offset takes part in the compare only once all 32 of its
+bits have arrived, which is offset 0 at the 8th step and all four from the 9th. The state machine runs one
+step behind the compare, on registered per-offset results. After a SEARCH hit, and after the miss that
+returns to SEARCH, the other offsets of that step are not searched. A word leaves the sync search 3 cycles
+after the step that completes it, and its byte leaves the decoder 1 cycle after the next word.
+
+3.3 EFMPlus decoder
+-------------------
+
+The decoder holds the previous word. When a word arrives that follows the held one (same frame and index
+plus one, or held index 92 and new index 0 of the next frame modulo 26), the held word is decoded if it is a
+data codeword, with next_state3 taken from the new word. The output is one byte with its frame index, its
+byte index (word index minus 2) and an erasure flag. An invalid codeword gives data 0x00 with the erasure
+flag set. The lookup is the generated combinational module ``efm_decode_table``. The held word is cleared
+only by reset, so the last codeword before a loss of lock is decoded only if the next word that arrives
+follows it.
+
+3.4 Sector placement
+--------------------
+
+The Data ID is checked when byte 5 of row 0 of a sector arrives. The decision follows the rules below, in
+this order.
+
+1. The sector number n is the received one if the IED is good. With a bad IED, n is the expected number if
+   that is valid (counted on), and otherwise the sector is ignored.
+2. If a block is open and the last sector position was 15, the open block closes as complete. This covers a
+   lost PO row of sector 15.
+3. If a block is still open and n differs from the expected number, the open block is discarded (EMPTY,
+   ``discarded_blocks`` plus one) and the sector is handled as if no block were open.
+4. The expected number becomes n + 1.
+5. With no block open and s = 0, an EMPTY block is opened (FILLING, its 208 row-written flags cleared, base
+   n). Block A is taken when both are EMPTY. With s = 0 and no EMPTY block the whole sector is dropped and
+   ``dropped_sectors`` counts it, and so is every following usable sector until a block opens at s = 0.
+   With s not 0 and no drop pending the sector is ignored and waits for s = 0.
+
+A block closes as complete (FULL, ``completed_blocks`` plus one) when the last word of row 207, the PO row of
+the sector at position 15, is written. The expected number is invalid after reset. A sector whose row 0
+does not reach byte 5 consecutively gets no ID check, so its rows are not written and the expected number
+does not advance.
+
+Rows are written as bytes arrive, one 64-bit word for every 8 bytes. A row is accepted only while its bytes
+arrive consecutively from byte 0 of its even frame. Any other byte ends the row. The words already written
+stay in the SRAM, but the row-written flag stays 0. At byte 181 the row status is written (word 22 with bytes
+176 to 183, then word 23) and the row-written flag is set. Erased bytes are stored as 0x00. The PI
+syndromes are 10 registers over GF(2^8), updated per byte and cleared at each row start.
+
+4 Memory organization
+=====================
+
+4.1 Row storage
+---------------
+
+An ECC block is stored as 208 rows of 24 words of 64 bits. Word w of a row holds row bytes 8w to 8w + 7, with
+byte 8w + k in bits [8k+7:8k]. The byte layout of a stored row is given below.
+
+===========  ====================================================================================
+Bytes        Content
+===========  ====================================================================================
+0 to 181     Row data, erased bytes as 0x00
+182          Erasure count of the row (a row has 182 bytes, so the 8-bit count never saturates)
+183          Status flags: bit 0 PI error, bit 1 IED error, bits 7 to 2 zero
+184 to 191   Positions (0 to 181) of the first 8 erasures in order, 0xFF where unused
+===========  ====================================================================================
+
+The IED error bit is set only on row 0 of a sector whose Data ID failed its IED and was counted on. An
+erased ID byte is checked as 0x00, as it is stored.
+
+4.2 Memory map
+--------------
+
+Rows are stored by logical index, so the host reads a block in order. The data rows of sector s go to rows
+12s to 12s + 11 and its PO row goes to row 192 + s. Block A uses SRAMs 0 to 4 and block B uses SRAMs 5 to
+9. Row r of block b lives in SRAM b x 5 + r / 42 at address (r mod 42) x 24 + w. The hardware forms the
+address as {(r mod 42) x 3 + w[4:3], w[2:0]} with (r mod 42) x 3 from a 208-entry table, so no divider is
+needed. The mapping of one block is given below (block B adds 5 to the SRAM number).
+
+=====  ==============  ==========  ===============
+SRAM   Rows            Words used  Addresses
+=====  ==============  ==========  ===============
+0      0 to 41         1,008       0 to 1007
+1      42 to 83        1,008       0 to 1007
+2      84 to 125       1,008       0 to 1007
+3      126 to 167      1,008       0 to 1007
+4      168 to 207      960         0 to 959
+=====  ==============  ==========  ===============
+
+A block takes 4,992 of its 5,120 words. The remaining words are never written or read in functional use.
+The writer fills one block while the host link drains the other, so a write and a read never address the
+same SRAM. An assertion in the frame buffer checks this.
+
+4.3 Macro groups
+----------------
+
+The write path has two register stages from the row assembler to the macro pins. The second stage is
+replicated per macro group, and the memory enables are one flop per macro. Each block address register
+takes the read address while the host reads that block and the write address otherwise. The groups and the
+layout slots of the macros are listed below.
+
+=====  =====  ===========  ========  ==================================================
+SRAM   Block  Group        Slot      Second-stage registers
+=====  =====  ===========  ========  ==================================================
+0, 1   A      south comb   comb_0/1  data_comb, address_a
+2, 3   A      south comb   comb_2/3  data_comb, address_a
+4      A      south comb   comb_4    data_comb, address_a
+5      B      south comb   comb_5    data_comb, address_b_comb
+6, 7   B      east arm     east_0/1  data_east, address_b_east
+8      B      east arm     east_2    data_east, address_b_east
+9      B      east arm     east_r    data_east, address_b_east
+=====  =====  ===========  ========  ==================================================
+
+Block A lies entirely in the comb, and block B takes the east end of the comb and the east arm, so the five
+macros of each block are neighbours. The BIST drivers are replicated in the same two groups. The byte masks
+``A_BM`` and ``A_BIST_BM`` are tied high, since every write is a whole 64-bit word, and ``A_DLY`` is tied
+high.
+
+4.4 Pipeline cycle counts
+-------------------------
+
+The cycle counts of the frame buffer are given below. Cycle 0 is the cycle in which the input is high at the
+frame buffer port.
+
+==================================  =======================================================================
+Event in cycle 0                    Result
+==================================  =======================================================================
+Byte 8w + 7 of a row                Write request in cycle 2, stage 1 in 3, pins in 4, macro write at the
+                                    end of 4
+Byte 181 (row end)                  Status at the end of 3, word 22 requested in 4 and word 23 in 5, macro
+                                    writes at the ends of 6 and 7, row-written flag and block completion
+                                    at the end of 7
+Byte 5 of row 0 (Data ID)           IED result at the end of 1, decision at the end of 2, block FILLING at
+                                    the end of 3
+``rd_req``                          Pins in 1, macro read at the end of 1, capture at the end of 2, mux
+                                    register at the end of 3, ``rd_valid`` and data in cycle 4
+                                    (RD_LATENCY = 4)
+``block_done``                      Block EMPTY at the end of 0, the other block, if FULL, drains from
+                                    cycle 2
+==================================  =======================================================================
+
+The row end sequence needs the next byte no earlier than 4 cycles after byte 181. The channel gives at
+least 12, three words of 4 steps each. The
+``block_ready`` signal of a completed block rises in cycle 9 after byte 181 when no block drains.
+
+5 Wobble channel
+================
+
+5.1 Pipeline
+------------
+
+The wobble channel advances only on steps. Step A is the step that carries a new sample, and step B follows
+it in the next cycle. Every register is written on one kind of step only, and the configuration inputs are
+read on step A only (coefficients at the multipliers, F at the phase accumulator, ``kp_shift``, ``ki_shift``
+and ``disc_minus_r`` through hold registers). The behaviour therefore depends only on the sample sequence,
+and a configuration write acts from a defined sample on. The pipeline of sample n is given below.
+
+========  ==================================================  ======================
+Step      Stage                                               Register
+========  ==================================================  ======================
+A(n)      Delay line shifts in the sample and the pre-pit     x[0] to x[TAPS-1]
+          flag
+B(n)      Pre-adder of the symmetric pairs                    pair[k], 9 bits
+A(n+1)    One multiplier per pair, coefficients read here     product[k], 21 bits
+B(n+1)    Sums of four products                               group[j], 23 bits
+A(n+2)    Total, rounding and saturation                      y[n], 12 bits
+B(n+2)    I/Q mixer                                           I[n], Q[n], 12 bits
+A(n+3)    Wobble integration and phase detector               e[n], 16 bits
+B(n+3)    Loop filter, lock polarity, symbol decision         P, z, flip, symbol
+A(n+4)    Phase accumulator (F read here), word assembly      phase, word
+B(n+4)    Sine lookup, address check, address event           sin, cos, outputs
+========  ==================================================  ======================
+
+The loop is formed by the mixer, detector, loop filter, phase accumulator and sine registers, one each. The
+error of the last sample of a wobble, mixed at B(n+2), reaches the sine registers at B(n+4), and the mixer
+uses them for sample n+3. The error of sample m thus acts on the phase of sample m+3, within the five
+cycles allowed from the mixer input to the NCO phase that uses it.
+
+5.2 Filter and loop
+-------------------
+
+The FIR is symmetric with TAPS taps (16 in this build) and 12-bit signed coefficients c[k], k = 0 to
+TAPS / 2 - 1, with c[0] as the outermost pair. The output is
+y[n] = sat12((sum of c[k] (x[n-k] + x[n-TAPS+1+k]) + 512) >> 10), with an arithmetic shift and
+saturation to -2048 to 2047. The filter must have a positive gain at the wobble frequency, because the lock
+polarity puts the NCO boundaries where the filtered wobble rises through zero.
+
+The NCO phase is 24 bits. Each sample is mixed with the 8-bit sine and cosine of the top 8 phase bits from
+a 256-entry table of round(127 sin(2 pi i / 256)), and I and Q are the products shifted right by 7. Sample n
+is the last of its wobble when bit 23 of the phase falls (the NCO wraps). Two saturating 16-bit accumulators
+sum I and Q over the wobble. At the last sample the wobble integral S is the I sum, and the phase error e is
+the Q sum, negated when S is negative. The detector is thus a Costas detector on the wobble integrals, and an
+inverted wobble gives the same error. Every other sample has e = 0.
+
+The loop filter is P = (e << 12) >>> kp for the proportional path, and the integral z adds (e << 12) >>> ki
+and is held within F / 64 (at most 131,071). The limit keeps noise from pulling the NCO out of the range
+that the loop pulls back from. The phase accumulator adds F, P, z and the polarity flip as separate terms.
+
+A Costas loop also rests half a turn away, which puts the wobble boundaries in the middle of the wobbles.
+A 5-bit count rises at each wobble with S not negative and falls at each wobble with S negative, up to 15.
+When it reaches -16 it returns to 0 and 2^23 is added to the phase once. A locked +R disc has at most 4
+inverted wobbles in 93, so the count stays near 15.
+
+5.3 Disc formats
+----------------
+
+The disc type is set by ``CTRL[2]`` (``disc_minus_r``), and the decoder that it does not select is held
+cleared. The wobble arithmetic of both types is given below. One sample is one front-end word of 8 channel
+bits.
+
+======================  ================================  ====================================
+Item                    +R (ADIP)                         -R (land pre-pits)
+======================  ================================  ====================================
+Wobble period           32 channel bits = 4 samples       186 channel bits = 23.25 samples
+NCO word F              2^24 / 4 = 0x400000               round(2^24 x 8 / 186) = 721,601 =
+                                                          0x0B02C1
+Symbol                  ADIP unit of 93 wobbles (2976     Pre-pit frame of 8 wobbles (1488
+                        bits, 2 sync frames)              bits, 1 sync frame)
+Word                    52 units, unit 0 is the sync      52 frames, frame 0 is the sync
+Word length             154,752 bits = 4 sectors          77,376 bits = 2 sectors
+Word time at 16x        0.370 ms                          0.185 ms
+Integral limit F / 64   65,536 (1.56 % of F)              11,275 (1.56 % of F)
+======================  ================================  ====================================
+
+On +R, wobbles 0 to 7 of a unit carry its symbol as polarities relative to the monotone wobble (N normal,
+I inverted). The sync unit is I I I I N N N N, data 0 is I N N N N N I I and data 1 is I N N N I I N N, and
+wobbles 8 to 92 are monotone. Without lock, the polarities of the last nine wobbles (the wobble before
+wobble 0, then wobbles 0 to 7) are compared with the three patterns after each wobble, and an exact match
+locks the unit counter. Locked, the symbol is decided at wobble 7 from the integrals. The unit is a sync if
+the sum over wobbles 1 to 3 is negative, and otherwise data with bit 1 if wobbles 4 and 5 less wobbles 6 and
+7 sum to a negative value. A unit whose eight polarities differ from the pattern of its symbol in more than
+2 places counts a miss, and the fourth bad unit in a row unlocks the counter.
+
+On -R, the pre-pit bits b2 b1 b0 sit at wobbles 0, 1 and 2 of a frame. A wobble has a pre-pit if ``fe_lpp``
+is 1 in any of its samples, delayed by TAPS / 2 samples to line up with the filter. The bits 1 1 1 are the
+word sync, 1 0 1 is data 1 and 1 0 0 is data 0. A frame matches when wobble 0 has a pre-pit, wobbles 3 to 7
+have none and (b1, b0) is not (1, 0). A match locks the frame counter, a frame that does not match counts a
+miss, and the fourth miss in a row unlocks it.
+
+5.4 Address words
+-----------------
+
+The 51 payload bits of a word (first received is bit 50) are address[23:0], aux[7:0], crc[15:0] and 3
+reserved zero bits, which are not checked. The check is CRC-16/CCITT (polynomial 0x1021, initial value
+0xFFFF, no reflection) over the 32 bits of address and aux, most significant bit first. A sync symbol starts
+a word and drops any partial word. A data symbol where the sync is due is taken as the sync, except the third
+in a row, which drops word sync until the next sync symbol. The word assembler is cleared whenever the
+selected decoder is not locked.
+
+The checker keeps a flywheel. A good word takes the received address and aux and clears the fly count. A bad
+word while the fly count is at most 8 predicts the last address plus one, keeps aux and counts the fly count
+up. A bad word with a higher fly count reports the received fields unchecked. The fly count saturates at 15 and is 15 after reset, and valid
+means a fly count of at most 8. One address event is made per completed word, in the cycle after step
+B(n+4) of the last sample n of its last wobble.
+
+5.5 Performance
+---------------
+
+The performance of the channel, measured on the reference model that the RTL matches exactly, is given
+below.
+
+==========================================  ==============================================================
+Case                                        Result
+==========================================  ==============================================================
+Lock from reset, amplitude 40 and 127       +R within 160 and 30 wobbles at every starting phase tried, -R
+                                            within 34 and 16
+Clean input, amplitude 40 to 127            +R every word after the first, -R every word after lock
++R, amplitude 40, Gaussian noise sigma 16   Every word after the first
++R, amplitude 40, sigma 32 (SNR -1 dB)      Most words, no wrong good address
+-R, amplitude 40, sigma 48                  Every word after lock
+Frequency error of 1 % either way           +R locks within 700 wobbles at amplitude 40 and 120 at 127, -R
+                                            within 35
+Full-scale uniform noise, 300,000 samples   No event and no hang, decoding resumes with the next word of a
+                                            returning signal
+==========================================  ==============================================================
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below with the names that the constraints use.
+
+========  ==========================================  ==========  ====================================
+Clock     Source                                      Period      Domain
+========  ==========================================  ==========  ====================================
+clk_core  pad ``clk``                                 9.433 ns    Core
+clk_fe    pad ``fe_clk``, asynchronous                19.1 ns     Front-end capture, FIFO write side
+clk_hc    pad ``hc_clk``, asynchronous                40 ns       Command receiver
+clk_div   clk_core / 2 on the output of the test      18.866 ns   Host output stage
+          clock mux behind the divider flop
+clk_ho    generated on output port ``ho_clk`` from    18.866 ns   Forwarded host clock
+          clk_div
+========  ==========================================  ==========  ====================================
+
+The divider is one flop toggling on clk_core and reset by the core reset. Its output passes the test clock
+mux (``clock_mux``, kit cell sg13g2_mux2_2), which selects the divider with ``test_mode`` at 0 and clk_core
+with ``test_mode`` at 1. A separate flop carries the divider phase to the core logic as ``div_phase``, which
+is 1 in the clk_core cycle that ends with a rising clk_div edge. The core registers that feed the output
+stage load only at the end of a cycle with ``div_phase`` at 0, which is the clk edge where clk_div falls.
+They are then stable for one clk period before and after each rising clk_div edge, and the transfer is timed
+as an ordinary one-period path of related clocks without an exception.
+
+The asynchronous crossings are the front-end FIFO (Gray pointers, two-flop synchronizers), the command
+handshake (request synchronized, packet held stable) and the reset synchronizers. Each crossing path is
+bounded by one core period without clock latency, and its hold check is not timed.
+
+6.2 Resets
+----------
+
+The chip reset ``rst_n`` asserts asynchronously in every domain. The core, front-end and command domains
+release it through their own two-flop synchronizers (``rst_core_n``, ``rst_fe_n``, ``rst_hc_n``). The output
+stage on clk_div takes ``rst_div_n``, a flop on clk_core that releases at a clk edge halfway between two
+rising clk_div edges. Its release is therefore a timed clk_core to clk_div path, and no synchronizer sits on
+clk_div, whose flops see no clock while the divider is held in reset. The command domain also takes
+``hc_rst_n``, so rst_hc_n is the synchronized AND of ``rst_n`` and ``hc_rst_n``.
+
+Two soft resets are set by the RESET command. ``decode_soft`` holds the decode path and ``host_soft`` holds
+the host link. They are made in registers on clk_core, so decode_rst_n (rst_core_n and not decode_soft) and
+host_rst_n (rst_core_n and not host_soft) change only on clk edges, one clock after the request, and never
+glitch. Soft resets are inactive after ``rst_n``, so decoding starts at once with the default configuration.
+
+The release after ``rst_n`` rises is given below, counting the rising edges of each clock from the rise.
+
+========================  ====================================  ====================================
+Reset                     Released after                        First active edge
+========================  ====================================  ====================================
+rst_core_n                clk edge 2                            clk edge 3
+decode_rst_n, host_rst_n  clk edge 3                            clk edge 4
+rst_div_n                 clk edge 4 (a falling clk_div edge)   clk edge 5 (a rising clk_div edge)
+rst_fe_n                  fe_clk edge 2                         fe_clk edge 3
+rst_hc_n                  hc_clk edge 2                         hc_clk edge 3
+========================  ====================================  ====================================
+
+Each reset, its minimum length and its effect alone are given below.
+
+=================  ================================  ==========================================================
+Reset              Minimum length                    Effect alone
+=================  ================================  ==========================================================
+``rst_n``          Low for 100 ns and 2 periods of   Every domain: configuration registers to reset values,
+                   every running clock (clk,         soft resets off, sticky flags, counters and pending STATUS
+                   fe_clk, hc_clk)                   requests cleared, both blocks EMPTY, expected sector
+                                                     number invalid, any BIST aborted.
+``hc_rst_n``       Low for 2 hc_clk periods (80 ns)  Command receiver only (framing, request, drop notice). The
+                                                     packet hold register is kept, and the core, the
+                                                     configuration and the output are not touched.
+Decode soft reset  2 fe_clk periods (38.2 ns, 5 clk  FIFO write side flushed, FIFO read side, sync search,
+                   cycles)                           EFMPlus decoder, wobble channel and sector placement held,
+                                                     expected sector number invalid. A FILLING block becomes
+                                                     EMPTY and is not counted as discarded. FULL and draining
+                                                     blocks, counters and configuration are kept.
+Host soft reset    1 clk cycle                       Host link held, outputs 0 from the next rising clk_div
+                                                     edge. The draining block becomes EMPTY and its remaining
+                                                     rows are not sent. FULL blocks are held and drain in
+                                                     completion order after release. Address events are
+                                                     dropped, and STATUS requests wait for the release.
+=================  ================================  ==========================================================
+
+Every flop asserts its reset asynchronously, so the minimum length of ``rst_n`` only has to let each
+synchronizer see the reset at a clock edge. The length of ``hc_rst_n`` covers the core, which drops its
+acknowledge within 3 clk cycles after the request falls, before the receiver leaves reset. The decode soft
+reset must last until the FIFO write pointer has been cleared at an fe_clk edge, before the read side samples
+it again. A soft reset commanded by RESET always meets its minimum, because two accepted commands are at least
+7 hc_clk cycles apart. The host soft reset needs one cycle, since read data of requests issued before it are
+ignored. While BIST runs both soft resets are held active in hardware, and a release given during BIST takes
+effect when BIST ends.
+
+In test mode every synchronizer is bypassed, so every domain reset, ``rst_div_n``, ``decode_rst_n`` and
+``host_rst_n`` equal ``rst_n``, ``hc_rst_n`` is ignored and the soft resets have no effect. A chain that
+passes through the last stage of a synchronizer then cannot clear a domain during shift.
+
+6.3 Modes
+---------
+
+The timing modes are listed below.
+
+======  ============================================  ==============================================
+Mode    Case analysis                                 Clocks
+======  ============================================  ==============================================
+func    ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
+        ``A_BIST_EN`` = 0
+shift   ``test_mode`` = 1, ``scan_en`` = 1            clk_core, clk_fe and clk_hc in phase at 40 ns
+                                                      (25 MHz), clk_div replaced by clk_core through
+                                                      the test clock mux, clk_ho forwarded from it
+bist    ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
+        ``A_BIST_EN`` = 1
+======  ============================================  ==============================================
+
+Synthesis and layout use the functional constraints with ``scan_en`` free, so that the shift paths it
+selects are buffered and repaired. The scan input paths are cut outside shift mode.
+
+7 Throughput
+============
+
+The core takes 4 channel bits per cycle, 424 Mb/s at 106 MHz. The largest offered rate is 418.56 Mb/s
+(16 x 26.16 Mb/s), a front-end clock of 52.32 MHz with 8 bits per edge. The core is therefore idle for at
+least 1 - 418.56 / 424 = 1.28 % of its cycles at the largest rate. The sustained workload drives ``fe_clk``
+at 19.1 ns (418.85 Mb/s), which leaves an idle share of 1.21 %, against a required minimum of 1 %.
+
+The FIFO is read faster than it is written, so it runs near empty. A word written on clk_fe is seen by the
+core after the write pointer synchronizer (at most 3 core cycles), and is popped within 2 further cycles.
+The write side sees the pop after the read pointer synchronizer (at most 3 fe_clk cycles), so it counts at
+most about 6 entries in use, within the 8 entries of the FIFO. The units behind the FIFO never stall. On the
+unit testbench at 19.1 ns over 20,000 words the FIFO never held more than 2 words and the idle share was
+1.2 %.
+
+The frame buffer writes about one word every 33 cycles and the host reads one word every 8 cycles while it
+drains. A block fills in 16 x 26 x 1488 bits / 418.56 Mb/s = 1.479 ms. A row packet takes 97 transfers and at
+least one idle cycle on the 53 MHz host clock, so a block drains in 208 x 98 x 18.866 ns = 0.385 ms. The
+host link is busy about 26 % of the time with rows, so a block completed while the other drains waits at
+most 0.385 ms, well before the next block completes. Address packets (3 transfers every 0.185 ms at most)
+and status packets take a negligible share.
+
+8 Memory BIST
+=============
+
+The BIST controller ``mbist`` runs March C- over all 1024 words of all ten macros in parallel, through the
+BIST ports of the macros with common address, data and controls. The elements are up (w0), up (r0, w1), up
+(r1, w0), down (r0, w1), down (r1, w0) and up (r0), with data backgrounds of all zeros and all ones. Each
+element takes one operation per cycle on all macros, 10,240 operations in all. Read data are compared per
+macro from the capture flops, three cycles after the read is issued. A read whose capture does not come back
+counts as a mismatch in every macro. The result is a pass or fail flag and a 10-bit fail map, one bit per
+macro.
+
+BIST is accepted only while both soft resets are active and the frame buffer pipelines are empty
+(``fb_busy`` = 0). The sequence is given below, with the accepted start pulse in cycle S.
+
+====================  ==================================================  ==============================
+Cycles                Controller                                          Macro pins
+====================  ==================================================  ==============================
+S+1                   Entry: BIST active, soft resets held, running       ``A_BIST_EN`` 0, enables 0
+S+2, S+3              ``A_BIST_EN`` requested, enables held low           ``A_BIST_EN`` rises in S+3,
+                                                                          enables low in S+3 and S+4
+S+4 to S+10243        March, 10,240 operations                            S+5 to S+10244
+S+10244               Enables low, ``A_BIST_EN`` still 1                  Last cycle with ``A_BIST_EN`` 1
+S+10245, S+10246      ``A_BIST_EN`` released, enables held low            ``A_BIST_EN`` falls in S+10246,
+                                                                          enables low in S+10246, S+10247
+S+10247               Last compare, both blocks marked EMPTY
+S+10248               Done, fail and fail map final, soft reset hold
+                      released
+====================  ==================================================  ==============================
+
+``A_MEN`` and ``A_BIST_MEN`` are low in the last cycle before every change of ``A_BIST_EN`` and in the first
+two after it, which covers the one cycle on each side that the macro requires. An assertion in
+``sram_1024x64`` checks it. BIST takes 10,248 cycles from the start pulse to done (96.7 us), within the
+limit of 10 x 1024 + 16 = 10,256 cycles. The soft resets stay held until the macro ports are back on the
+functional side and quiet.
+
+9 Test
+======
+
+The chip has full scan with 16 chains. The scan inputs are the core side of the ``fe_bits[7:0]`` pads
+(chains 0 to 7) and of the ``fe_wob[7:0]`` pads (chains 8 to 15). The scan outputs reach ``ho_data[15:0]``
+through 16 kit mux cells ``u_scan_mux_<i>`` in ``efmd_chip`` (A0 the functional output, A1 the chain end,
+S ``test_mode``). The core port ``scan_out`` is tied to 0 in the RTL. The layout flow replaces every flop by
+its scan twin after macro placement, stitches the chains after global placement and connects their ends to
+the A1 pins.
+
+Each chain stays in one clock domain, so no lockup latches are needed. The flops of the clk_div output stage
+see clk_core through the test clock mux in shift and join core chains. The chains are listed below.
+
+=========  ==========  ============
+Chains     Domain      Flops each
+=========  ==========  ============
+0          clk_hc      68
+1          clk_fe      174
+2 to 15    clk_core    270 or 271
+=========  ==========  ============
+
+Within a domain the flops are split into groups of equal size by position, each group goes to the free chain
+whose ends lie nearest, and the chain is ordered by nearest neighbour from its scan input. No chain ends on
+the first stage of a synchronizer. ``scan_en`` reaches the SCE pins of the scan flops through a buffer tree
+of fan-out at most 8, which the timing-driven placement builds.
+
+Large enabled register groups are clocked through ``clock_gate`` (kit cell sg13g2_slgcp_1): the FIR delay
+line and coefficients, the configuration registers, the row assembly word, the BIST data and the capture
+flops of each SRAM. Every clock gate has its SCE pin on ``scan_en``, so all gated flops shift. The
+synchronizer bypass of section 6.2 keeps every domain out of reset during shift.
+
+The memories are tested by the BIST of section 8, started by a command packet. Scan shift through every
+chain and a BIST run are simulated on the final netlist.
+
+10 Pinout
+=========
+
+The chip has 68 pads: 48 signal pads, 6 core VDD, 6 core VSS, 4 IOVDD and 4 IOVSS. Inputs use
+sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. Pad instances are named ``u_pad_<port>`` (bus bits as
+``u_pad_fe_bits_3``) and supply pads ``u_pad_vdd_<n>``, ``u_pad_vss_<n>``, ``u_pad_iovdd_<n>`` and
+``u_pad_iovss_<n>``. The pad order of each edge is given below, west and east from south to north, south
+and north from west to east.
+
+=======  ======  ==================================================================================
+Edge     Pads    Order
+=======  ======  ==================================================================================
+West     14      fe_clk, fe_lpp, fe_wob_0 to fe_wob_3, iovdd_0, iovss_0, fe_wob_4 to fe_wob_7, vss_0,
+                 vdd_0
+South    25      fe_bits_0 to fe_bits_7, vdd_1, vss_1, hc_clk, hc_valid, hc_data_0 to hc_data_3,
+                 hc_rst_n, iovdd_1, iovss_1, clk, rst_n, vdd_2, vss_2, test_mode, scan_en
+East     25      vdd_3, vss_3, ho_data_0 to ho_data_7, iovdd_2, ho_valid, ho_clk, ho_start, iovss_2,
+                 ho_data_8 to ho_data_15, vdd_4, vss_4
+North    4       vdd_5, vss_5, iovdd_3, iovss_3
+=======  ======  ==================================================================================
+
+Each pad takes an equal share of the span of its edge, and IO filler lies between the pads. The west pads
+span 330 to 1765 um, below the reserved corner, and the north pads span 1785 to 2185 um, east of it. The
+south and east pads span 330 to 3220 um. The pad sites of the reserved corner hold IO filler, so no supply
+enters there. ``clk`` sits on the south edge near the centre of mass of the L, and ``ho_clk`` sits in the
+middle of the host output bus with its data and control pads on both sides.
+
+11 Floorplan
+============
+
+The die is 3.55 mm x 3.55 mm. Its north-west quarter is reserved for analog that a later revision integrates.
+It is blocked for placement and obstructed on every routing and cut layer, and its pad sites hold IO filler.
+The core is an L around that corner. The floorplan follows the data flow from the front-end pads in the south
+west to the host pads on the east edge.
+
+11.1 Core size
+--------------
+
+Utilization is counted as standard cells and macros over the L, which is the core box less the reserved
+corner. The ten macros take 10 x 784.48 um x 336.46 um = 2.639 mm2. After placement at 16 FIR taps the design
+has 31,208 standard cells with 0.511 mm2 (including scan flops, 1,293 tie cells of the flops without reset
+and 847 repair buffers). At 53 % the L must be (2.639 + 0.511) / 0.53 = 5.94 mm2.
+
+The IO rows stand 140 um inside the die edge and the pads are 180 um deep, so the pad ring ends 320 um inside
+the die edge. The core box keeps 40 um more for the supply ring, so its edge E is the die edge less 0.72 mm.
+The reserved quarter has its corner at the die centre, which is also the centre of the core box, and the L
+keeps a band of 40 um off it for the ring. The cut is then (E / 2 + 0.04 mm)^2 and each arm of the L is
+E / 2 - 0.04 mm wide. The two outlines that were placed are compared below.
+
+========================================  ==================  ==================
+Item                                      3.4 mm trial die    3.55 mm die
+========================================  ==================  ==================
+Core box edge E (die less 2 x 0.36 mm)    2.68 mm             2.83 mm
+Cut (E / 2 + 0.04 mm)^2                   1.90 mm2            2.12 mm2
+L = E^2 less the cut                      5.27 mm2            5.88 mm2
+Arm width E / 2 less 0.04 mm              1.30 mm             1.37 mm
+Utilization over the L (placed)           59.8 %              53.5 %
+========================================  ==================  ==================
+
+The first placement used a trial die of 3.4 mm and reached 59.8 %. A die of 3.55 mm meets the 53 % target
+with the measured cell area and is the outline of this design.
+
+11.2 Macro placement
+--------------------
+
+The SRAMs line the inner edges of the L and surround its inside corner. All signal pins of a macro are on
+Metal2 along its long bottom edge. Six stand rotated in a comb along the south arm under the reserved corner,
+in three pairs whose pin edges face a shared channel of 100 um (R90 with pins east, R270 with pins west).
+Rotated, a macro is 336.46 um wide and 784.48 um tall. The comb width is derived below.
+
+==================================  ==========================================
+Item                                Width
+==================================  ==========================================
+6 macros x 336.46 um                2018.76 um
+3 pin channels x 100 um             300 um
+2 gaps between pairs x 20 um        40 um
+Comb                                2358.76 um
+Clearance at the west core edge     20 um
+Passage to the east core edge       451 um (301 um on the 3.4 mm trial die)
+==================================  ==========================================
+
+The comb starts 20 um from the west core edge and its tops stand 10 um under the inner edge of the L. The
+passage at its east end carries the write data of block B and the read data into the east arm.
+
+Four macros lie in the east arm next to the reserved corner. SRAM 9 is rotated (R90) 20 um from the inner
+edge, with its pins east into a 100 um channel. SRAMs 6 (MX, pins north) and 7 (R0, pins south) are
+unrotated and face a shared 100 um channel, and SRAM 8 (R0) stands above them with 120 um under it. Across the
+arm this takes 20 + 336.46 + 100 + 784.48 = 1240.94 um of the 1.37 mm arm, which leaves 133 um east of the
+macros (59 um on the trial die). The slots are given from the west core edge or from the inner edge of the L,
+so they follow a change of the die.
+
+11.3 Bands
+----------
+
+The front-end capture is held in a 300 um x 300 um region at the south-west core corner, next to its pads,
+and the host output flops in a 60 um strip along the east core edge. The wobble channel and the sync search
+sit in the south band below the comb, west of the centre, and the EFMPlus decoder in the middle comb channel.
+The command port, clocks and resets, status and host link sit in the south-east band, and the frame buffer
+control and write pipeline in the channels of the east arm. The SRAM pin registers and capture flops stand in
+the comb and east-arm channels at the macro pins, and the BIST spreads along the macros. Only these two
+regions are given. A region for the decode units below the comb cost 1.9 ns of slack and was dropped.
+
+The SRAMs draw little current in the sustained workload, and the inside corner of the L is the point
+farthest from any supply pad. Placing the memories there and the busy logic next to the pads keeps the
+worst drop low.
+
+12 Power grid
+=============
+
+TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring around the L and a mesh over
+it, fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. The grid
+tool rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes
+each ring along the two inner edges of the L at the same distance from the core, with vias wherever the new
+edges cross straps of their own net.
+The mesh straps are 4 um wide at a pitch of 75.6 um on both layers. Standard-cell rails are on Metal1 and
+reach TopMetal1 through via stacks. Signals route on Metal1 to TopMetal1.
+
+The supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 bars along the short side of the
+macro. On the three unrotated macros they run vertically, and Metal5 straps (3 um at 30 um) cross them.
+TopMetal1 straps join these Metal5 straps to the mesh, since the core grid stops at the macros. On the seven
+rotated macros the bars run horizontally, parallel to Metal5, so TopMetal1 straps (3 um at 30 um) cross them
+with stacked vias down to Metal4.
+
+The limit is a static drop of 2 % (24 mV of 1.2 V) per rail at 1.25 times the power of the sustained
+workload. Static drop scales with current, so at the power of the workload itself the limit is 24 mV / 1.25
+= 19.2 mV, or 1.6 %, and sign-off holds the workload to that figure. The first estimate of core power in the
+workload is 30 mW (25 mA at 1.2 V). Hot spots are cleared with straps, vias and spread clock buffers, and
+the IR map is kept before and after each fix.
+
+13 Clock plan
+=============
+
+The core clock enters at the ``clk`` pad on the south edge. The targets are 0.6 ns of skew and 3.5 ns of
+insertion delay from the pad. The registers are grouped in compact taps of about 160 sinks, each clock gate
+with its registers forms a group of its own, and each SRAM forms a group. A trunk starts at a root buffer
+beside the pad and joins the tap centres by a tree that weighs wire length against the path from the root,
+so it runs along the L without long detours. Each trunk node drives the next nodes and a branch buffer that
+feeds its tap and the nearest gates and SRAMs, and hops longer than 350 um get repeaters that turn their
+corner inside the L. The leaves have a fanout of 8. Every group is then brought to the latest one by delay
+cells in front of its head pin, within 0.04 ns. Clock buffers keep a free site on either side, so that
+their switching current spreads over more rail.
+
+The clock pins ``A_CLK`` and ``A_BIST_CLK`` of each SRAM hang on a buffer of their own at its pin edge, fed
+from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of
+hold on ``A_DIN`` and ``A_ADDR`` at the slow corner. With the lead, the second write stage and the BIST
+drivers launch after the macro edge, so 0.3 ns of the hold is covered by the clock and the rest by delay
+cells, which are repaired at the fast corner with 0.1 ns of extra margin on the SRAM inputs, since their
+hold requirement rises steeply with the input slew. The read capture flops stay on the register tree, so
+read data gain the same 0.3 ns. The write path
+from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.3 ns. The offset
+counts against the skew target, so the tree variation must stay within 0.6 - 0.3 = 0.3 ns.
+
+``ho_clk`` is driven from the output of the test clock mux through its own buffer, ahead of the clk_div
+tree. The output flops launch ``ho_data``, ``ho_valid`` and ``ho_start`` on the rising clk_div edge, and the
+controller samples them on the next rising edge of ``ho_clk``. That leaves 18.866 - 8.5 - 0.566 = 9.8 ns for
+the data path at the slow corner and needs no timing exception. The data trail ``ho_clk`` at the pads by the
+clk_div tree and the clock-to-output delay of the flops, which holds the 0 ns minimum output delay at the
+fast corner. Without the tree the hold at the pins would be 0.11 ns short, because the output pad rises in
+3.8 ns and falls in 3.1 ns into 5 pF, so a falling data bit could reach its pin before the rising edge of
+``ho_clk``.
+
+The clk_fe, clk_hc and clk_div trees are small. The registers on the root net of each form one group
+behind a head buffer at the root, and each clock gate forms a group of its own.
+
+14 Budgets
+==========
+
+The targets are listed below.
+
+==========================  ==============================================  ================================
+Item                        Target                                          Plan
+==========================  ==============================================  ================================
+Core period                 9.433 ns at the slow corner                     +0.475 ns after placement with
+                                                                            ideal clocks
+Setup uncertainty           3 % of each period                              0.283 ns on clk_core
+Hold uncertainty            50 ps, slow and fast corners                    All clocks
+On-chip variation           5 % derate                                      Early 0.95, late 1.05
+Front-end inputs            8.6 ns max, 0.8 ns min in 19.1 ns               Capture flops at the pads
+Host command inputs         18 ns max, 0 ns min in 40 ns                    Capture flops at the pads
+Host outputs                8.5 ns in 18.866 ns                             Launch on the rising ``ho_clk``
+                                                                            edge, sampled one period later
+Clock skew                  0.6 ns                                          0.3 ns SRAM lead plus 0.3 ns of
+                                                                            tree variation
+Insertion delay             3.5 ns from the ``clk`` pad                     Trunk along the L
+Static IR drop              2 % (24 mV) per rail at 1.25 x workload power   1.6 % at workload power
+Utilization                 53 % over the L                                 Die 3.55 mm, 53.5 % after
+                                                                            placement
+Placed cells                about 31,000                                    31,208 after placement at 16
+                                                                            FIR taps (12 to 24 accepted)
+==========================  ==============================================  ================================
