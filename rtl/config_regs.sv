@@ -147,37 +147,48 @@ module config_regs (
   // Configuration registers, one clock gate each
   // ==========================================================================
 
-  // The gates stay open during reset, so that simulators which start without a reset edge still load the reset values
-
   logic ctrl_clk;
   logic nco_hi_clk;
   logic nco_lo_clk;
   logic loop_clk;
+  logic resetting;
+
+  // The gates stay open until the first edge after reset, so that the gated
+  // registers also clear on a clock edge in a simulation that starts inside
+  // the reset without a falling reset edge. The write condition is repeated
+  // in each register, since the gate is still open for that first edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
 
   clock_gate u_ctrl_gate (
     .clk       (clk),
-    .enable    (~rst_n | (write & (address == REG_CTRL))),
+    .enable    (resetting | (write & (address == REG_CTRL))),
     .test_en   (test_en),
     .gated_clk (ctrl_clk)
   );
 
   clock_gate u_nco_hi_gate (
     .clk       (clk),
-    .enable    (~rst_n | (write & (address == REG_NCO_HI))),
+    .enable    (resetting | (write & (address == REG_NCO_HI))),
     .test_en   (test_en),
     .gated_clk (nco_hi_clk)
   );
 
   clock_gate u_nco_lo_gate (
     .clk       (clk),
-    .enable    (~rst_n | (write & (address == REG_NCO_LO))),
+    .enable    (resetting | (write & (address == REG_NCO_LO))),
     .test_en   (test_en),
     .gated_clk (nco_lo_clk)
   );
 
   clock_gate u_loop_gate (
     .clk       (clk),
-    .enable    (~rst_n | (write & (address == REG_LOOP))),
+    .enable    (resetting | (write & (address == REG_LOOP))),
     .test_en   (test_en),
     .gated_clk (loop_clk)
   );
@@ -187,7 +198,7 @@ module config_regs (
       tolerance    <= 2'd1;
       disc_minus_r <= 1'b0;
       pause        <= 1'b0;
-    end else begin
+    end else if (write && address == REG_CTRL) begin
       tolerance    <= data[1:0];
       disc_minus_r <= data[2];
       pause        <= data[3];
@@ -200,7 +211,7 @@ module config_regs (
   always_ff @(posedge nco_hi_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_hi <= 12'h400;
-    end else begin
+    end else if (write && address == REG_NCO_HI) begin
       nco_hi <= data;
     end
   end
@@ -208,7 +219,7 @@ module config_regs (
   always_ff @(posedge nco_lo_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_lo <= 12'h000;
-    end else begin
+    end else if (write && address == REG_NCO_LO) begin
       nco_lo <= data;
     end
   end
@@ -219,7 +230,7 @@ module config_regs (
     if (!rst_n) begin
       kp_shift <= 4'(efmd_tables_pkg::DEFAULT_KP);
       ki_shift <= 4'(efmd_tables_pkg::DEFAULT_KI);
-    end else begin
+    end else if (write && address == REG_LOOP) begin
       kp_shift <= data[3:0];
       ki_shift <= data[7:4];
     end
@@ -233,7 +244,7 @@ module config_regs (
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (~rst_n | (write & (address == REG_COEF0 + 4'(k)))),
+        .enable    (resetting | (write & (address == REG_COEF0 + 4'(k)))),
         .test_en   (test_en),
         .gated_clk (coef_clk)
       );
@@ -241,7 +252,7 @@ module config_regs (
       always_ff @(posedge coef_clk or negedge rst_n) begin
         if (!rst_n) begin
           coef <= 12'(efmd_tables_pkg::DEFAULT_COEF[k]);
-        end else begin
+        end else if (write && address == REG_COEF0 + 4'(k)) begin
           coef <= data;
         end
       end

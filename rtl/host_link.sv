@@ -187,10 +187,9 @@ module host_link (
   logic        last;
   logic        word_end;
 
-  // Open during reset, so that simulators which start without a reset edge still clear these registers
   clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (slot | ~host_rst_n),
+    .enable    (slot),
     .test_en   (test_en),
     .gated_clk (slot_clk)
   );

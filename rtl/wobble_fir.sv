@@ -27,18 +27,16 @@ module wobble_fir #(
   logic clk_a;
   logic clk_b;
 
-  // Both gates stay open while rst_n is low, so the filter also clears on a clock edge where
-  // the reset is low from time zero and a two-state simulator sees no reset edge
   clock_gate u_gate_a (
     .clk       (clk),
-    .enable    (step_a | ~rst_n),
+    .enable    (step_a),
     .test_en   (test_en),
     .gated_clk (clk_a)
   );
 
   clock_gate u_gate_b (
     .clk       (clk),
-    .enable    (step_b | ~rst_n),
+    .enable    (step_b),
     .test_en   (test_en),
     .gated_clk (clk_b)
   );

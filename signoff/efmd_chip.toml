@@ -51,6 +51,20 @@ name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Views: the kit's cells and, since the layout is read from its DEF, the pad
+# cells' LEF, layout and netlist beside them
+# ----------------------------------------------------------------------------
+
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -100,3 +114,56 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = []
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and test_mode low"
+
+# Bond pads that the pad ring places over each pad cell
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (shift only moves the chains and is not searched)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["bist"]
+from   = ["rst_n", "hc_rst_n"]
+reason = "the resets have the func structure; with A_BIST_EN high the macros' BIST pins count as flip-flops, so the BIST drivers that the reset clears read as synchronizer stages"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "hc_rst_n"]
+reason = "chip and command resets assert at once in every domain and are released through each domain's reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["u_core.u_clk.decode_run", "u_core.u_clk.u_rst_core.released"]
+reason = "the decode path's reset flushes the FIFO write side and the core's reset state stops the command receiver, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_cmd.u_config.ack", "u_core.u_cmd.u_config.drop_ack", "u_core.u_cmd.u_receiver.drop_req",
+          "u_core.u_cmd.u_receiver.req", "u_core.u_fe.overflow_toggle", "u_core.u_fe.u_fifo.read_gray",
+          "u_core.u_fe.u_fifo.write_gray"]
+reason = "four-phase command handshake and its drop report, the FIFO overflow toggle and the Gray pointers, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_fe.u_fifo.g_entry[*].value"]
+to     = ["u_core.u_fe.low_nibble", "u_core.u_fe.lpp", "u_core.u_fe.nibble", "u_core.u_fe.wob_sample"]
+reason = "FIFO entries are read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_cmd.u_receiver.packet"]
+to     = ["u_core.u_cmd.u_config.command"]
+reason = "the held packet stays still from the request until the acknowledge has returned low, and the core samples it behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["fe_bits", "fe_wob"]
+to     = ["u_core.u_fe.captured"]
+reason = "synchronous to fe_clk with 0.8 to 8.6 ns of input delay; only their scan-data paths carry the 40 ns bound that makes them look asynchronous"
