@@ -48,6 +48,11 @@ PNR_RUN           = $(PNR_TOOL) -exit -no_init -threads $(TOOL_THREADS)
 SIM_TOOL         := poppy
 SIM_RUN           = $(SIM_TOOL) sim
 
+# Netlists run with the kit's cell models without their timing, which is
+# zero in the kit; RTL runs take the SRAM model's functional view
+SIM_NETLIST_OPTIONS ?= --timescale 1ns/1ps -nospecify
+SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps -DFUNCTIONAL
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
