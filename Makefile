@@ -36,6 +36,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/layout.mk
+-include flow/backend.mk
+-include scripts/own_checks.mk
 
 .PHONY: synth cells equiv
 
