@@ -98,6 +98,11 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Every check on the final layout, then the project's own checks
+signoff: $(BACKEND_RESULTS)/final.gds
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/5_place.def
@@ -115,4 +120,27 @@ ci:
 	$(MAKE) --no-print-directory equiv-placed
 	$(MAKE) --no-print-directory signoff-early
 
-.PHONY: equiv-placed signoff-function signoff-early ci
+.PHONY: equiv-placed signoff-function signoff-early signoff views ci
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR      ?= build/views
+VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func shift bist
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BACKEND_RESULTS)/9_final.odb flow/views.tcl $(LAYOUT_SDC)
+	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* LAYOUT_IN=$< SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS_DIR) \
+	  $(PNR_RUN) flow/views.tcl > $(BACKEND_LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) scripts/inline_sdc.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/inline_sdc.py $< > $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(BACKEND_RESULTS)/final.gds
+	cp $(BACKEND_RESULTS)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	ls -l $(VIEWS_DIR)

@@ -12,9 +12,9 @@ OWN_PYTHON       ?= python3
 # ----------------------------------------------------------------------------
 
 # Final views by default; a tree-stage database serves the clock checks too
-OWN_RESULTS      ?= build/pnr/results
-OWN_NETLIST      ?= $(OWN_RESULTS)/6_final.v
-OWN_DEF          ?= $(OWN_RESULTS)/6_final.def
+OWN_RESULTS      ?= build/be/results
+OWN_NETLIST      ?= $(OWN_RESULTS)/final.v
+OWN_DEF          ?= $(OWN_RESULTS)/final.def
 OWN_LAYOUT       ?= $(OWN_DEF)
 OWN_CHAINS       ?= $(wildcard build/pnr/reports/scan_chains.rpt)
 OWN_SIGNOFF      ?= build/signoff/$(TOP)

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/efmd_chip.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "build/be/results/final.def"
+gds   = "build/be/results/final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's three, with the pad cells' Liberty at the matching core
