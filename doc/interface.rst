@@ -10,33 +10,35 @@ EFMD decoder chip: interface specification
 =======
 
 The chip has three interfaces: the front-end input from the analog read channel, the command input from
-the controller and the host output to the controller. Every port passes a pad cell. Inputs use
-sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. The ports are listed below.
+the controller and the host output to the controller. Every port passes a pad cell. The ports are listed
+below.
 
-=================  ===  ============  ========  ==========================================================
-Port               Dir  Pad cell      Clock     Description
-=================  ===  ============  ========  ==========================================================
-``clk``            in   IOPadIn       clk_core  Core clock, 106 MHz (9.433 ns)
-``rst_n``          in   IOPadIn       async     Chip reset, active low
-``test_mode``      in   IOPadIn       static    Test mode: scan outputs on ho_data, synchronizers
-                                                bypassed, clk_div replaced by clk
-``scan_en``        in   IOPadIn       static    Scan enable, also the test enable of every clock gate
-``fe_clk``         in   IOPadIn       clk_fe    Front-end clock, period at least 19.1 ns, asynchronous to
-                                                clk
-``fe_bits[7:0]``   in   IOPadIn       clk_fe    Channel bits, bit 7 first in time. Scan inputs of chains 0
-                                                to 7 in test mode
-``fe_wob[7:0]``    in   IOPadIn       clk_fe    Wobble sample, signed. Scan inputs of chains 8 to 15 in
-                                                test mode
-``fe_lpp``         in   IOPadIn       clk_fe    Land pre-pit flag of the sample
-``hc_clk``         in   IOPadIn       clk_hc    Command clock, 25 MHz (40 ns), asynchronous to clk
-``hc_rst_n``       in   IOPadIn       async     Command receiver reset, active low
-``hc_valid``       in   IOPadIn       clk_hc    Command nibble valid
-``hc_data[3:0]``   in   IOPadIn       clk_hc    Command nibble
-``ho_clk``         out  IOPadOut16mA  clk_ho    Forwarded host clock, clk divided by 2 (53 MHz)
-``ho_valid``       out  IOPadOut16mA  clk_ho    Transfer valid
-``ho_start``       out  IOPadOut16mA  clk_ho    First transfer of a packet
-``ho_data[15:0]``  out  IOPadOut16mA  clk_ho    Transfer data. Scan outputs of chains 0 to 15 in test mode
-=================  ===  ============  ========  ==========================================================
+=================  ===  ===================  ========  ===================================================
+Port               Dir  Pad cell             Clock     Description
+=================  ===  ===================  ========  ===================================================
+``clk``            in   sg13g2_IOPadIn       clk_core  Core clock, 106 MHz (9.433 ns)
+``rst_n``          in   sg13g2_IOPadIn       async     Chip reset, active low
+``test_mode``      in   sg13g2_IOPadIn       static    Test mode: scan outputs on ho_data, synchronizers
+                                                       bypassed, clk_div replaced by clk
+``scan_en``        in   sg13g2_IOPadIn       static    Scan enable, also the test enable of every clock
+                                                       gate
+``fe_clk``         in   sg13g2_IOPadIn       clk_fe    Front-end clock, period at least 19.1 ns,
+                                                       asynchronous to clk
+``fe_bits[7:0]``   in   sg13g2_IOPadIn       clk_fe    Channel bits, bit 7 first in time. Scan inputs of
+                                                       chains 0 to 7 in test mode
+``fe_wob[7:0]``    in   sg13g2_IOPadIn       clk_fe    Wobble sample, signed. Scan inputs of chains 8 to
+                                                       15 in test mode
+``fe_lpp``         in   sg13g2_IOPadIn       clk_fe    Land pre-pit flag of the sample
+``hc_clk``         in   sg13g2_IOPadIn       clk_hc    Command clock, 25 MHz (40 ns), asynchronous to clk
+``hc_rst_n``       in   sg13g2_IOPadIn       async     Command receiver reset, active low
+``hc_valid``       in   sg13g2_IOPadIn       clk_hc    Command nibble valid
+``hc_data[3:0]``   in   sg13g2_IOPadIn       clk_hc    Command nibble
+``ho_clk``         out  sg13g2_IOPadOut16mA  clk_ho    Forwarded host clock, clk divided by 2 (53 MHz)
+``ho_valid``       out  sg13g2_IOPadOut16mA  clk_ho    Transfer valid
+``ho_start``       out  sg13g2_IOPadOut16mA  clk_ho    First transfer of a packet
+``ho_data[15:0]``  out  sg13g2_IOPadOut16mA  clk_ho    Transfer data. Scan outputs of chains 0 to 15 in
+                                                       test mode
+=================  ===  ===================  ========  ===================================================
 
 ``test_mode`` and ``scan_en`` are tied low in functional use. In test mode the scan chains take their inputs
 from ``fe_bits`` and ``fe_wob`` and drive ``ho_data`` through the scan output muxes.

@@ -62,13 +62,14 @@ Total                                                     Including 68 pads, 10 
 
 The plan counts cells before scan, clock tree and repair. The first synthesis gives 24,096 cells, of which
 24,018 are standard cells with 0.383 mm2 of area. The sync search and the EFMPlus decoder came out well under
-their plan. The clock tree, scan, repair and the
-hold cells at the macro pins are expected to add 2,000 to 4,000 cells.
+their plan. Placement adds the scan enable tree, repair buffers and tie cells for the flops without reset,
+and gives 30,945 cells before the clock tree and the hold repair at the macro pins.
 
 The FIR tap count is the sizing parameter. 16 taps are planned and 12 to 24 are accepted, set after the
 first synthesis to bring the placed count nearest 31,000. One tap costs about 310 cells (4,000 um2), and
-synthesis gives 22,945 cells at 12 taps, 24,096 at 16, 25,358 at 20 and 26,682 at 24. Function is neither
-padded nor cut to reach the figure.
+synthesis gives 22,945 cells at 12 taps, 24,096 at 16, 25,358 at 20 and 26,682 at 24. At 16 taps the
+placed count is 30,945, while 14 taps would give about 30,300 and 18 about 31,600, so the tap count stays at
+16. Function is neither padded nor cut to reach the figure.
 
 1.2 Timing loops
 ----------------
@@ -174,7 +175,7 @@ rules as the generated code.
 The wobble formats of section 5 follow the structure of the address channels of ECMA-349 "Data Interchange
 on 120 mm and 80 mm Optical Disk using +R Format" (ADIP) and ECMA-359 "80 mm and 120 mm DVD Recordable Disk
 (DVD-R)" (land pre-pits). The address words carry the project's own CRC-16 check instead of the error
-correction codes of those standards.
+correction codes of those standards, so the address words of a written disc fail the check.
 
 3 Data path
 ===========
@@ -437,14 +438,15 @@ Word time at 16x        0.370 ms                          0.185 ms
 Integral limit F / 64   65,536 (1.56 % of F)              11,275 (1.56 % of F)
 ======================  ================================  ====================================
 
-On +R, wobbles 0 to 7 of a unit carry its symbol as polarities relative to the monotone wobble (N normal,
-I inverted). The sync unit is I I I I N N N N, data 0 is I N N N N N I I and data 1 is I N N N I I N N, and
-wobbles 8 to 92 are monotone. Without lock, the polarities of the last nine wobbles (the wobble before
-wobble 0, then wobbles 0 to 7) are compared with the three patterns after each wobble, and an exact match
-locks the unit counter. Locked, the symbol is decided at wobble 7 from the integrals. The unit is a sync if
-the sum over wobbles 1 to 3 is negative, and otherwise data with bit 1 if wobbles 4 and 5 less wobbles 6 and
-7 sum to a negative value. A unit whose eight polarities differ from the pattern of its symbol in more than
-2 places counts a miss, and the fourth bad unit in a row unlocks the counter.
+On +R, wobbles 0 to 7 of a unit carry its symbol as polarities relative to the monotone wobble (N normal, I
+inverted). The sync unit is I I I I N N N N, data 0 is I N N N N N I I and data 1 is I N N N I I N N, and
+wobbles 8 to 92 are monotone. Without lock, the polarities of the last nine wobbles (the wobble before wobble
+0, then wobbles 0 to 7) are compared with the three patterns after each wobble, and an exact match locks the
+unit counter. Locked, the symbol is decided at wobble 7 from the integrals. The unit is a sync if the sum over
+wobbles 1 to 3 is negative, and otherwise data with bit 1 if wobbles 4 and 5 less wobbles 6 and 7 sum to a
+negative value. Both comparisons are strict, so a sum of exactly zero gives data and bit 0. A unit whose eight
+polarities differ from the pattern of its symbol in more than 2 places counts a miss, and the fourth bad unit
+in a row unlocks the counter.
 
 On -R, the pre-pit bits b2 b1 b0 sit at wobbles 0, 1 and 2 of a frame. A wobble has a pre-pit if ``fe_lpp``
 is 1 in any of its samples, delayed by TAPS / 2 samples to line up with the filter. The bits 1 1 1 are the
@@ -464,9 +466,9 @@ selected decoder is not locked.
 
 The checker keeps a flywheel. A good word takes the received address and aux and clears the fly count. A bad
 word while the fly count is at most 8 predicts the last address plus one, keeps aux and counts the fly count
-up. A bad word with a higher fly count reports the received fields unchecked. The fly count saturates at 15 and is 15 after reset, and valid
-means a fly count of at most 8. One address event is made per completed word, in the cycle after step
-B(n+4) of the last sample n of its last wobble.
+up. A bad word with a higher fly count reports the received fields unchecked. The fly count saturates at 15
+and is 15 after reset, and valid means a fly count of at most 8. One address event is made per completed word,
+in the cycle after step B(n+4) of the last sample n of its last wobble.
 
 5.5 Performance
 ---------------
@@ -609,16 +611,17 @@ selects are buffered and repaired. The scan input paths are cut outside shift mo
 ============
 
 The core takes 4 channel bits per cycle, 424 Mb/s at 106 MHz. The largest offered rate is 418.56 Mb/s
-(16 x 26.16 Mb/s), a front-end clock of 52.32 MHz with 8 bits per edge. The core is therefore idle for at
-least 1 - 418.56 / 424 = 1.28 % of its cycles at the largest rate. The sustained workload drives ``fe_clk``
-at 19.1 ns (418.85 Mb/s), which leaves an idle share of 1.21 %, against a required minimum of 1 %.
+(16 x 26.16 Mb/s), a front-end clock of 52.32 MHz (19.113 ns) with 8 bits per edge. The core takes one word
+in two cycles, so it is idle for at least 1 - 2 x 9.433 / 19.113 = 1.29 % of its cycles at that rate. The
+sustained workload drives ``fe_clk`` at 19.1 ns (418.85 Mb/s), which leaves an idle share of 1.23 % against
+a required minimum of 1 %. The testbench measured 418.85 Mb/s over 283 whole frames between two sync codes
+1.005 ms apart, and an idle share of 1.22 %.
 
 The FIFO is read faster than it is written, so it runs near empty. A word written on clk_fe is seen by the
 core after the write pointer synchronizer (at most 3 core cycles), and is popped within 2 further cycles.
 The write side sees the pop after the read pointer synchronizer (at most 3 fe_clk cycles), so it counts at
 most about 6 entries in use, within the 8 entries of the FIFO. The units behind the FIFO never stall. On the
-unit testbench at 19.1 ns over 20,000 words the FIFO never held more than 2 words and the idle share was
-1.2 %.
+unit testbench at 19.1 ns over 20,000 words the FIFO never held more than 2 words.
 
 The frame buffer writes about one word every 33 cycles and the host reads one word every 8 cycles while it
 drains. A block fills in 16 x 26 x 1488 bits / 418.56 Mb/s = 1.479 ms. A row packet takes 97 transfers and at
@@ -736,8 +739,8 @@ west to the host pads on the east edge.
 
 Utilization is counted as standard cells and macros over the L, which is the core box less the reserved
 corner. The ten macros take 10 x 784.48 um x 336.46 um = 2.639 mm2. After placement at 16 FIR taps the design
-has 31,208 standard cells with 0.511 mm2 (including scan flops, 1,293 tie cells of the flops without reset
-and 847 repair buffers). At 53 % the L must be (2.639 + 0.511) / 0.53 = 5.94 mm2.
+has 30,945 standard cells with 0.505 mm2, scan flops, tie cells and repair buffers included. At 53 % the L
+must be (2.639 + 0.505) / 0.53 = 5.93 mm2.
 
 The IO rows stand 140 um inside the die edge and the pads are 180 um deep, so the pad ring ends 320 um inside
 the die edge. The core box keeps 40 um more for the supply ring, so its edge E is the die edge less 0.72 mm.
@@ -790,13 +793,14 @@ so they follow a change of the die.
 11.3 Bands
 ----------
 
-The front-end capture is held in a 300 um x 300 um region at the south-west core corner, next to its pads,
-and the host output flops in a 60 um strip along the east core edge. The wobble channel and the sync search
-sit in the south band below the comb, west of the centre, and the EFMPlus decoder in the middle comb channel.
-The command port, clocks and resets, status and host link sit in the south-east band, and the frame buffer
-control and write pipeline in the channels of the east arm. The SRAM pin registers and capture flops stand in
-the comb and east-arm channels at the macro pins, and the BIST spreads along the macros. Only these two
-regions are given. A region for the decode units below the comb cost 1.9 ns of slack and was dropped.
+The front-end capture is held in a 300 um x 300 um region at the south-west core corner, next to its pads, and
+the host output flops in a 60 um strip along the east core edge. The wobble channel and the sync search sit in
+the south band below the comb, west of the centre, and the EFMPlus decoder in the middle comb channel. The
+command port, clocks and resets, status and host link sit in the south-east band, and the frame buffer control
+and write pipeline in the channels of the east arm. The SRAM pin registers and capture flops stand in the comb
+and east-arm channels at the macro pins, and the BIST spreads along the macros. Only the front-end and host
+output regions are fixed, and the placer puts the other units. A region for the decode units below the comb
+cost 1.9 ns of slack and was dropped.
 
 The SRAMs draw little current in the sustained workload, and the inside corner of the L is the point
 farthest from any supply pad. Placing the memories there and the busy logic next to the pads keeps the
@@ -805,13 +809,13 @@ worst drop low.
 12 Power grid
 =============
 
-TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring around the L and a mesh over
-it, fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. The grid
-tool rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes
-each ring along the two inner edges of the L at the same distance from the core, with vias wherever the new
-edges cross straps of their own net.
-The mesh straps are 4 um wide at a pitch of 75.6 um on both layers. Standard-cell rails are on Metal1 and
-reach TopMetal1 through via stacks. Signals route on Metal1 to TopMetal1.
+TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring around the L and a mesh over it,
+fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. The grid tool
+rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes each
+ring along the two inner edges of the L at the same distance from the core, with vias wherever the new edges
+cross straps of their own net. The mesh straps are 4 um wide at a pitch of 75.6 um on both layers.
+Standard-cell rails are on Metal1 and reach TopMetal1 through via stacks. Signals route on Metal1 to
+TopMetal1.
 
 The supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 bars along the short side of the
 macro. On the three unrotated macros they run vertically, and Metal5 straps (3 um at 30 um) cross them.
@@ -822,8 +826,10 @@ with stacked vias down to Metal4.
 The limit is a static drop of 2 % (24 mV of 1.2 V) per rail at 1.25 times the power of the sustained
 workload. Static drop scales with current, so at the power of the workload itself the limit is 24 mV / 1.25
 = 19.2 mV, or 1.6 %, and sign-off holds the workload to that figure. The first estimate of core power in the
-workload is 30 mW (25 mA at 1.2 V). Hot spots are cleared with straps, vias and spread clock buffers, and
-the IR map is kept before and after each fix.
+workload was 30 mW (25 mA at 1.2 V). A trial clock tree and routing of the placed design gave 23.2 mW in the
+workload and a worst drop of 3.56 mV on VDD and 2.69 mV on VSS, which is 4.45 mV (0.37 %) on VDD at 1.25
+times that power. The worst spot lies in the south arm, where the decode units switch. Hot spots are cleared
+with straps, vias and spread clock buffers, and the IR map is kept before and after each fix.
 
 13 Clock plan
 =============
@@ -839,14 +845,15 @@ cells in front of its head pin, within 0.04 ns. Clock buffers keep a free site o
 their switching current spreads over more rail.
 
 The clock pins ``A_CLK`` and ``A_BIST_CLK`` of each SRAM hang on a buffer of their own at its pin edge, fed
-from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of
-hold on ``A_DIN`` and ``A_ADDR`` at the slow corner. With the lead, the second write stage and the BIST
-drivers launch after the macro edge, so 0.3 ns of the hold is covered by the clock and the rest by delay
-cells, which are repaired at the fast corner with 0.1 ns of extra margin on the SRAM inputs, since their
-hold requirement rises steeply with the input slew. The read capture flops stay on the register tree, so
-read data gain the same 0.3 ns. The write path
-from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.3 ns. The offset
-counts against the skew target, so the tree variation must stay within 0.6 - 0.3 = 0.3 ns.
+from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of hold on
+``A_DIN`` and ``A_ADDR`` at the slow corner. With the lead, the second write stage and the BIST drivers launch
+after the macro edge, so 0.3 ns of the hold is covered by the clock and the rest by delay cells, which are
+repaired at the fast corner with 0.1 ns of extra margin on the SRAM inputs, since their hold requirement rises
+steeply with the input slew. The read capture flops stay on the register tree, so read data gain the same 0.3
+ns. The write path from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.3
+ns. The offset counts against the skew target, so the tree variation must stay within 0.6 - 0.3 = 0.3 ns. A
+trial tree on the placed design gave 0.15 ns of skew over the clk_core registers and 3.03 ns of insertion from
+the ``clk`` port at the slow corner, with the SRAM clock pins 0.35 ns ahead on average.
 
 ``ho_clk`` is driven from the output of the test clock mux through its own buffer, ahead of the clk_div
 tree. The output flops launch ``ho_data``, ``ho_valid`` and ``ho_start`` on the rising clk_div edge, and the
@@ -868,7 +875,7 @@ The targets are listed below.
 ==========================  ==============================================  ================================
 Item                        Target                                          Plan
 ==========================  ==============================================  ================================
-Core period                 9.433 ns at the slow corner                     +0.475 ns after placement with
+Core period                 9.433 ns at the slow corner                     +0.51 ns after placement with
                                                                             ideal clocks
 Setup uncertainty           3 % of each period                              0.283 ns on clk_core
 Hold uncertainty            50 ps, slow and fast corners                    All clocks
@@ -883,6 +890,6 @@ Insertion delay             3.5 ns from the ``clk`` pad                     Trun
 Static IR drop              2 % (24 mV) per rail at 1.25 x workload power   1.6 % at workload power
 Utilization                 53 % over the L                                 Die 3.55 mm, 53.5 % after
                                                                             placement
-Placed cells                about 31,000                                    31,208 after placement at 16
+Placed cells                about 31,000                                    30,945 after placement at 16
                                                                             FIR taps (12 to 24 accepted)
 ==========================  ==============================================  ================================
