@@ -17,12 +17,16 @@ set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# The budgets count from the clock's edge at its pin, as the port timing of a
+# pad ring does: the front-end and command clocks at their input pads and the
+# host clock at ho_clk, where the controller sees it.
+
 # ----------------------------------------------------------------------------
 # Front-end inputs
 # ----------------------------------------------------------------------------
 
 set fe_inputs [get_ports {fe_bits[*] fe_wob[*] fe_lpp}]
-set outside   [at_mean_arrival clk_fe]
+set outside   [list -clock clk_fe]
 set_input_delay {*}$outside -max $fe_input_max $fe_inputs
 set_input_delay {*}$outside -min $fe_input_min $fe_inputs
 
@@ -31,7 +35,7 @@ set_input_delay {*}$outside -min $fe_input_min $fe_inputs
 # ----------------------------------------------------------------------------
 
 set hc_inputs [get_ports {hc_valid hc_data[*]}]
-set outside   [at_mean_arrival clk_hc]
+set outside   [list -clock clk_hc]
 set_input_delay {*}$outside -max $hc_input_max $hc_inputs
 set_input_delay {*}$outside -min $hc_input_min $hc_inputs
 
@@ -40,7 +44,7 @@ set_input_delay {*}$outside -min $hc_input_min $hc_inputs
 # ----------------------------------------------------------------------------
 
 set ho_outputs [get_ports {ho_valid ho_start ho_data[*]}]
-set outside    [at_mean_arrival clk_ho]
+set outside    [list -clock clk_ho]
 set_output_delay {*}$outside -max $ho_output_max $ho_outputs
 set_output_delay {*}$outside -min $ho_output_min $ho_outputs
 

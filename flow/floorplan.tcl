@@ -95,6 +95,25 @@ place_bondpad -bond $bondpad_master $pad_insts -offset [list 5.0 [expr {-$bondpa
 remove_io_rows
 global_connect
 
+# Signal ports take the bond pad's TopMetal1, since signals end there; the
+# supply ports stay on TopMetal2 with the grid.
+set signal_pin_layer [[ord::get_db_tech] findLayer $top_signal_layer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+    }
+    foreach box $boxes {
+      odb::dbBox_create $bpin $signal_pin_layer {*}$box
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Reserved corner
 # ----------------------------------------------------------------------------

@@ -91,6 +91,7 @@ set track_pitches {
 }
 
 set signal_layers     Metal1-TopMetal1
+set top_signal_layer  TopMetal1
 set grid_layers       {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -120,6 +120,8 @@ reason = "scan flops and chains are inserted after the floorplan; functional mod
 name = "bondpad_70x70"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib  = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings (shift only moves the chains and is not searched)

@@ -1,0 +1,606 @@
+# ============================================================================
+# cts.tcl   Clock trunk, trees, SRAM branch and repair after the tree
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
+  source $::env(LAYOUT_OVERRIDES)
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner and setup at the slow one in the same
+# session, so every view is read twice.
+set fast_lib_files [lmap lib $slow_lib_files {
+  string map [list ${sram_master}_slow_1p08V_125C ${sram_master}_fast_1p32V_m55C \
+                   slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C \
+                   slow_1p08V_125C fast_1p32V_m40C] $lib
+}]
+
+define_corners slow fast
+foreach lef_file $lef_files {
+  read_lef $lef_file
+}
+foreach slow_lib $slow_lib_files fast_lib $fast_lib_files {
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner fast $fast_lib
+}
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
+
+read_db $::env(LAYOUT_IN)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set trunk_buffer      sg13g2_buf_8
+set tap_buffer        sg13g2_buf_4
+set coarse_delay      sg13g2_dlygate4sd3_1
+set fine_delay        sg13g2_buf_2
+set coarse_step       0.80
+set fine_step         0.10
+set trunk_hop         350.0
+set trunk_weight      0.5
+set tap_sinks         160
+set leaf_fanout       8
+set trunk_fanout      8
+set sram_lead         0.30
+set balance_tolerance 0.04
+set balance_rounds    3
+set hold_margin       0.03
+set sram_hold_margin  0.10
+set clock_padding     1
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The timer prints names without the escapes of the database.
+proc iterm_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Timer pins of a list of odb pins, matched by full name
+proc sta_pins {iterms} {
+  set wanted [dict create]
+  set nets {}
+  foreach iterm $iterms {
+    dict set wanted [iterm_name $iterm] 1
+    lappend nets [[$iterm getNet] getName]
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [lsort -unique $nets]]] {
+    if {[dict exists $wanted [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [dict size $wanted]} {
+    error "found [llength $pins] of [dict size $wanted] pins in the timer"
+  }
+  return $pins
+}
+
+# Splits points {key x y ...} into count groups of nearly equal size by
+# halving along the longer side of their box.
+proc split_points {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach {key x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -stride 3 -index $axis -integer $points]
+  set low_count [expr {$count / 2}]
+  set cut [expr {3 * round([llength $points] / 3 * double($low_count) / $count)}]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+                 [split_points [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+# Inserts a buffer in front of the given pins and returns its instance. The
+# tool may append a number to the names given. Buffer and net take different
+# names, since a netlist reader refuses a cell named like a net.
+proc buffer_pins {master iterms name location} {
+  lassign $location x y
+  set inst [insert_buffer -buffer_cell $master -load_pins [sta_pins $iterms] \
+              -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+              -buffer_name $name -net_name ${name}_net]
+  return [$::block findInst [get_full_name $inst]]
+}
+
+# Mean clock arrival of a pin list at the slow corner, midway between the
+# early and late reading of the rising edge.
+proc mean_latency {pins clock} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no arrival of $clock at [get_full_name [lindex $pins 0]] and the rest of its group"
+  }
+  return [expr {$sum / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock sources
+# ----------------------------------------------------------------------------
+
+set core_pad   [$block findInst u_pad_clk]
+set core_root  [[$core_pad findITerm p2c] getNet]
+set ho_port    [[$block findInst u_pad_ho_clk] findITerm c2p]
+set div_net    [$ho_port getNet]
+set div_mux    [[driver_of $div_net] getInst]
+set core_box   [$block getCoreArea]
+
+# The trunk's root stands in the core right inside the clk pad.
+lassign [centre_of [$core_pad findITerm p2c]] root_x root_y
+set root_y     [expr {max($root_y, [$core_box yMin] + 20 * $dbu)}]
+set root_point [list $root_x $root_y]
+
+# Loads of a clock net, split into registers, clock gates and macros; the
+# loads behind each gate are its own registers.
+proc clock_loads {net} {
+  set loads [dict create registers {} gates {} macros {} other {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      dict lappend loads macros $iterm
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
+      dict lappend loads gates $iterm
+    } elseif {[$master findMTerm CLK] ne "NULL"} {
+      dict lappend loads registers $iterm
+    } else {
+      dict lappend loads other $iterm
+    }
+  }
+  return $loads
+}
+
+proc gated_registers {gate_iterm} {
+  set net [[[$gate_iterm getInst] findITerm GCLK] getNet]
+  return [dict get [clock_loads $net] registers]
+}
+
+# ----------------------------------------------------------------------------
+# Host clock output
+# ----------------------------------------------------------------------------
+
+# ho_clk leaves the test clock mux on a buffer of its own, ahead of the
+# clk_div tree, so that the host data trail it at the pads by the tree and
+# the registers' clock-to-output.
+set mux_point  [centre_of [$div_mux findITerm X]]
+set ho_driver  [buffer_pins $trunk_buffer [list $ho_port] ho_clk_driver $mux_point]
+set_dont_touch [get_cells [$ho_driver getName]]
+
+# ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+
+# Each group is a set of registers or macro clock pins whose clock arrives
+# through one head pin; the balancing below adds delay in front of that pin.
+# Group entries: name, clock, head pin, sink pins, and the lead by which the
+# group is to arrive ahead of the registers.
+set groups {}
+set clock_nets {}
+
+# clk_core: registers in compact taps of about tap_sinks, one group for
+# each clock gate, and the SRAM branch.
+set core_loads [clock_loads $core_root]
+set points {}
+foreach iterm [dict get $core_loads registers] {
+  lassign [centre_of $iterm] x y
+  lappend points $iterm $x $y
+}
+set tap_count [expr {max(1, ([llength $points] / 3 + $tap_sinks - 1) / $tap_sinks)}]
+set taps {}
+set index 0
+foreach group [split_points $points $tap_count] {
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm x y} $group {
+    lappend iterms $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set size [llength $iterms]
+  set centre [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  set tap [buffer_pins $tap_buffer $iterms clk_tap_$index $centre]
+  lappend taps $tap $centre
+  lappend groups [list clk_tap_$index clk_core [$tap findITerm A] $iterms 0.0]
+  lappend clock_nets [[[$tap findITerm X] getNet] getName]
+  incr index
+}
+
+set core_gates [dict get $core_loads gates]
+foreach iterm $core_gates {
+  lappend groups [list [[$iterm getInst] getName] clk_core $iterm [gated_registers $iterm] 0.0]
+  lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+
+# Each SRAM's A_CLK and A_BIST_CLK hang on a buffer of their own at its pin
+# edge, fed from the trunk and set sram_lead ahead of the registers once the
+# trees stand.
+set sram_pins  [dict get $core_loads macros]
+set sram_heads {}
+foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+  set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+  regexp $sram_index_pattern [$inst getName] -> index
+  set head [buffer_pins $tap_buffer $pins clk_sram_$index [centre_of [lindex $pins 0]]]
+  lappend sram_heads [$head findITerm A]
+  lappend groups [list clk_sram_$index clk_core [$head findITerm A] $pins $sram_lead]
+}
+
+# clk_fe, clk_hc and clk_div: registers of the root net as one group behind
+# a head buffer at the root's driver, and one group for each clock gate.
+foreach {clock root} [list \
+    clk_fe  [[[$block findInst u_pad_fe_clk] findITerm p2c] getNet] \
+    clk_hc  [[[$block findInst u_pad_hc_clk] findITerm p2c] getNet] \
+    clk_div $div_net] {
+  set loads [clock_loads $root]
+  set iterms [dict get $loads registers]
+  set head [buffer_pins $tap_buffer $iterms ${clock}_registers [centre_of [driver_of $root]]]
+  lappend groups [list ${clock}_registers $clock [$head findITerm A] $iterms 0.0]
+  lappend clock_nets [[[$head findITerm X] getNet] getName]
+  foreach iterm [dict get $loads gates] {
+    lappend groups [list [[$iterm getInst] getName] $clock $iterm [gated_registers $iterm] 0.0]
+    lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Core trunk
+# ----------------------------------------------------------------------------
+
+# The trunk starts at a root buffer beside the clk pad and joins the tap
+# centres by a tree that weighs wire against the way from the root (Prim and
+# Dijkstra, trunk_weight), so it runs along the L without long detours. A
+# node is a trunk buffer, which drives the next nodes and a branch buffer
+# beside it; the branch feeds the tap and the clock gates, SRAMs and other
+# loads nearest to it. Hops longer than trunk_hop get repeaters on a path
+# that turns its corner inside the L.
+set cut_x2    [expr {round(($reserved_x + $l_gap) * $dbu)}]
+set cut_y1    [expr {round(($reserved_y - $l_gap) * $dbu)}]
+
+proc outside_l {x y} {
+  expr {$x < $::cut_x2 && $y > $::cut_y1}
+}
+
+set nodes [list root $root_point]
+foreach {tap centre} $taps {
+  lappend nodes [$tap getName] $centre
+}
+set reach  [dict create root 0]
+set parent [dict create]
+while {[dict size $reach] < [llength $nodes] / 2} {
+  set best {}
+  foreach {name point} $nodes {
+    if {[dict exists $reach $name]} {
+      continue
+    }
+    lassign $point x y
+    dict for {other way} $reach {
+      lassign [dict get $nodes $other] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      set cost [expr {$trunk_weight * $way + $distance}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $name $other [expr {$way + $distance}]]
+      }
+    }
+  }
+  lassign $best cost name other way
+  dict set reach $name $way
+  dict set parent $name $other
+}
+
+proc add_buffer {master name location input} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  lappend ::trunk_cells $buffer
+  return $net
+}
+
+proc place_repeaters {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set corner [list $x2 $y1]
+  if {[outside_l $x2 $y1]} {
+    set corner [list $x1 $y2]
+  }
+  set points {}
+  set step [expr {round($::trunk_hop * $::dbu)}]
+  set travelled 0
+  foreach {a b} [list $from $corner $corner $to] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    for {set at [expr {$step - $travelled}]} {$at < $length} {incr at $step} {
+      set share [expr {double($at) / $length}]
+      lappend points [list [expr {round($ax + $share * ($bx - $ax))}] [expr {round($ay + $share * ($by - $ay))}]]
+    }
+    set travelled [expr {($travelled + $length) % $step}]
+  }
+  return $points
+}
+
+# Nodes in the order of their way from the root, so that each parent stands
+set trunk_cells {}
+set trunk_net   [dict create]
+set branch_net  [dict create]
+set branch_load [dict create]
+set repeater    0
+foreach name [lsort -command {apply {{a b} {
+    expr {[dict get $::reach $a] < [dict get $::reach $b] ? -1 : [dict get $::reach $a] > [dict get $::reach $b]}
+  }}} [dict keys $reach]] {
+  set point [dict get $nodes $name]
+  if {$name eq "root"} {
+    set source $core_root
+  } else {
+    set source [dict get $trunk_net [dict get $parent $name]]
+    foreach location [place_repeaters [dict get $nodes [dict get $parent $name]] $point] {
+      set source [add_buffer $trunk_buffer clk_trunk_repeater_$repeater $location $source]
+      incr repeater
+    }
+  }
+  dict set trunk_net  $name [add_buffer $trunk_buffer clk_trunk_$name $point $source]
+  dict set branch_net $name [add_buffer $trunk_buffer clk_branch_$name $point [dict get $trunk_net $name]]
+  dict set branch_load $name 0
+}
+
+foreach {tap centre} $taps {
+  set iterm [$tap findITerm A]
+  $iterm disconnect
+  $iterm connect [dict get $branch_net [$tap getName]]
+  dict incr branch_load [$tap getName]
+}
+
+proc attach_to_trunk {iterm} {
+  lassign [centre_of $iterm] x y
+  set best {}
+  foreach {name point} $::nodes {
+    if {[dict get $::branch_load $name] >= $::trunk_fanout} {
+      continue
+    }
+    lassign $point nx ny
+    set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $name]
+    }
+  }
+  set name [lindex $best 1]
+  $iterm disconnect
+  $iterm connect [dict get $::branch_net $name]
+  dict incr ::branch_load $name
+}
+
+foreach iterm $core_gates {
+  attach_to_trunk $iterm
+}
+foreach iterm $sram_heads {
+  attach_to_trunk $iterm
+}
+foreach iterm [dict get $core_loads other] {
+  attach_to_trunk $iterm
+}
+
+# A trunk node that no tap or load chose keeps no branch buffer
+foreach name [dict keys $branch_load] {
+  if {[dict get $branch_load $name] > 0} {
+    continue
+  }
+  set buffer [$block findInst clk_branch_$name]
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $buffer]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy [dict get $branch_net $name]
+}
+
+set leftover [llength [$core_root getITerms]]
+if {$leftover != 2} {
+  error "clk pad net keeps [expr {$leftover - 1}] loads beside the trunk root"
+}
+foreach buffer $trunk_cells {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+global_connect
+detailed_placement
+
+puts [format "trunk: %d taps, %d buffers, %d of them repeaters" [expr {[llength $taps] / 2}] [llength $trunk_cells] $repeater]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $leaf_fanout
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Every group of a clock is brought to the latest one by delay cells in
+# front of its head pin, the SRAM groups to sram_lead ahead of it. The first
+# round closes most of each gap with coarse cells, later rounds add fine ones.
+set added [dict create]
+set delay_cells {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set latency [dict create]
+  set target  [dict create]
+  foreach entry $groups {
+    lassign $entry name clock head sinks lead
+    set value [mean_latency [sta_pins $sinks] $clock]
+    dict set latency $name $value
+    if {![dict exists $target $clock] || $value + $lead > [dict get $target $clock]} {
+      dict set target $clock [expr {$value + $lead}]
+    }
+  }
+
+  if {$round == 0} {
+    set natural $latency
+  }
+
+  set delayed 0
+  set index 0
+  foreach entry $groups {
+    lassign $entry name clock head sinks lead
+    set deficit [expr {[dict get $target $clock] - $lead - [dict get $latency $name]}]
+    set coarse 0
+    if {$round == 0} {
+      set coarse [expr {int(floor($deficit / $coarse_step))}]
+    }
+    set fine [expr {int(floor(($deficit - $coarse * $coarse_step + $balance_tolerance / 2) / $fine_step))}]
+    if {$deficit < $balance_tolerance || $coarse + $fine < 1} {
+      incr index
+      continue
+    }
+    set location [centre_of $head]
+    foreach {master count} [list $fine_delay $fine $coarse_delay $coarse] {
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [buffer_pins $master [list $head] clk_delay_[llength $delay_cells] $location]
+        lappend delay_cells [$buffer getName]
+        set head [$buffer findITerm A]
+      }
+    }
+    dict incr added $name [expr {$coarse + $fine}]
+    lset groups $index 2 $head
+    incr delayed
+    incr index
+  }
+  puts [format "balance round %d: %d groups delayed" $round $delayed]
+  if {$delayed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+if {[llength $delay_cells] > 0} {
+  set_dont_touch [get_cells $delay_cells]
+}
+
+set report [open $reports/clock_groups.rpt w]
+puts $report [format "%-60s %-8s %6s %8s %8s %6s" group clock sinks natural latency delays]
+foreach entry $groups {
+  lassign $entry name clock head sinks
+  puts $report [format "%-60s %-8s %6d %8.3f %8.3f %6d" $name $clock [llength $sinks] [dict get $natural $name] \
+    [mean_latency [sta_pins $sinks] $clock] [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clk* [$inst getName]] || [string match ho_clk* [$inst getName]]} {
+    lappend clock_buffers [$inst getName]
+  }
+}
+
+# Clock buffers switch every cycle, so each keeps a free site on either side
+# and the tree's current spreads over more rail.
+set_placement_padding -instances [get_cells $clock_buffers] -left $clock_padding -right $clock_padding
+
+repair_timing -setup -setup_margin 0.0
+# The SRAM inputs get more hold margin than the rest, as their hold
+# requirement is steep in the input slew: the clock pins carry a larger hold
+# uncertainty for the repair alone.
+set sram_uncertainty [expr {0.05 + $sram_hold_margin - $hold_margin}]
+set_clock_uncertainty -hold $sram_uncertainty [sta_pins $sram_pins]
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 [sta_pins $sram_pins]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_clock_latency -scenes slow > $reports/cts_latency_slow.rpt
+report_clock_latency -scenes fast > $reports/cts_latency_fast.rpt
+report_clock_skew -scenes slow > $reports/cts_skew_slow.rpt
+report_clock_skew -scenes fast -hold > $reports/cts_skew_fast.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 3 > $reports/cts_hold.rpt
+
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    incr cell_count
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+set figures [list \
+  wns_slow_ns    [sta::format_time [sta::worst_slack_cmd max] 3] \
+  tns_slow_ns    [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+  hold_ns        [sta::format_time [sta::worst_slack_cmd min] 3] \
+  cells          $cell_count \
+  cell_area_um2  [format %.0f $cell_area] \
+  clock_cells    [llength $clock_buffers] \
+  delay_buffers  [tcl::mathop::+ 0 {*}[dict values $added]]]
+write_db $::env(LAYOUT_OUT)
+
+# scan_en is static around every capture edge, yet its budget counts from
+# the core clock's tree and crosses to clk_fe and clk_hc under the bound of
+# one core period. Slack is read once more without it; the exception serves
+# this report alone.
+set_false_path -from [get_ports scan_en]
+lappend figures \
+  wns_no_scan_ns [sta::format_time [sta::worst_slack_cmd max] 3] \
+  tns_no_scan_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]
+
+set summary [open $reports/cts_summary.rpt w]
+foreach {label value} $figures {
+  puts $summary [format "%-16s %s" $label $value]
+  puts [format "cts: %-16s %s" $label $value]
+}
+close $summary
