@@ -77,6 +77,27 @@ proc centre_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Whether a register's clock comes through the test clock mux (clk_div)
+proc behind_clock_mux {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq {}} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+      return 0
+    }
+    set input [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return 0
+}
+
 # Clock source of a register, traced back through buffers, clock gates and
 # the test clock mux (test_mode selects A1, the core clock) to an input pad.
 proc clock_pad {net} {
@@ -283,6 +304,20 @@ foreach entry $groups {
   set last [lindex $order $position]
   set order [lreplace $order $position $position]
   lappend order $last
+
+  # Registers behind the test clock mux go last. Their tree is shorter than
+  # the core tree, so a link from one of them into a core register would
+  # miss hold in shift; the links into them and on to the scan output do not.
+  set ahead  {}
+  set behind {}
+  foreach inst $order {
+    if {[behind_clock_mux $inst]} {
+      lappend behind $inst
+    } else {
+      lappend ahead $inst
+    }
+  }
+  set order [concat $ahead $behind]
 
   set previous [[lindex $chain_in $chain] getNet]
   lassign [centre_of [lindex $chain_in $chain]] px py
