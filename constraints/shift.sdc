@@ -13,11 +13,12 @@ set hc_period     40.0
 
 # Port budgets
 # Scan data enter on fe_bits and fe_wob and leave on ho_data; the tester
-# keeps 16 ns of each 40 ns cycle on either side.
+# keeps 16 ns of each 40 ns cycle on either side, and holds its inputs 4 ns
+# past the clock edge, more than the core tree's insertion at the chain heads.
 set fe_input_max  16.0
-set fe_input_min  0.0
+set fe_input_min  4.0
 set hc_input_max  16.0
-set hc_input_min  0.0
+set hc_input_min  4.0
 set ho_output_max 16.0
 set ho_output_min 0.0
 

@@ -74,7 +74,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 # Board load and shift-mode budgets, which the specification leaves to the
 # implementation: 5 pF is about 2 pF of trace and 3 pF of controller input;
-# shift gives each side 16 ns of the 40 ns test cycle
+# shift gives each side 16 ns of the 40 ns test cycle, and the tester holds
+# its scan inputs 4 ns past the clock edge, which covers the core tree's
+# insertion delay at the chain heads
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -84,12 +86,12 @@ load_ff = 5000
 [[timing.port]]
 name     = "fe_*"
 modes    = ["shift"]
-input_ns = [0.0, 16.0]
+input_ns = [4.0, 16.0]
 
 [[timing.port]]
 name     = "hc_*"
 modes    = ["shift"]
-input_ns = [0.0, 16.0]
+input_ns = [4.0, 16.0]
 
 [[timing.port]]
 name      = "ho_*"
