@@ -20,7 +20,7 @@ library (bondpad_70x70) {
     dont_use   : true;
     pad_cell   : true;
     pin (pad) {
-      direction   : inout;
+      direction   : input;
       is_pad      : true;
       capacitance : 0;
     }
