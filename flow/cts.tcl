@@ -44,23 +44,38 @@ file mkdir $reports
 # Settings
 # ----------------------------------------------------------------------------
 
+# Trunk and leaves
 set trunk_buffer      sg13g2_buf_8
 set tap_buffer        sg13g2_buf_4
+set trunk_hop         350.0
+set trunk_weight      0.5
+set trunk_fanout      8
+set tap_sinks         160
+set leaf_fanout       8
+set clock_padding     1
+
+# Balance, in ns at the slow corner. A coarse cell is taken at its longest
+# delay when a gap is closed from below, and at its shortest when a hold
+# gap must be covered.
 set coarse_delay      sg13g2_dlygate4sd3_1
 set fine_delay        sg13g2_buf_2
 set coarse_step       0.80
+set coarse_floor      0.55
 set fine_step         0.10
-set trunk_hop         350.0
-set trunk_weight      0.5
-set tap_sinks         160
-set leaf_fanout       8
-set trunk_fanout      8
-set sram_lead         0.30
 set balance_tolerance 0.04
 set balance_rounds    3
+set sram_lead         0.30
+
+# Scan shift estimates, in ns at the slow corner
+set mux_delay         0.20
+set clock_to_output   0.40
+set shift_hold_margin 0.45
+
+# Repair. The setup margin covers the maximum RC of the sign-off corner,
+# which reads the extracted slack about 0.5 ns worse than this flow.
+set setup_margin      0.40
 set hold_margin       0.03
 set sram_hold_margin  0.10
-set clock_padding     1
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -518,6 +533,88 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Shift is timed by its own constraints at sign-off, not here, so three of
+# its paths are set from the function-mode tree. Each gets a chain of
+# coarse delay cells, sized by the slow corner; delays scale alike at the
+# fast one.
+proc arrival_of {iterm} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 [sta_pins [list $iterm]]}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [iterm_name $iterm]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc delay_in_front {iterm need name} {
+  set count [expr {int(ceil($need / $::coarse_floor))}]
+  set location [centre_of $iterm]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [buffer_pins $::coarse_delay [list $iterm] ${name}_$stage $location]
+    lappend ::delay_cells [$buffer getName]
+    set iterm [$buffer findITerm A]
+  }
+  return $count
+}
+
+set core_target [dict get $target clk_core]
+set div_group   [lindex $groups [lsearch -exact -index 0 $groups clk_div_registers]]
+set div_below   [expr {[mean_latency [sta_pins [lindex $div_group 3]] clk_div] - [arrival_of [lindex $div_group 2]]}]
+
+# The test clock mux passes clk_core to the host output registers on A1.
+# Delay in front of A1 puts them near the core registers' mean in shift, as
+# the divider does in function, for the hold of the chains through them and
+# for the skew of the ho_* port registers.
+set test_input [$div_mux findITerm A1]
+set need [expr {$core_target - [arrival_of $test_input] - $mux_delay - $div_below}]
+set shift_delays [expr {$need > $balance_tolerance ? [delay_in_front $test_input $need clk_test_delay] : 0}]
+
+# Scan inputs reach the chain heads straight from their pads, while shift
+# gives them no input delay, so each head's SCD waits for its clock.
+set chain_delays 0
+foreach pad [$block getInsts] {
+  if {![regexp {^u_pad_fe_(bits|wob)_\d+$} [$pad getName]]} {
+    continue
+  }
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set need [expr {[arrival_of [[$iterm getInst] findITerm CLK]] + $shift_hold_margin}]
+      incr chain_delays [delay_in_front $iterm $need scan_in_delay]
+    }
+  }
+}
+
+# Scan outputs leave through the test muxes at ho_data, whose clock in shift
+# is clk_core forwarded through A1 and ho_clk_driver; the last register of a
+# chain in the front-end or command domain would change its output ahead of
+# ho_clk.
+estimate_parasitics -placement
+set ho_clock [expr {[arrival_of $test_input] + $mux_delay + [arrival_of $ho_port] - [arrival_of [$ho_driver findITerm A]]}]
+foreach mux [$block getInsts] {
+  if {![string match sg13g2_mux2_1 [[$mux getMaster] getName]] || ![string match *scan_mux* [$mux getName]]} {
+    continue
+  }
+  set input [$mux findITerm A1]
+  set last [driver_of [$input getNet]]
+  while {$last ne {} && [[[$last getInst] getMaster] findMTerm CLK] eq "NULL"} {
+    set through [[$last getInst] findITerm A]
+    set last [expr {$through eq "NULL" || [$through getNet] eq "NULL" ? {} : [driver_of [$through getNet]]}]
+  }
+  if {$last eq {}} {
+    error "no register found behind [iterm_name $input]"
+  }
+  set need [expr {$ho_clock + $shift_hold_margin - [arrival_of [[$last getInst] findITerm CLK]] - $clock_to_output}]
+  if {$need > 0} {
+    incr chain_delays [delay_in_front $input $need scan_out_delay]
+  }
+}
+puts [format "shift: %d delay cells on the test clock, %d on scan inputs and outputs" $shift_delays $chain_delays]
+detailed_placement
+estimate_parasitics -placement
+
 if {[llength $delay_cells] > 0} {
   set_dont_touch [get_cells $delay_cells]
 }
@@ -546,7 +643,7 @@ foreach inst [$block getInsts] {
 # and the tree's current spreads over more rail.
 set_placement_padding -instances [get_cells $clock_buffers] -left $clock_padding -right $clock_padding
 
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 # The SRAM inputs get more hold margin than the rest, as their hold
 # requirement is steep in the input slew: the clock pins carry a larger hold
 # uncertainty for the repair alone.
