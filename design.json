@@ -93,7 +93,9 @@
       "+test=resets",
       "+test=reset_all",
       "+test=bist",
-      "+test=virus"
+      "+test=virus",
+      "+test=blocks",
+      "+test=wobble"
     ]
   },
   "spec": "doc/specification.rst",

@@ -172,6 +172,136 @@ class Stream:
             self.flip_sync(number, frame, bit)
 
 
+class BitStream:
+    """Channel bits appended bit by bit, so that the sync grid can move."""
+
+    def __init__(self):
+        self.bit_list = []
+
+    def words(self):
+        """fe word that holds the next bit."""
+        return len(self.bit_list) // 8
+
+    def append(self, data):
+        for byte in data:
+            self.bit_list.extend((byte >> (7 - i)) & 1 for i in range(8))
+
+    def insert(self, count):
+        self.bit_list.extend([0] * count)
+
+    def zeros_to(self, words):
+        self.insert(max(0, 8 * words - len(self.bit_list)))
+
+    def extend_to(self, words):
+        self.zeros_to(words)
+
+    @property
+    def bits(self):
+        padded = self.bit_list + [0] * (-len(self.bit_list) % 8)
+        out = bytearray(len(padded) // 8)
+        for i in range(len(out)):
+            value = 0
+            for bit in padded[8 * i:8 * i + 8]:
+                value = (value << 1) | bit
+            out[i] = value
+        return bytes(out)
+
+
+# ============================================================================
+# Wobble signals with disturbances
+# ============================================================================
+
+def _sample_noise(noise, seed):
+    rng = random.Random(seed)
+    if noise <= 0:
+        return lambda: 0.0
+    return lambda: rng.gauss(0.0, noise)
+
+
+def _clip8(value):
+    return max(-128, min(127, int(math.floor(value + 0.5))))
+
+
+def adip_signal(length, first_address, amplitude=WOBBLE_AMPL, phase=0.0, noise=0.0, seed=0,
+                units=None, corrupt_words=(), aux=0, samples_per_wobble=wobble.PLUS_R_SPW):
+    """+R wobble as wobble.synth_plus_r, with unit patterns replaced.
+
+    units maps (word, unit) to the polarity pattern of wobbles 0..7 of that
+    unit (oldest in bit 7, 1 = inverted), word 0 being the first word, or to
+    (pattern, levels) where levels[p] is the amplitude of wobble p < len(levels).
+    """
+    units = units or {}
+    corrupt = set(corrupt_words)
+    gauss = _sample_noise(noise, seed)
+    words = {}
+    wob = []
+    step = 2.0 * math.pi / samples_per_wobble
+    for n in range(length):
+        psi = n * step + phase
+        w = int(math.floor(psi / (2.0 * math.pi)))
+        inverted = False
+        level = amplitude
+        if w >= 0:
+            word = w // (wobble.UNIT_WOBBLES * wobble.WORD_UNITS)
+            unit = (w // wobble.UNIT_WOBBLES) % wobble.WORD_UNITS
+            position = w % wobble.UNIT_WOBBLES
+            change = units.get((word, unit))
+            if isinstance(change, tuple):
+                change, levels = change
+                if position < len(levels):
+                    level = levels[position]
+            if position < 8:
+                if change is not None:
+                    pattern = change
+                elif unit == 0:
+                    pattern = wobble.ADIP_SYNC
+                else:
+                    if word not in words:
+                        words[word] = wobble.address_word_bits(first_address + word, aux, word in corrupt)
+                    pattern = wobble.ADIP_DATA1 if words[word][unit - 1] else wobble.ADIP_DATA0
+                inverted = bool((pattern >> (7 - position)) & 1)
+        value = level * math.sin(psi)
+        wob.append(_clip8((-value if inverted else value) + gauss()))
+    return wob, [0] * length
+
+
+def prepit_signal(length, first_address, amplitude=WOBBLE_AMPL, phase=0.0, noise=0.0, seed=0,
+                  frames=None, corrupt_words=(), aux=0):
+    """-R wobble as wobble.synth_minus_r, with pre-pit frames replaced.
+
+    frames maps (word, frame) to the pre-pit bits (b2, b1, b0) of that frame.
+    """
+    frames = frames or {}
+    corrupt = set(corrupt_words)
+    gauss = _sample_noise(noise, seed)
+    words = {}
+    wob = []
+    lpp = []
+    step = 2.0 * math.pi / wobble.MINUS_R_SPW
+    for n in range(length):
+        psi = n * step + phase
+        w = int(math.floor(psi / (2.0 * math.pi)))
+        within = psi - 2.0 * math.pi * w
+        pit = 0
+        if w >= 0 and math.pi / 2.0 <= within < math.pi / 2.0 + step:
+            word = w // (wobble.FRAME_WOBBLES * wobble.WORD_UNITS)
+            frame = (w // wobble.FRAME_WOBBLES) % wobble.WORD_UNITS
+            position = w % wobble.FRAME_WOBBLES
+            if (word, frame) in frames:
+                bits = frames[(word, frame)]
+            elif frame == 0:
+                bits = (1, 1, 1)
+            else:
+                if word not in words:
+                    words[word] = wobble.address_word_bits(first_address + word, aux, word in corrupt)
+                bits = (1, 0, words[word][frame - 1])
+            if position < 3:
+                pit = bits[position]
+        wob.append(_clip8(amplitude * math.sin(psi) + gauss()))
+        lpp.append(pit)
+    return wob, lpp
+
+
 def fe_words(bits, wob, lpp):
     return [((pit & 1) << 16) | ((sample & 0xFF) << 8) | channel_bits
             for channel_bits, sample, pit in zip(bits, wob, lpp)]
@@ -201,6 +331,7 @@ class Case:
         self.address_first = None
         self.word_samples = ADIP_SAMPLES
         self.sync_misses = 0
+        self.check = None
         self.notes = []
 
     def command(self, index, nibbles, mask=None):
@@ -290,6 +421,21 @@ def case_plus_r(code):
     return case
 
 
+def minus_r_settings(case, index, tolerance=1):
+    """-R settings written while the decode path is held in reset."""
+    case.command(index, commands.soft_reset(decode=1, host=0))
+    settings = [(commands.REG_CTRL, 0x004 | tolerance), (commands.REG_NCO_HI, wobble.MINUS_R_FREQ >> 12),
+                (commands.REG_NCO_LO, wobble.MINUS_R_FREQ & 0xFFF)]
+    coef = wobble.minus_r_coefficients(wobble.FIR_TAPS)
+    settings += [(commands.REG_COEF0 + k, coef[k] & 0xFFF) for k in range(wobble.FIR_TAPS // 2)]
+    for address, data in settings:
+        index += CMD_SPACING
+        case.command(index, commands.write(address, data))
+    index += CMD_SPACING
+    case.command(index, commands.soft_reset(decode=0, host=0))
+    return index
+
+
 def case_minus_r(code):
     stream = Stream(code, SEED + 2)
     lead_frames = 8
@@ -301,16 +447,7 @@ def case_minus_r(code):
 
     # configure while the decode path is held in reset, so the wobble
     # channel starts from reset with the -R settings
-    index = 0
-    case.command(index, commands.soft_reset(decode=1, host=0))
-    settings = [(commands.REG_CTRL, 0x005), (commands.REG_NCO_HI, 0x0B0), (commands.REG_NCO_LO, 0x2C1)]
-    coef = wobble.minus_r_coefficients(wobble.FIR_TAPS)
-    settings += [(commands.REG_COEF0 + k, coef[k] & 0xFFF) for k in range(wobble.FIR_TAPS // 2)]
-    for address, data in settings:
-        index += CMD_SPACING
-        case.command(index, commands.write(address, data))
-    index += CMD_SPACING
-    case.command(index, commands.soft_reset(decode=0, host=0))
+    index = minus_r_settings(case, 0)
     require(index + 200 < (lead_frames - 2) * FRAME_WORDS, "minus_r: lead-in too short")
     case.notes.append("decode path held in reset while CTRL, NCO and coefficients are written")
 
@@ -447,6 +584,7 @@ def case_virus(code):
     for k in range(2 * BLOCK_SECTORS):
         stream.random_sector(FIRST_SECTOR + k)
     case = Case("virus", stream, noise_source(SEED + 8))
+    case.sync_misses = None
     case.notes.append("random channel bits between valid syncs and Data IDs, uniform noise wobble")
     case.finish(block_end(stream, FIRST_SECTOR + BLOCK_SECTORS) + drain_words(), closing=True)
     return case
@@ -461,8 +599,319 @@ def case_resets_base(code):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Short sectors: block sequence numbers and the sync tolerance
+# ----------------------------------------------------------------------------
+
+DRAIN_MAX    = framebuf.BLOCK_ROWS * TIMINGS["slow"].host.row_words
+PATTERN_BITS = 32
+
+# Pre-pit words of the blocks case: a lost word sync, then bad check codes
+# from word 3 on until the flywheel gives up (fly_count 9), among them three
+# lost word syncs in a row and four frames without their pre-pit at wobble 0.
+# The predicted addresses carry across bit 23.
+BLOCKS_FIRST_ADDRESS = 0x7FFFF8
+BLOCKS_LOST_SYNC     = 2
+BLOCKS_BAD_CHECK     = range(3, 15)
+BLOCKS_LOST_SYNCS    = (6, 7, 8)
+BLOCKS_BAD_FRAMES    = (10, range(20, 24))
+
+
+def sync_flips(rng, code, pattern, distance, tolerance, head_bits):
+    """Bits to flip in a sync code: distance from its own pattern, and for a
+    code beyond the tolerance, more than the tolerance from every pattern."""
+    for _ in range(1000):
+        head = min(head_bits, distance)
+        tail = code.sync_tail_bits
+        bits = rng.sample(range(tail, PATTERN_BITS), head) + rng.sample(range(tail), distance - head)
+        word = pattern
+        for bit in bits:
+            word ^= 1 << bit
+        nearest = min(bin(word ^ other).count("1") for other in code.sync)
+        if distance <= tolerance or nearest > tolerance:
+            return bits
+    raise CaseError("blocks: no sync error pattern for distance %d" % distance)
+
+
+def case_blocks(code):
+    stream = Stream(code, SEED + 10)
+    channel = BitStream()
+    rng = random.Random(SEED + 11)
+    case = Case("blocks", channel, None)
+    sent = {}
+
+    def frames(number, frame_list, flips=()):
+        rows = stream.sector_rows(number)
+        sent[number] = rows
+        for frame in frame_list:
+            row = rows[frame // 2]
+            first = (frame % 2) * 91
+            data = bytearray(stream.encoder.frame(frame, row[first:first + 91]))
+            if frame == 0 and flips:
+                pattern = int.from_bytes(data[0:4], "big")
+                for bit in flips:
+                    pattern ^= 1 << bit
+                data[0:4] = pattern.to_bytes(4, "big")
+            channel.append(data)
+
+    # Three frames complete row 0, two only give the Data ID
+    def short_sector(number, flips=(), frame_count=2):
+        start = channel.words()
+        frames(number, range(frame_count), flips)
+        return start
+
+    def next_pattern():
+        """Sync code of the next frame 0, as the encoder will choose it."""
+        variant = 0 if stream.encoder.state in (1, 2) else 1
+        return code.sync[variant]
+
+    # -R settings during the lead-in, the decode path held in reset meanwhile.
+    # Tolerance 0 up to the tolerance pairs: no data can then imitate a sync code.
+    lead_frames = 6
+    minus_r_settings(case, 0, tolerance=0)
+    frames(FIRST_SECTOR - 1, range(26 - lead_frames, 26))
+
+    # A completes twice in a row: the first block drains before the next opens
+    for k in range(BLOCK_SECTORS):
+        short_sector(FIRST_SECTOR + k, frame_count=3)
+    closer = short_sector(FIRST_SECTOR + 0x101)
+    channel.zeros_to(closer + DRAIN_MAX + 1000)
+
+    # The second block moves the sync grid by one bit after every fourth
+    # sector. The first sector after a move is lost while the search finds the
+    # new grid, so the next one carries the same number.
+    second = FIRST_SECTOR + 0x200
+    frames(second - 1, (24, 25))
+    garbled = []
+    for k in range(BLOCK_SECTORS):
+        if k and k % 4 == 0:
+            channel.insert(1)
+            garbled.append(second + k - 1)
+            short_sector(second + k, frame_count=3)
+        short_sector(second + k, frame_count=3)
+    for k in range(BLOCK_SECTORS):
+        short_sector(second + BLOCK_SECTORS + k, frame_count=3)
+    second_done = channel.words() + 20
+
+    # Both blocks busy: every Data ID that is read counts as a dropped sector.
+    # Each pair of sectors has a frame 0 sync at the tolerance and one beyond it.
+    # The tolerance for the next pair is written after the frame 0 sync of the
+    # second sector, then the status request, so that the snapshot follows both.
+    # The grid moves with the tolerance back at 1, so that data imitating a sync
+    # code seldom delays the new lock.
+    number = second + 2 * BLOCK_SECTORS
+    short_sector(number)
+    number += 1
+    pairs = []
+    for shift in (0, 1, 1, 1):
+        if shift:
+            channel.insert(shift)
+            for _ in range(4):
+                number += number % BLOCK_SECTORS == 0
+                short_sector(number)
+                number += 1
+        case.command(channel.words() - FRAME_WORDS + 40, commands.write(commands.REG_CTRL, 0x004))
+        for tolerance in (0, 1, 2, 3):
+            head_bits = (tolerance + len(pairs)) % 3
+            for distance in (tolerance, tolerance + 1):
+                number += number % BLOCK_SECTORS == 0
+                second_start = channel.words()
+                flips = sync_flips(rng, code, next_pattern(), distance, tolerance, head_bits)
+                short_sector(number, flips)
+                number += 1
+            pairs.append(tolerance == 0)
+            following = 0x004 | (tolerance + 1) if tolerance < 3 else 0x005
+            case.command(second_start + 20, commands.write(commands.REG_CTRL, following))
+            case.command(second_start + 60, commands.status())
+    while channel.words() < second_done + DRAIN_MAX + 1000:
+        number += number % BLOCK_SECTORS == 0
+        short_sector(number)
+        number += 1
+
+    # A opens again while B drains
+    fourth = FIRST_SECTOR + 0x400
+    for k in range(BLOCK_SECTORS):
+        short_sector(fourth + k, frame_count=3)
+    fourth_done = short_sector(fourth + 0x101) + 20
+
+    lost = {(word, 0): (1, 0, 0) for word in (BLOCKS_LOST_SYNC,) + BLOCKS_LOST_SYNCS}
+    word, bad_frames = BLOCKS_BAD_FRAMES
+    lost.update({(word, frame): (0, 0, 1) for frame in bad_frames})
+
+    def source(length):
+        return prepit_signal(length, BLOCKS_FIRST_ADDRESS, frames=lost, corrupt_words=BLOCKS_BAD_CHECK, aux=0x69)
+
+    case.wobble_source = source
+    case.word_samples = MINUS_R_SAMPLES
+    case.sync_misses = None
+    case.notes.append("blocks A, A, B, A of short sectors; sync tolerance pairs at the four bit offsets")
+    case.finish(fourth_done + 2 * DRAIN_MAX + END_MARGIN, closing=True)
+
+    def check(case, result):
+        rows = [packet for _, packet in result.rows]
+        require(len(rows) == 4 * framebuf.BLOCK_ROWS, "blocks: %d row packets" % len(rows))
+        bases = (FIRST_SECTOR, second, second + BLOCK_SECTORS, fourth)
+        for block, (ident, sequence) in enumerate(((0, 1), (0, 2), (1, 3), (0, 4))):
+            for r in range(framebuf.BLOCK_ROWS):
+                fields = packet_fields(rows[block * framebuf.BLOCK_ROWS + r])
+                where = "blocks: block %d row %d" % (block, r)
+                require((fields["block"], fields["sequence"], fields["row"]) == (ident, sequence, r), where)
+                number = bases[block] + r // 12
+                if r < 192 and r % 12 == 0:
+                    require(fields["not_written"] == 0 and fields["data"] == sent[number][0], where + " data")
+                elif not (r < 192 and r % 12 == 1 and number in garbled):
+                    require(fields["not_written"] == 1, where + " written")
+        dropped = [packet[3] for _, packet in result.statuses]
+        for k, after_shift in enumerate(pairs):
+            if k and not after_shift:
+                require(dropped[k] - dropped[k - 1] == 1, "blocks: sync pair %d counted %d"
+                        % (k, dropped[k] - dropped[k - 1]))
+
+    case.check = check
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Wobble channel: soft decisions at their limits, saturation, unit misses
+# ----------------------------------------------------------------------------
+
+# A data unit whose wobbles 1 to 7 are all normal: its soft decision compares
+# equal sums, so the bit is 0 by the strict comparison
+ADIP_MONOTONE = 0b10000000
+
+# Three polarity errors that keep the soft decision of a data unit
+ADIP_BAD_FLIPS = {0: 0b10010100, 1: 0b10010001}
+
+# Filter of six full-scale tap pairs around the centre, which saturates at
+# full input amplitude, and the loop turned down to match its gain
+SATURATING_COEF = [0, 0, -2047, 2047, 2047, -2047, -2047, 2047, 0, 0, 0, 0]
+SATURATING_LOOP = 0x0F7
+
+# Speed error of the disc in part 3 of the wobble case, and a filter with
+# every tap pair in use, the outer ones weak
+SLOW_DISC     = 1e-3
+CREEPING_COEF = [24, -40, 64, -96, 128, -256, -384, 512, 0, 0, 0, 0]
+
+
+# Each part starts in unit 40 of the word before the first whole one
+LEAD_WOBBLES = 40 * wobble.UNIT_WOBBLES
+LEAD_SAMPLES = LEAD_WOBBLES * wobble.PLUS_R_SPW
+LEAD_PHASE   = 2.0 * math.pi * LEAD_WOBBLES
+
+
+def plus_r_settings(case, index, nco_freq, coef=None, loop=None):
+    """+R settings written while the decode path is held in reset."""
+    case.command(index, commands.soft_reset(decode=1, host=0))
+    settings = [(commands.REG_NCO_HI, nco_freq >> 12), (commands.REG_NCO_LO, nco_freq & 0xFFF)]
+    if loop is not None:
+        settings.append((commands.REG_LOOP, loop))
+    if coef is not None:
+        settings += [(commands.REG_COEF0 + k, coef[k] & 0xFFF) for k in range(wobble.FIR_TAPS // 2)]
+    for address, data in settings:
+        index += CMD_SPACING
+        case.command(index, commands.write(address, data))
+    index += CMD_SPACING
+    case.command(index, commands.soft_reset(decode=0, host=0))
+    return index
+
+
+def case_wobble(code):
+    channel = BitStream()
+    case = Case("wobble", channel, None)
+    first = 0x012340
+    second = 0x023450
+    third = 0x034560
+    first_aux = 0x5A
+    second_aux = 0x3C
+
+    # Part 1, NCO 0.4 % off. In word 1 the zeros are monotone units and the
+    # ones monotone units whose wobbles 1 to 4 have less than half the
+    # amplitude. Word 2 is quiet throughout, its zeros monotone units, with
+    # three bad units in a row. Word 3 has four (a lost unit lock).
+    part1_words = 5
+    quiet = [60] + [25] * 4
+    units = {}
+    bits = wobble.address_word_bits(first + 1, first_aux)
+    for unit in range(1, 49):
+        units[(1, unit)] = (ADIP_MONOTONE, quiet) if bits[unit - 1] else ADIP_MONOTONE
+    bits = wobble.address_word_bits(first + 2, first_aux) + [0] * 3
+    for unit in range(wobble.WORD_UNITS):
+        if unit == 0:
+            pattern = wobble.ADIP_SYNC
+        else:
+            pattern = wobble.ADIP_DATA1 if bits[unit - 1] else ADIP_MONOTONE
+        units[(2, unit)] = (pattern, [10] * wobble.UNIT_WOBBLES)
+    for word, run in ((2, range(20, 23)), (3, range(20, 24))):
+        bits = wobble.address_word_bits(first + word, first_aux)
+        for unit in run:
+            bit = bits[unit - 1]
+            pattern = (wobble.ADIP_DATA1 if bit else wobble.ADIP_DATA0) ^ ADIP_BAD_FLIPS[bit]
+            change = units.get((word, unit))
+            units[(word, unit)] = (pattern, change[1]) if isinstance(change, tuple) else pattern
+    index = plus_r_settings(case, 0, wobble.PLUS_R_FREQ + 0x1234)
+    # COEF11 is no filter tap at 16 taps: its write must change nothing
+    case.command(index + CMD_SPACING, commands.write(commands.REG_COEF0 + 11, 0x7FF))
+    part2 = part1_words * ADIP_SAMPLES - LEAD_SAMPLES
+
+    # Part 2, saturating filter. Word 1 has a bad check code, so that it is
+    # reported as received. In word 2 the ones are monotone units whose
+    # wobbles 1 to 4 are quieter, so that only the louder ones saturate.
+    # Status requests with every address and data 0x800 change no setting.
+    bits = wobble.address_word_bits(second + 2, second_aux)
+    ones = [unit for unit in range(1, 49) if bits[unit - 1]]
+    levels = [127] + [95] * 4 + [127] * (wobble.UNIT_WOBBLES - 5)
+    stepped = {(2, unit): (ADIP_MONOTONE, levels) for unit in ones[1:40:3]}
+    index = plus_r_settings(case, part2 + 200, wobble.PLUS_R_FREQ, SATURATING_COEF, SATURATING_LOOP)
+    for address in range(16):
+        index += CMD_SPACING
+        case.command(index, commands.packet(commands.OP_STATUS, address, 0x800))
+    part2_words = 3
+    part3 = part2 + part2_words * ADIP_SAMPLES - LEAD_SAMPLES
+
+    # Part 3, the disc 0.1 % slow and the NCO set to match, every filter tap in
+    # use, default loop: the sampling phase creeps along the wobble, so the
+    # soft decisions of monotone units come out either way. No word is good
+    # after the soft reset, so each is reported with its received address.
+    slow_spw = wobble.PLUS_R_SPW * (1.0 + SLOW_DISC)
+    third_units = {}
+    for word in (1, 2):
+        bits = wobble.address_word_bits(third + word, first_aux)
+        third_units.update({(word, unit): ADIP_MONOTONE for unit in range(1, 49) if not bits[unit - 1]})
+    plus_r_settings(case, part3 + 200, int(round((1 << 24) / slow_spw)), CREEPING_COEF, wobble.DEFAULT_LOOP)
+    part3_words = 3
+
+    def source(length):
+        wob, lpp = adip_signal(part2, first, amplitude=60, phase=LEAD_PHASE + 1.0, units=units, aux=first_aux)
+        more, more_lpp = adip_signal(part3 - part2, second, amplitude=127, phase=LEAD_PHASE + math.pi / 4,
+                                     units=stepped, corrupt_words=(1,), aux=second_aux)
+        rest = max(0, length - part3)
+        last, last_lpp = adip_signal(rest, third, amplitude=60, phase=LEAD_PHASE + 1.0, units=third_units,
+                                     aux=first_aux, samples_per_wobble=slow_spw)
+        return (wob + more + last)[:length], (lpp + more_lpp + last_lpp)[:length]
+
+    case.wobble_source = source
+    case.sync_misses = None
+    case.notes.append("+R only, fe_bits all zero; part 1 at NCO +0x1234, part 2 with a saturating filter, "
+                      "part 3 with the disc 0.1 % slow")
+    case.finish(part3 + part3_words * ADIP_SAMPLES - LEAD_SAMPLES, closing=True)
+
+    def check(case, result):
+        events = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8), packet[2] & 0xFF)
+                  for _, packet in result.addresses]
+        good = [address for flags, address, _ in events if flags & 1]
+        for address in (first + 1, first + 2, first + 4, second + 2):
+            require(address in good, "wobble: address %06x not decoded" % address)
+        require(first + 3 not in [address for _, address, _ in events], "wobble: word %06x decoded" % (first + 3))
+        require((0xF0, second + 1, second_aux) in events, "wobble: word %06x not reported as received" % (second + 1))
+        require([flags for flags, address, _ in events[-2:]] == [0xF0, 0xF0], "wobble: part 3 words not as received")
+
+    case.check = check
+    return case
+
+
 CASE_BUILDERS = [case_plus_r, case_minus_r, case_sync_loss, case_mid_block, case_drain,
-                 case_commands, case_virus, case_resets_base]
+                 case_commands, case_virus, case_resets_base, case_blocks,
+                 case_wobble]
 
 
 # ============================================================================
@@ -609,12 +1058,14 @@ def build(case_builder, code, verbose):
         difference = same_outputs(case, result, other)
         require(difference is None, "%s: %s differ with the %s timing" % (case.name, difference, name))
     require(len(result.statuses) == len(case.status_masks), "%s: status packets missing" % case.name)
-    if case.name != "virus":
+    if case.sync_misses is not None:
         require(result.sync_missed == case.sync_misses, "%s: %d sync misses, %d expected"
                 % (case.name, result.sync_missed, case.sync_misses))
     if case.blocks:
         check_rows(case, result)
     check_addresses(case, result)
+    if case.check is not None:
+        case.check(case, result)
     if verbose:
         for note in case.notes:
             print("  %s" % note)
