@@ -2,17 +2,18 @@
 .. README.rst   Table of layout runs
 .. ============================================================================
 
-====================
+=====================
 efmd_chip Layout Runs
-====================
+=====================
 
-Each run below reached the stage named and was judged there. Slack is at the
-slow corner (slow_1p08V_125C) in func mode with 5 % derates and the SDC's
-uncertainties, with ideal clocks and parasitics estimated from placement.
-Hold is before the clock tree, so its misses at the SRAM inputs are expected
-and belong to the tree stage. Area is the standard-cell area after placement.
-Overflow and router DRC count stay empty until a run reaches global and
-detailed routing. Each run that decided something has its own record.
+Each run below reached the stage named and was judged there. Slack is the
+worst setup slack at the slow corner (slow_1p08V_125C) in func mode with 5 %
+derates and the SDC's uncertainties; hold is the worst hold slack of any
+mode and corner. Runs 1 and 2 are judged at placement with ideal clocks and
+estimated parasitics, so their hold misses at the SRAM inputs belong to the
+tree stage. Runs 3 and 4 are the sign-off command's figures on the routed
+layout with extracted parasitics. Area is the standard-cell area. Each run
+that decided something has its own record.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,54 @@ detailed routing. Each run that decided something has its own record.
      - 30,945
      - 504,530
      - ``02_place_3550.rst``
+   * - 3
+     - 95fc342
+     - 3.55 mm
+     - routing
+     - -0.006
+     - -0.01
+     - -0.67 (shift)
+     - 0
+     - 1
+     - 35,268
+     - 553,136
+     - ``03_route_pass1.rst``
+   * - 4
+     - 28fe955
+     - 3.55 mm
+     - GDS, sign-off
+     - -0.126
+     - -0.20
+     - -0.022 (shift)
+     - 0
+     - 0
+     - 35,129
+     - 551,398
+     - ``04_route_signoff.rst``
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d17109f. Every later change of a file in rtl/
+names the report, review finding or failing test that calls for it. The
+areas measured on run 4 and the outline that 53 % utilization over the L
+gives are listed below.
+
+===============================  ============
+Figure                           Value
+===============================  ============
+Standard-cell area               0.551 mm2
+Macro area (ten SRAMs)           2.639 mm2
+L area at the 3.55 mm die        5.878 mm2
+Die area                         12.60 mm2
+Utilization over the L           54.3 %
+L area for 53 %                  6.02 mm2
+Die edge for 53 %                3.58 mm
+Core box edge for 53 %           2.86 mm
+===============================  ============
+
+The L for 53 % is (0.551 + 2.639) / 0.53 = 6.02 mm2. The L is three
+quarters of the core box less the 40 um band kept around the reserved
+corner (0.13 mm2 at this size), and the core box edge is the die edge less
+2 x 360 um of pad ring, which gives a 3.58 mm die. The next layout run
+uses that outline.
