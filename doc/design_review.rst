@@ -154,7 +154,9 @@ the specification (or the reason for none) and the test or run that covers it.
        tree, so the write stage and the BIST drivers launch after the macro's edge.
        Offset and tree variation stay within the 0.6 ns skew target. Delay cells
        supply the rest of the hold.
-     - Clock tree stage and hold repair count in the run records (not built yet).
+     - Clock tree stage of run 4: the SRAM pins lead the core registers by
+       0.355 ns at the slow corner and hold is met in func and bist at every
+       corner (``runs/04_route_signoff.rst``).
    * - R15
      - A release of the soft resets while BIST runs lets the writer open a block on
        macros that are still on their BIST ports. Rows are lost, BIST then marks the
