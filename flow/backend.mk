@@ -109,7 +109,7 @@ final: $(BACKEND_RESULTS)/9_final.odb
 
 # The seal ring is the kit's own, drawn to the die of the final DEF.
 $(BACKEND_RESULTS)/sealring.gds: $(BACKEND_RESULTS)/9_final.odb $(SEALRING_SCRIPT)
-	size=$$(awk '/^DIEAREA/ { print $$7 / 1000 " " $$8 / 1000; exit }' $(BACKEND_RESULTS)/final.def); \
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000 " " $$8 / 1000; exit }' $(BACKEND_RESULTS)/final.def); \
 	set -- $$size; \
 	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 taskset -c $(BACKEND_CPUS) \
 	  klayout -n sg13g2 -zz -r $(SEALRING_SCRIPT) -rd width=$$1 -rd height=$$2 \

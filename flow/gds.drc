@@ -28,7 +28,7 @@ inside   = input(39, 0).holes
 narrow_gap = 0.6
 [[8, 1.5], [10, 1.5], [30, 2.0], [50, 2.0], [67, 2.0]].each do |number, gap|
   metal   = input(number, 0) + input(number, 2)
-  keepout = metal.sized(0.42) + input(number, 22).sized(0.42) + trans.sized(1.0) + trans +
+  keepout = metal.sized(0.425) + input(number, 22).sized(0.425) + trans.sized(1.0) + trans +
             input(number, 23) + input(number, 24) + no_fill
   large   = 2.0 + gap
   left    = inside - keepout

@@ -176,6 +176,20 @@ for index in fill_cells:
     layout.delete_cell(index)
 say(f"flattened {len(fill_cells)} kinds of metal fill")
 
+# Rasters that start at a piece's own corner can fall between the 5 nm
+# drawing grid, so every metal fill shape is snapped to it; the fill keeps
+# 5 nm more than the kit's distance to the wires for that.
+grid = round(0.005 / layout.dbu)
+for number in (8, 10, 30, 50, 67, 126, 134):
+    index = layout.find_layer(number, 22)
+    if index is None:
+        continue
+    shapes = top_cell.shapes(index)
+    snapped = pya.Region(shapes).snapped(grid, grid)
+    shapes.clear()
+    shapes.insert(snapped)
+say("snapped the metal fill to the drawing grid")
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------

@@ -65,6 +65,15 @@ passes on the final netlist as the bench's bist run. It failed on:
 - macros: the bond pad's views had its pin as an inout where the LEF reads
   as an input (mended in commit 6331363, after the run).
 
+The decks ran on the GDS in a run of their own. LVS passed all 24 items
+(the SRAMs, pads, corner, fillers and bond pads as the kit's black boxes).
+DRC, without the kit's extra rules, found one Metal1 spacing marker (M1.e
+at 2302.39, 1321.95), two 800 um windows under the 25 % local Metal1
+density (M1Fil.h), and metal fill shapes off the 5 nm drawing grid on
+Metal1, Metal3, Metal4 and Metal5 (about 485,000 markers), which came from
+fill rasters started at each piece's own corner. The GDS script now snaps
+the metal fill to the grid and keeps 5 nm more from the wires.
+
 Hold in shift, which missed by 0.67 ns in pass 1, now passes after the
 stitching change and the tester's 4 ns of input hold. The project's own
 checks passed on the final netlist and layout: scan shift of all 16

@@ -78,6 +78,18 @@ that decided something has its own record.
      - 35,129
      - 551,398
      - ``04_route_signoff.rst``
+   * - 5
+     - e89c0cf
+     - 3.55 mm
+     - GDS, partial sign-off
+     - -0.383
+     - n/a
+     - -0.036 (shift)
+     - 0
+     - 0
+     - 34,302
+     - 546,463
+     - ``05_route_shift_delays.rst``
 
 RTL freeze
 ==========
