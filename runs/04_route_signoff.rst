@@ -72,7 +72,10 @@ at 2302.39, 1321.95), two 800 um windows under the 25 % local Metal1
 density (M1Fil.h), and metal fill shapes off the 5 nm drawing grid on
 Metal1, Metal3, Metal4 and Metal5 (about 485,000 markers), which came from
 fill rasters started at each piece's own corner. The GDS script now snaps
-the metal fill to the grid and keeps 5 nm more from the wires.
+the metal fill to the grid and keeps 5 nm more from the wires. The GDS of
+the same DEF was streamed again with it and the decks run once more: LVS
+passed all 24 items again, and DRC was left with the M1.e marker and the
+two M1Fil.h windows, with no fill off the grid.
 
 Hold in shift, which missed by 0.67 ns in pass 1, now passes after the
 stitching change and the tester's 4 ns of input hold. The project's own
