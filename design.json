@@ -25,6 +25,7 @@
     "rtl/mbist.sv",
     "rtl/pi_syndrome.sv",
     "rtl/prepit_decoder.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/row_assembler.sv",
     "rtl/row_map.sv",

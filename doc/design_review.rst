@@ -215,3 +215,33 @@ the specification (or the reason for none) and the test or run that covers it.
        clk_div edge, which is a timed path of one clk_core period.
      - Sign-off timing of the reset path; testbench runs ``resets`` and
        ``reset_all``.
+   * - R22
+     - Setup at the slow corner fails by 0.126 ns in run 4 and by 0.383 ns in
+       run 5 on the path from ``u_efm.held_word`` through the EFMPlus decode
+       table to ``u_efm.data``. The table, the selection by the next word's
+       state bit and the erasure multiplexer all lie in that one cycle, and a
+       ``sg13g2_nor4_1`` in the table drives 43 fF with 1.16 ns of delay.
+     - high
+     - The table is looked up from the sync search's ``word`` register in the
+       cycle the word arrives. The decoder holds the two table entries (9 bits
+       for a codeword with one meaning, 17 for one with two) with the word's
+       index and frame, in place of the codeword, and the next word's state bit
+       only selects between them. The held entries have no reset, as the held
+       word had none. Bytes, erasures and their cycles are unchanged.
+     - All twelve testbench runs, in the compiled and in the four-state
+       simulator; sign-off setup at the slow corner of the next routed run,
+       which is not yet made.
+   * - R23
+     - The crossing check reads every register that a domain reset or a soft
+       reset clears (2,013 in func) as a first stage of ``rst_n`` and fails
+       1,785 of them (run 4). Synthesis builds each test-mode reset bypass,
+       written as a conditional expression, as an ``a21o`` with ``rst_n`` on
+       one input, so ``rst_n`` is wired into every clear although it has no
+       effect while ``test_mode`` is low.
+     - medium
+     - Each bypass is the kit's ``sg13g2_mux2_1`` behind the wrapper
+       ``reset_mux``, selected by ``test_mode``, in the four places that had
+       the expression (the three reset synchronizers, ``rst_div_n``,
+       ``decode_rst_n`` and ``host_rst_n``).
+     - Sign-off's crossing check; testbench runs ``resets`` and
+       ``reset_all``; scan shift on the final netlist.

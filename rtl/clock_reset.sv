@@ -100,7 +100,12 @@ module clock_reset (
     end
   end
 
-  assign rst_div_n = test_mode ? rst_n : div_run;
+  reset_mux u_div_bypass (
+    .run_n     (div_run),
+    .bypass_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_div_n)
+  );
 
   // ==========================================================================
   // Soft resets
@@ -120,7 +125,18 @@ module clock_reset (
   end
 
   // Test mode takes the registers out of the reset path and so forces the soft resets off
-  assign decode_rst_n = test_mode ? rst_n : decode_run;
-  assign host_rst_n   = test_mode ? rst_n : host_run;
+  reset_mux u_decode_bypass (
+    .run_n     (decode_run),
+    .bypass_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (decode_rst_n)
+  );
+
+  reset_mux u_host_bypass (
+    .run_n     (host_run),
+    .bypass_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (host_rst_n)
+  );
 
 endmodule

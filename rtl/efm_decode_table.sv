@@ -4,14 +4,11 @@
 
 module efm_decode_table (
   input  logic [15:0] codeword,
-  input  logic        next_state3,
-  output logic [7:0]  data,
-  output logic        valid
+  output logic [8:0]  single_entry,
+  output logic [16:0] paired_entry
 );
 
   // Codewords with one meaning: {valid, data}
-  logic [8:0] single_entry;
-
   always_comb begin
     case (codeword)
       16'h0040: single_entry = 9'h167;
@@ -346,8 +343,6 @@ module efm_decode_table (
 
   // Codewords with a meaning for each next state: {valid, data before a
   // state 3 word, data before a state 2 word}
-  logic [16:0] paired_entry;
-
   always_comb begin
     case (codeword)
       16'h0044: paired_entry = {1'b1, 8'h9d, 8'he8};
@@ -562,12 +557,5 @@ module efm_decode_table (
       default:  paired_entry = 17'h00000;
     endcase
   end
-
-  // Selection by the next word
-  logic [7:0] paired_data;
-
-  assign paired_data = next_state3 ? paired_entry[15:8] : paired_entry[7:0];
-  assign data        = paired_entry[16] ? paired_data : single_entry[7:0];
-  assign valid       = paired_entry[16] | single_entry[8];
 
 endmodule

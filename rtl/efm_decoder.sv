@@ -25,8 +25,21 @@ module efm_decoder
   // Held word
   // ==========================================================================
 
+  // The table is looked up as a word arrives and the held word keeps only its
+  // entries, so that the lookup has a cycle of its own and the next word
+  // only selects between the entries.
+  logic [8:0]  lookup_single;
+  logic [16:0] lookup_paired;
+
+  efm_decode_table u_table (
+    .codeword     (word),
+    .single_entry (lookup_single),
+    .paired_entry (lookup_paired)
+  );
+
   logic        held_valid;
-  logic [15:0] held_word;
+  logic [8:0]  held_single;
+  logic [16:0] held_paired;
   logic [6:0]  held_index;
   logic [4:0]  held_frame;
 
@@ -40,9 +53,10 @@ module efm_decoder
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      held_word  <= word;
-      held_index <= word_index;
-      held_frame <= frame_index;
+      held_single <= lookup_single;
+      held_paired <= lookup_paired;
+      held_index  <= word_index;
+      held_frame  <= frame_index;
     end
   end
 
@@ -63,21 +77,18 @@ module efm_decoder
   assign decode           = word_valid && follows && (held_index >= 7'(FIRST_CODEWORD));
 
   // ==========================================================================
-  // Table lookup
+  // Selection by the next word
   // ==========================================================================
 
   logic       next_state3;
+  logic [7:0] paired_data;
   logic [7:0] table_data;
   logic       table_valid;
 
   assign next_state3 = word[15] | word[3];
-
-  efm_decode_table u_table (
-    .codeword    (held_word),
-    .next_state3 (next_state3),
-    .data        (table_data),
-    .valid       (table_valid)
-  );
+  assign paired_data = next_state3 ? held_paired[15:8] : held_paired[7:0];
+  assign table_data  = held_paired[16] ? paired_data : held_single[7:0];
+  assign table_valid = held_paired[16] | held_single[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -24,6 +24,11 @@ module reset_sync (
   end
 
   // In test mode the raw reset passes, so scan shift through these flops cannot reset the domain
-  assign rst_out_n = test_mode ? rst_in_n : released;
+  reset_mux u_bypass (
+    .run_n     (released),
+    .bypass_n  (rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule
