@@ -230,9 +230,12 @@ The decoder holds the previous word. When a word arrives that follows the held o
 plus one, or held index 92 and new index 0 of the next frame modulo 26), the held word is decoded if it is a
 data codeword, with next_state3 taken from the new word. The output is one byte with its frame index, its
 byte index (word index minus 2) and an erasure flag. An invalid codeword gives data 0x00 with the erasure
-flag set. The lookup is the generated combinational module ``efm_decode_table``. The held word is cleared
-only by reset, so the last codeword before a loss of lock is decoded only if the next word that arrives
-follows it.
+flag set. The table is the generated combinational module ``efm_decode_table``. It is looked up from the
+sync search's ``word`` register in the cycle the word arrives. The decoder holds the word's two table entries
+(9 bits for a codeword with one meaning, 17 bits for one with two) with its index and frame, so the next
+word's next_state3 only selects between them. The held word is discarded only by reset, which clears its
+valid flag, so the last codeword before a loss of lock is decoded only if the next word that arrives follows
+it.
 
 3.4 Sector placement
 --------------------
@@ -585,7 +588,9 @@ effect when BIST ends.
 
 In test mode every synchronizer is bypassed, so every domain reset, ``rst_div_n``, ``decode_rst_n`` and
 ``host_rst_n`` equal ``rst_n``, ``hc_rst_n`` is ignored and the soft resets have no effect. A chain that
-passes through the last stage of a synchronizer then cannot clear a domain during shift.
+passes through the last stage of a synchronizer then cannot clear a domain during shift. Each bypass is a
+kit multiplexer cell behind the wrapper ``reset_mux``, selected by ``test_mode``, so that ``rst_n`` is
+connected to a clear only through that cell's bypass input (finding R23).
 
 6.3 Modes
 ---------
@@ -721,18 +726,24 @@ North    4       vdd_5, vss_5, iovdd_3, iovss_3
 =======  ======  ==================================================================================
 
 Each pad takes an equal share of the span of its edge, and IO filler lies between the pads. The west pads
-span 330 to 1765 um, below the reserved corner, and the north pads span 1785 to 2185 um, east of it. The
-south and east pads span 330 to 3220 um. The pad sites of the reserved corner hold IO filler, so no supply
+span 330 to 1780 um, below the reserved corner, and the north pads span 1800 to 2200 um, east of it. The
+south and east pads span 330 to 3250 um. The position of every pad is listed in ``doc/pinout.rst``. The pad sites of the reserved corner hold IO filler, so no supply
 enters there. ``clk`` sits on the south edge near the centre of mass of the L, and ``ho_clk`` sits in the
 middle of the host output bus with its data and control pads on both sides.
 
 11 Floorplan
 ============
 
-The die is 3.55 mm x 3.55 mm. Its north-west quarter is reserved for analog that a later revision integrates.
-It is blocked for placement and obstructed on every routing and cut layer, and its pad sites hold IO filler.
-The core is an L around that corner. The floorplan follows the data flow from the front-end pads in the south
-west to the host pads on the east edge.
+The die is 3.58 mm x 3.58 mm. Its north-west quarter is reserved for analog that a later revision integrates.
+It is blocked for placement and obstructed on every routing and cut layer, its pad sites hold IO filler, and
+no supply enters it. The corner takes the same density fill as the rest of the die, which is Activ and GatPoly
+fill and floating metal fill on Metal1 to TopMetal2, made when the GDS is written. The kit's minimum densities
+apply in every window of the die (for example 25 % of Metal1 in each 800 um window, rule M1Fil.h), and a bare
+corner of about 1.5 mm on a side would fail every window inside it. The fill is connected to nothing, so it
+brings no supply into the corner, and the blockage and obstructions keep out only the design's cells and
+wires. The revision that places analog there brings its own layout in place of this fill and marks with the
+kit's no-fill layers what must stay clear of fill. The core is an L around that corner. The floorplan follows
+the data flow from the front-end pads in the south west to the host pads on the east edge.
 
 11.1 Core size
 --------------
@@ -746,20 +757,23 @@ The IO rows stand 140 um inside the die edge and the pads are 180 um deep, so th
 the die edge. The core box keeps 40 um more for the supply ring, so its edge E is the die edge less 0.72 mm.
 The reserved quarter has its corner at the die centre, which is also the centre of the core box, and the L
 keeps a band of 40 um off it for the ring. The cut is then (E / 2 + 0.04 mm)^2 and each arm of the L is
-E / 2 - 0.04 mm wide. The two outlines that were placed are compared below.
+E / 2 - 0.04 mm wide. The three outlines that were laid out are compared below.
 
-========================================  ==================  ==================
-Item                                      3.4 mm trial die    3.55 mm die
-========================================  ==================  ==================
-Core box edge E (die less 2 x 0.36 mm)    2.68 mm             2.83 mm
-Cut (E / 2 + 0.04 mm)^2                   1.90 mm2            2.12 mm2
-L = E^2 less the cut                      5.27 mm2            5.88 mm2
-Arm width E / 2 less 0.04 mm              1.30 mm             1.37 mm
-Utilization over the L (placed)           59.8 %              53.5 %
-========================================  ==================  ==================
+========================================  ================  ==============  ==============
+Item                                      3.4 mm trial die  3.55 mm die     3.58 mm die
+========================================  ================  ==============  ==============
+Core box edge E (die less 2 x 0.36 mm)    2.68 mm           2.83 mm         2.86 mm
+Cut (E / 2 + 0.04 mm)^2                   1.90 mm2          2.12 mm2        2.16 mm2
+L = E^2 less the cut                      5.27 mm2          5.88 mm2        6.02 mm2
+Arm width E / 2 less 0.04 mm              1.30 mm           1.37 mm         1.39 mm
+Utilization over the L                    59.8 % (placed)   54.3 % (run 4)  53.2 % (run 6)
+========================================  ================  ==============  ==============
 
-The first placement used a trial die of 3.4 mm and reached 59.8 %. A die of 3.55 mm meets the 53 % target
-with the measured cell area and is the outline of this design.
+The first placement used a trial die of 3.4 mm and reached 59.8 %. The routed layout of the 3.55 mm die
+reached 54.3 %, because the clock tree, repair and scan add area after placement. At the RTL freeze the
+routed design had 0.551 mm2 of standard cells, and (0.551 + 2.639) / 0.53 = 6.02 mm2 gives the L of a
+3.58 mm die, which is the outline of this design. Its die area of 12.82 mm2 is within the specification's
+12.84 mm2.
 
 11.2 Macro placement
 --------------------
@@ -777,7 +791,7 @@ Item                                Width
 2 gaps between pairs x 20 um        40 um
 Comb                                2358.76 um
 Clearance at the west core edge     20 um
-Passage to the east core edge       451 um (301 um on the 3.4 mm trial die)
+Passage to the east core edge       481 um (301 um on the 3.4 mm trial die)
 ==================================  ==========================================
 
 The comb starts 20 um from the west core edge and its tops stand 10 um under the inner edge of the L. The
@@ -786,7 +800,7 @@ passage at its east end carries the write data of block B and the read data into
 Four macros lie in the east arm next to the reserved corner. SRAM 9 is rotated (R90) 20 um from the inner
 edge, with its pins east into a 100 um channel. SRAMs 6 (MX, pins north) and 7 (R0, pins south) are
 unrotated and face a shared 100 um channel, and SRAM 8 (R0) stands above them with 120 um under it. Across the
-arm this takes 20 + 336.46 + 100 + 784.48 = 1240.94 um of the 1.37 mm arm, which leaves 133 um east of the
+arm this takes 20 + 336.46 + 100 + 784.48 = 1240.94 um of the 1.39 mm arm, which leaves 149 um east of the
 macros (59 um on the trial die). The slots are given from the west core edge or from the inner edge of the L,
 so they follow a change of the die.
 
@@ -831,6 +845,12 @@ workload and a worst drop of 3.56 mV on VDD and 2.69 mV on VSS, which is 4.45 mV
 times that power. The worst spot lies in the south arm, where the decode units switch. Hot spots are cleared
 with straps, vias and spread clock buffers, and the IR map is kept before and after each fix.
 
+A hot spot is a tile of a rail's map at 1.25 times the workload power whose drop is above 80 % of the worst
+drop of that rail. A tile is one 10 um x 10 um bin of the map that holds at least one supply pin, and it takes
+the worst drop of its pins. The rule follows the rail's own worst drop because it always marks the region that
+sets that drop, which is where a strap or via pays. A share of the budget, such as 50 % of 24 mV, marks no
+tile at all while the worst drop is about 4 mV, and the budget is judged on the worst drop alone.
+
 13 Clock plan
 =============
 
@@ -851,9 +871,19 @@ after the macro edge, so 0.3 ns of the hold is covered by the clock and the rest
 repaired at the fast corner with 0.1 ns of extra margin on the SRAM inputs, since their hold requirement rises
 steeply with the input slew. The read capture flops stay on the register tree, so read data gain the same 0.3
 ns. The write path from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.3
-ns. The offset counts against the skew target, so the tree variation must stay within 0.6 - 0.3 = 0.3 ns. A
-trial tree on the placed design gave 0.15 ns of skew over the clk_core registers and 3.03 ns of insertion from
-the ``clk`` port at the slow corner, with the SRAM clock pins 0.35 ns ahead on average.
+ns. A trial tree on the placed design gave 0.15 ns of spread over the clk_core registers and 3.03 ns of
+insertion from the ``clk`` port at the slow corner, with the SRAM clock pins 0.35 ns ahead on average.
+
+Skew is the spread of the late arrivals of the rising clk_core edge from the ``clk`` port over a set of sinks,
+in every mode and corner. The 0.6 ns target covers every sink of the core tree, which is the clock pins of the
+clk_core registers ahead of the test clock mux and the ``A_CLK`` and ``A_BIST_CLK`` pins of the ten SRAMs. The
+SRAM pins belong to the set because the registers launch into them and capture from them every cycle, so
+their lead moves the setup and hold of those paths as any other skew does. The lead therefore counts against
+the target, and the tree variation must stay within 0.6 - 0.3 = 0.3 ns. The registers behind the test clock
+mux are left out, since clk_div clocks them from a tree of its own and their paths to the core are timed as
+paths between clk_core and clk_div. The insertion target applies to the latest sink of the set. The project's
+clock script judges both targets on this set and reports the spread over the registers alone, which is the
+tree variation, beside the skew.
 
 ``ho_clk`` is driven from the output of the test clock mux through its own buffer, ahead of the clk_div
 tree. The output flops launch ``ho_data``, ``ho_valid`` and ``ho_start`` on the rising clk_div edge, and the
@@ -884,12 +914,12 @@ Front-end inputs            8.6 ns max, 0.8 ns min in 19.1 ns               Capt
 Host command inputs         18 ns max, 0 ns min in 40 ns                    Capture flops at the pads
 Host outputs                8.5 ns in 18.866 ns                             Launch on the rising ``ho_clk``
                                                                             edge, sampled one period later
-Clock skew                  0.6 ns                                          0.3 ns SRAM lead plus 0.3 ns of
-                                                                            tree variation
+Clock skew                  0.6 ns over the core registers and the SRAM     0.3 ns SRAM lead plus 0.3 ns of
+                            clock pins                                      tree variation
 Insertion delay             3.5 ns from the ``clk`` pad                     Trunk along the L
 Static IR drop              2 % (24 mV) per rail at 1.25 x workload power   1.6 % at workload power
-Utilization                 53 % over the L                                 Die 3.55 mm, 53.5 % after
-                                                                            placement
+Utilization                 53 % over the L                                 Die 3.58 mm, 53.2 % after
+                                                                            routing (run 6)
 Placed cells                about 31,000                                    30,945 after placement at 16
                                                                             FIR taps (12 to 24 accepted)
 ==========================  ==============================================  ================================

@@ -81,58 +81,83 @@ def arrivals(rows, source, kind, path):
     return values
 
 
+def spread(values):
+    early, late = min(values), max(values)
+    return early, late, late[0] - early[0]
+
+
+def judge(rows, path):
+    # The target covers every sink of the core tree: its registers and the
+    # SRAM clock pins, which the tree leads on purpose. The registers behind
+    # the test clock mux belong to clk_div and are left out.
+    registers = arrivals(rows, "clk_core", "register", path)
+    srams = arrivals(rows, "clk_core", "macro", path)
+    if not registers:
+        fail(f"{path}: no register clock pins of clk_core")
+    if not srams:
+        fail(f"{path}: no SRAM clock pins of clk_core")
+    lead = sum(v for v, _ in registers) / len(registers) - sum(v for v, _ in srams) / len(srams)
+    return spread(registers), spread(srams), spread(registers + srams), lead, len(registers), len(srams)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Skew and insertion delay of the core clock at each corner and mode.")
     parser.add_argument("--layout", default="build/pnr/results/6_final.def", help="DEF or database (.odb) after the tree")
-    parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell, pad and SRAM LEF")
-    parser.add_argument("--rc", required=True, help="layer RC settings for estimated parasitics")
+    parser.add_argument("--lefs", nargs="+", help="technology, cell, pad and SRAM LEF")
+    parser.add_argument("--rc", help="layer RC settings for estimated parasitics")
     parser.add_argument("--spef", help="SPEF of each corner, with {corner} for its name; estimated without it")
     parser.add_argument("--signal-layers", default="Metal1-TopMetal1", help="routing layers for estimates")
-    parser.add_argument("--tool", required=True, help="timer command")
+    parser.add_argument("--tool", help="timer command")
+    parser.add_argument("--dumps", help="folder of clock pin tables (MODE_CORNER.tsv) to judge instead of a timer run")
+    parser.add_argument("--modes", nargs="+", choices=list(MODES), default=list(MODES))
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--work", default="build/own/clocks")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    if not pathlib.Path(args.layout).is_file():
-        fail(f"no layout {args.layout}")
-    work = pathlib.Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
-    parasitics = f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement"
-    print(f"clock_tree: {args.layout}, {parasitics}")
-    print("Late arrivals of the rising clk_core edge from the clk port, ns; skew is their spread over the registers")
-    print(f"{'mode':<6} {'corner':<16} {'regs':>5} {'earliest':>8} {'latest':>8} {'skew':>6} {'srams':>5} "
-          f"{'sram min':>8} {'sram max':>8} {'sram lead':>9}  result")
+    if args.dumps:
+        source = f"clock pin tables in {args.dumps}"
+    else:
+        if not (args.lefs and args.rc and args.tool):
+            fail("a timer run needs --lefs, --rc and --tool")
+        if not pathlib.Path(args.layout).is_file():
+            fail(f"no layout {args.layout}")
+        work = pathlib.Path(args.work)
+        work.mkdir(parents=True, exist_ok=True)
+        source = f"{args.layout}, " + (f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement")
+    print(f"clock_tree: {source}")
+    print("Late arrivals of the rising clk_core edge from the clk port, ns. Skew is judged over every core sink,")
+    print("the registers and the SRAM clock pins; the register spread alone is the tree variation.")
+    print(f"{'mode':<6} {'corner':<16} {'regs':>5} {'reg min':>8} {'reg max':>8} {'spread':>6} {'srams':>5} "
+          f"{'sram min':>8} {'sram max':>8} {'lead':>6} {'skew':>6} {'insert':>6}  result")
     misses = []
-    for mode in MODES:
-        for corner in CORNERS:
-            path = dump_pins(args, corner, mode, work)
-            rows = read_pins(path)
-            registers = arrivals(rows, "clk_core", "register", path)
-            srams = arrivals(rows, "clk_core", "macro", path)
-            if not registers:
-                fail(f"{path}: no register clock pins of clk_core")
-            early, late = min(registers), max(registers)
-            skew = late[0] - early[0]
-            mean = sum(v for v, _ in registers) / len(registers)
-            sram_text = f"{0:>5} {'-':>8} {'-':>8} {'-':>9}"
-            if srams:
-                sram_mean = sum(v for v, _ in srams) / len(srams)
-                sram_text = f"{len(srams):>5} {min(srams)[0]:>8.3f} {max(srams)[0]:>8.3f} {mean - sram_mean:>9.3f}"
+    for mode in args.modes:
+        for corner in args.corners:
+            if args.dumps:
+                path = pathlib.Path(args.dumps) / f"{mode}_{corner}.tsv"
+                if not path.is_file():
+                    fail(f"no clock pin table {path}")
+            else:
+                path = dump_pins(args, corner, mode, work)
+            registers, srams, sinks, lead, register_count, sram_count = judge(read_pins(path), path)
+            skew, latest = sinks[2], sinks[1]
             missed = []
             if skew > SKEW_NS:
                 missed.append(f"skew {skew:.3f} > {SKEW_NS}")
-            if late[0] > INSERTION_NS:
-                missed.append(f"insertion {late[0]:.3f} > {INSERTION_NS}")
-            print(f"{mode:<6} {corner:<16} {len(registers):>5} {early[0]:>8.3f} {late[0]:>8.3f} {skew:>6.3f} {sram_text}  "
-                  + ("ok" if not missed else "MISS"))
+            if latest[0] > INSERTION_NS:
+                missed.append(f"insertion {latest[0]:.3f} > {INSERTION_NS}")
+            print(f"{mode:<6} {corner:<16} {register_count:>5} {registers[0][0]:>8.3f} {registers[1][0]:>8.3f} "
+                  f"{registers[2]:>6.3f} {sram_count:>5} {srams[0][0]:>8.3f} {srams[1][0]:>8.3f} {lead:>6.3f} "
+                  f"{skew:>6.3f} {latest[0]:>6.3f}  " + ("ok" if not missed else "MISS"))
             if missed:
-                misses.append(f"{mode} {corner}: {', '.join(missed)} (earliest {early[1]}, latest {late[1]})")
+                misses.append(f"{mode} {corner}: {', '.join(missed)} (earliest {sinks[0][1]}, latest {latest[1]})")
     for miss in misses:
         print(f"  {miss}")
+    pairs = len(args.modes) * len(args.corners)
     if misses:
-        fail(f"{len(misses)} of {len(MODES) * len(CORNERS)} mode and corner pairs miss skew {SKEW_NS} ns "
-             f"or insertion {INSERTION_NS} ns")
-    print(f"PASS  clock_tree: skew within {SKEW_NS} ns and insertion within {INSERTION_NS} ns in every mode and corner")
+        fail(f"{len(misses)} of {pairs} mode and corner pairs miss skew {SKEW_NS} ns or insertion {INSERTION_NS} ns")
+    print(f"PASS  clock_tree: skew over registers and SRAM clock pins within {SKEW_NS} ns and insertion within "
+          f"{INSERTION_NS} ns in {pairs} mode and corner pair" + ("s" if pairs > 1 else ""))
 
 
 if __name__ == "__main__":

@@ -34,10 +34,19 @@ OWN_SDC          ?= $(wildcard constraints/*.sdc)
 # Maps of each fix go to a folder of their own under runs/ir
 OWN_IR_MAPS      ?= $(OWN_DIR)/ir
 
+PINOUT_DOC       ?= doc/pinout.rst
+PINOUT_INPUTS     = --settings flow/settings.tcl --rtl rtl/efmd_chip.sv \
+                    --lefs $(addprefix $(OWN_PLATFORM)/lef/, sg13g2_io.lef bondpad_70x70.lef)
 
-OWN_CHECKS       := own-scan own-xcheck own-clocks own-util own-ir own-clock-slew
+OWN_CHECKS       := own-scan \
+                    own-xcheck \
+                    own-clocks \
+                    own-util \
+                    own-ir \
+                    own-clock-slew \
+                    pinout-check
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks pinout $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -67,6 +76,21 @@ own-ir:
 own-clock-slew:
 	$(OWN_RUN) $(OWN_PYTHON) scripts/clock_slew.py --sdc $(OWN_SDC) --layout $(OWN_LAYOUT) --lefs $(OWN_LEFS) \
 	  --rc $(OWN_RC) $(if $(OWN_SPEF),--spef '$(OWN_SPEF)') --tool '$(PNR_RUN)' --work $(OWN_DIR)/clock_slew
+
+# The pads of the layout against the settings and the pinout document
+pinout-check:
+	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC) --check $(OWN_DEF)
+
+# ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+
+pinout:
+	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC)
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
 
 # Every check runs, and the summary fails if any of them did
 own-checks:
