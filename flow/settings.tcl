@@ -33,7 +33,7 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 
 # Die, pad ring and core box in microns
-set die_size          3550.0
+set die_size          3580.0
 set io_length         180.0
 set io_offset         140.0
 set bondpad_size      70.0
