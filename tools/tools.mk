@@ -39,7 +39,9 @@ endef
 # ----------------------------------------------------------------------------
 
 PNR_TOOL         := laypnr
-PNR_RUN           = $(PNR_TOOL) -exit -no_init -threads $(TOOL_THREADS)
+PNR_HOOKS        := tools/layout_hooks.tcl
+pnr_run           = env LAYOUT_HOOKS=$(abspath $(PNR_HOOKS)) $(PNR_TOOL) -exit -no_init -threads $(1)
+PNR_RUN           = $(call pnr_run,$(TOOL_THREADS))
 
 # ----------------------------------------------------------------------------
 # Simulation
