@@ -14,15 +14,16 @@ create_clock -name clk_hc   -period $hc_period   [get_ports hc_clk]
 # Host clocks
 # ----------------------------------------------------------------------------
 
-# Test clock mux behind the divider flop
+# Test clock mux behind the divider flop, found by its wrapper's instance
+# name, since repair may resize it and the reset bypasses use the same cell
 set divider_mux {}
-foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *] {
-  if {[string match u_core/u_clk/* [get_full_name $cell]]} {
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *] {
+  if {[string match u_core/u_clk/u_div_mux* [get_full_name $cell]]} {
     lappend divider_mux $cell
   }
 }
 if {[llength $divider_mux] != 1} {
-  error "clocks.sdc: [llength $divider_mux] cells sg13g2_mux2_2 in u_core/u_clk, expected the test clock mux alone"
+  error "clocks.sdc: [llength $divider_mux] mux cells u_core/u_clk/u_div_mux*, expected the test clock mux alone"
 }
 set divider_out [get_pins -of_objects [lindex $divider_mux 0] -filter "direction == output"]
 

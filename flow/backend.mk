@@ -1,5 +1,5 @@
 # ============================================================================
-# backend.mk   Clock tree, routing, final views and GDS of the chip layout
+# backend.mk   Clock tree, routing, ECO, final views and GDS
 # ============================================================================
 
 BACKEND_DIR      ?= build/be
@@ -13,6 +13,8 @@ BACKEND_HASHES   := $(BACKEND_DIR)/hashes
 
 BACKEND_PLACED   := $(LAYOUT_RESULTS)/5_place.odb
 BACKEND_SDC      ?= $(LAYOUT_SDC)
+BACKEND_LIBS     := $(BACKEND_DIR)/lib
+SRAM_RUN_LIBS    := $(addprefix $(BACKEND_LIBS)/$(SRAM_MASTER)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
 
 BACKEND_KIT      := $(addprefix $(PLATFORM_DIR)/, \
                       lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -28,7 +30,7 @@ GDS_MAP          := $(PLATFORM_DIR)/sg13g2.map
 KIT_KLAYOUT      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEALRING_SCRIPT  := $(KIT_KLAYOUT)/tech/scripts/sealring.py
 
-.PHONY: cts groute route final gds backend_force
+.PHONY: cts groute route eco final gds backend_force
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -50,12 +52,29 @@ $(BACKEND_HASHES)/variables.txt: backend_force
 
 backend_force:
 
-BACKEND_STAGE_HASHES = $(BACKEND_HASHES)/variables.txt $(call backend_hash,$(BACKEND_COMMON) $(BACKEND_SDC))
+BACKEND_STAGE_HASHES = $(BACKEND_HASHES)/variables.txt \
+                       $(call backend_hash,$(BACKEND_COMMON) $(BACKEND_SDC) $(SRAM_RUN_LIBS))
 
 $(call backend_hash,$(BACKEND_PLACED)): $(BACKEND_PLACED)
+$(call backend_hash,$(SRAM_RUN_LIBS)): $(SRAM_RUN_LIBS)
 $(call backend_hash,$(BACKEND_SDC)): $(BACKEND_SDC)
-$(foreach stage,6_cts 7_global 8_route, \
+$(foreach stage,6_cts 7_global 8_route 8_eco, \
   $(eval $(call backend_hash,$(BACKEND_RESULTS)/$(stage).odb): $(BACKEND_RESULTS)/$(stage).odb))
+
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+
+# The SRAM's Liberty gives its outputs' load limit in farads under a pF unit,
+# so the layout tool reads a limit of nearly nothing and keeps every output
+# on the smallest buffer. The run-time copies give it in pF, as sign-off
+# reads it.
+$(BACKEND_LIBS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	@{ echo '/* Made by flow/backend.mk from $< */'; \
+	  sed 's/max_capacitance  : "6.4e-14" ;/max_capacitance  : 0.064 ;/' $<; } > $@.new
+	@grep -q 'max_capacitance  : 0.064 ;' $@.new || { echo "backend: no SRAM output limit to mend in $<"; exit 1; }
+	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -67,15 +86,13 @@ define backend_stage
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(BACKEND_SDC) LAYOUT_OVERRIDES=$(LAYOUT_OVERRIDES) \
-	THREADS=$(BACKEND_THREADS) LAYOUT_IN=$(3) LAYOUT_OUT=$@.new REPORTS=$(BACKEND_REPORTS) $(4) \
-	taskset -c $(BACKEND_CPUS) $(PNR_RUN) flow/$(2).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
+	SRAM_LIB_DIR=$(BACKEND_LIBS) THREADS=$(BACKEND_THREADS) LAYOUT_IN=$(3) LAYOUT_OUT=$@.new \
+	REPORTS=$(BACKEND_REPORTS) $(4) \
+	taskset -c $(BACKEND_CPUS) $(call pnr_run,$(BACKEND_THREADS)) flow/$(2).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/runtime.txt
 	@mv $@.new $@
 endef
-
-# The layout tool runs with the back end's thread count.
-$(BACKEND_RESULTS)/%.odb: TOOL_THREADS = $(BACKEND_THREADS)
 
 $(BACKEND_RESULTS)/6_cts.odb: $(BACKEND_STAGE_HASHES) \
     $(call backend_hash,flow/cts.tcl $(BACKEND_PLACED))
@@ -89,17 +106,26 @@ $(BACKEND_RESULTS)/8_route.odb: $(BACKEND_STAGE_HASHES) \
     $(call backend_hash,flow/route.tcl $(BACKEND_RESULTS)/7_global.odb)
 	$(call backend_stage,detail_route,route,$(BACKEND_RESULTS)/7_global.odb,ROUTE_PHASE=detail)
 
-# The final stage writes the DEF and netlist beside its database.
+# The ECO repairs the routed layout on its extracted wires and routes the
+# nets that it touched; its SPEF files go to spef/.
+$(BACKEND_RESULTS)/8_eco.odb: $(BACKEND_STAGE_HASHES) \
+    $(call backend_hash,flow/eco.tcl $(BACKEND_RESULTS)/8_route.odb)
+	$(call backend_stage,eco,eco,$(BACKEND_RESULTS)/8_route.odb,SPEF_DIR=$(BACKEND_DIR)/spef)
+
+# The final stage writes the DEF, netlist and SPEF files beside its database.
 $(BACKEND_RESULTS)/9_final.odb: $(BACKEND_STAGE_HASHES) \
-    $(call backend_hash,flow/finish.tcl $(BACKEND_RESULTS)/8_route.odb)
-	$(call backend_stage,final,finish,$(BACKEND_RESULTS)/8_route.odb, \
-	  LAYOUT_DEF=$(BACKEND_RESULTS)/final.def LAYOUT_NETLIST=$(BACKEND_RESULTS)/final.v)
+    $(call backend_hash,flow/finish.tcl $(BACKEND_RESULTS)/8_eco.odb)
+	$(call backend_stage,final,finish,$(BACKEND_RESULTS)/8_eco.odb, \
+	  LAYOUT_DEF=$(BACKEND_RESULTS)/final.def LAYOUT_NETLIST=$(BACKEND_RESULTS)/final.v \
+	  LAYOUT_SPEF=$(BACKEND_RESULTS)/final)
 
 cts: $(BACKEND_RESULTS)/6_cts.odb
 
 groute: $(BACKEND_RESULTS)/7_global.odb
 
 route: $(BACKEND_RESULTS)/8_route.odb
+
+eco: $(BACKEND_RESULTS)/8_eco.odb
 
 final: $(BACKEND_RESULTS)/9_final.odb
 

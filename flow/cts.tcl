@@ -12,7 +12,9 @@ if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
 # ----------------------------------------------------------------------------
 
 # Hold is repaired at the fast corner and setup at the slow one in the same
-# session, so every view is read twice.
+# session, so every view is read twice. The SRAM's views are the back end's
+# run-time copies.
+set slow_lib_files [string map [list $platform_dir/lib/$sram_master $::env(SRAM_LIB_DIR)/$sram_master] $slow_lib_files]
 set fast_lib_files [lmap lib $slow_lib_files {
   string map [list ${sram_master}_slow_1p08V_125C ${sram_master}_fast_1p32V_m55C \
                    slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C \
@@ -31,7 +33,6 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread
 
 read_db $::env(LAYOUT_IN)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
@@ -39,6 +40,22 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+
+# One set of values serves both corners. Values given per corner switch the
+# estimate to another model, which put short nets at up to 15 times their
+# extracted capacitance.
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {cut resistance} $cut_rc {
+  set_layer_rc -via $cut -resistance $resistance
+}
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -71,9 +88,9 @@ set mux_delay         0.20
 set clock_to_output   0.40
 set shift_hold_margin 0.45
 
-# Repair. The setup margin covers the maximum RC of the sign-off corner,
-# which reads the extracted slack about 0.5 ns worse than this flow.
-set setup_margin      0.40
+# Repair. The setup margin covers the scatter of estimated against
+# extracted slack, 0.09 ns (one standard deviation) at global route in run 6.
+set setup_margin      0.10
 set hold_margin       0.03
 set sram_hold_margin  0.10
 

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Steps that only the router in use provides
+source $::env(LAYOUT_HOOKS)
 if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
   source $::env(LAYOUT_OVERRIDES)
 }
@@ -11,6 +14,8 @@ if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
 # Corners
 # ----------------------------------------------------------------------------
 
+# The SRAM's views are the back end's run-time copies.
+set slow_lib_files [string map [list $platform_dir/lib/$sram_master $::env(SRAM_LIB_DIR)/$sram_master] $slow_lib_files]
 set fast_lib_files [lmap lib $slow_lib_files {
   string map [list ${sram_master}_slow_1p08V_125C ${sram_master}_fast_1p32V_m55C \
                    slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C \
@@ -30,7 +35,9 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread
 read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+foreach {cut resistance} $cut_rc {
+  set_layer_rc -via $cut -resistance $resistance
+}
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -56,14 +63,31 @@ set report [open $reports/final_drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $report]]
 close $report
 set antenna_nets      [check_antennas -report_file $reports/final_antenna.rpt]
-set wiring_faults     [check_wiring]
+set wiring_faults     [count_wiring_faults]
 check_placement
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+# As at sign-off: the rules' nominal model, read with the capacitance unit
+# scaled for each corner
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+set nominal $::env(LAYOUT_SPEF)_nominal.spef
+write_spef $nominal
+set in [open $nominal]
+set text [read $in]
+close $in
+foreach {corner scale} $corner_cap_scale {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no capacitance unit of 1 PF in $nominal"
+  }
+  set out [open $::env(LAYOUT_SPEF)_$corner.spef w]
+  puts -nonewline $out $scaled
+  close $out
+  read_spef -corner $corner $::env(LAYOUT_SPEF)_$corner.spef
+}
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $reports/final_setup.rpt

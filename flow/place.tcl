@@ -6,7 +6,16 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 read_db $::env(LAYOUT_IN)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+
+# Wire estimates fitted to sign-off's extraction, as in the later stages
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {cut resistance} $cut_rc {
+  set_layer_rc -via $cut -resistance $resistance
+}
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Steps that only the router in use provides
+source $::env(LAYOUT_HOOKS)
 if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
   source $::env(LAYOUT_OVERRIDES)
 }
@@ -11,6 +14,8 @@ if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
 # Corners
 # ----------------------------------------------------------------------------
 
+# The SRAM's views are the back end's run-time copies.
+set slow_lib_files [string map [list $platform_dir/lib/$sram_master $::env(SRAM_LIB_DIR)/$sram_master] $slow_lib_files]
 set fast_lib_files [lmap lib $slow_lib_files {
   string map [list ${sram_master}_slow_1p08V_125C ${sram_master}_fast_1p32V_m55C \
                    slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C \
@@ -30,7 +35,6 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread
 read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
@@ -39,6 +43,20 @@ set dbu     [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 set phase   $::env(ROUTE_PHASE)
 file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+
+# One set of values serves both corners, as in the tree stage
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {cut resistance} $cut_rc {
+  set_layer_rc -via $cut -resistance $resistance
+}
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -60,7 +78,7 @@ set antenna_diode     sg13g2_antennanp
 set antenna_margin    30
 set cleanup_rounds    5
 set nudge_rows        3
-set setup_margin      0.40
+set setup_margin      0.10
 set hold_margin       0.03
 set sram_hold_margin  0.10
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -225,9 +243,9 @@ if {$phase eq "global"} {
     global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -or_seed [expr {$round + 1}]
   }
-  finish_route
+  mend_routing
   set antenna_count [check_antennas -report_file $reports/antenna_route.rpt]
-  set wiring_faults [check_wiring]
+  set wiring_faults [count_wiring_faults]
 
   # Plain fill cells only: the kit's decap cells break rule M1.b. They go in
   # after the route, so that antenna repair keeps its room.
@@ -255,5 +273,7 @@ if {$phase eq "global"} {
   # this report alone.
   set_false_path -from [get_ports scan_en]
   lappend figures wns_no_scan_ns [sta::format_time [sta::worst_slack_cmd max] 3]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 3 > $reports/global_setup_no_scan.rpt
 }
 report_figures $phase $figures

@@ -29,6 +29,36 @@ set dont_use_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Wire values for estimates, in kohm/um and pF/um, fitted to sign-off's
+# extraction at maximum RC: layers against the global routes of run 5,
+# signal and clock wires against its placement.
+set layer_rc {
+  Metal1     6.90E-04  1.93E-04
+  Metal2     4.52E-04  2.03E-04
+  Metal3     4.45E-04  1.63E-04
+  Metal4     4.41E-04  1.63E-04
+  Metal5     4.42E-04  1.73E-04
+  TopMetal1  1.25E-05  1.34E-04
+}
+set wire_rc_signal    {9.1E-04  1.84E-04}
+set wire_rc_clock     {1.55E-03 1.84E-04}
+
+# Cut resistance in kohm, as in the technology LEF and at sign-off. The
+# platform's RC script sets a tenth of it, and the database keeps it.
+set cut_rc {
+  Cont 22.0E-03  Via1 20.0E-03  Via2 20.0E-03  Via3 20.0E-03  Via4 20.0E-03
+  TopVia1 4.0E-03  TopVia2 2.2E-03
+}
+
+# Extraction by the kit's rules at their nominal model; sign-off scales the
+# capacitance by corner (maximum RC at slow, minimum at fast).
+set extraction_rules  $platform_dir/IHP_rcx_patterns.rules
+set corner_cap_scale  {slow 1.12 fast 0.88}
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
