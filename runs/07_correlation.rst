@@ -258,3 +258,28 @@ checked.
   on the SRAM copies was seen to fail on a Liberty without the expected
   limit line; the SPEF unit checks of ``eco.tcl`` and ``finish.tcl`` were
   not tried on a bad file.
+
+8 Run 8, the whole layout of commit 61d9ba4
+-------------------------------------------
+
+Run 8 rebuilt synthesis and every layout stage from the scripts of commit
+61d9ba4, which add the reset bypass cells of finding R23 and the fitted
+wire values at placement, with 4 threads for placement and 8 for the back
+end. The sign-off command ran its slack, clocks, electrical, crossings,
+equivalence and structure checks on it.
+
+=============================== ============
+Item                            Run 8
+=============================== ============
+Setup, func and bist slow       +0.199 ns
+Hold, fast                      +0.049 ns
+Output hold, shift fast         +0.275 ns
+Electrical                      28 of 28
+Crossings, reset rule           passes
+Equivalence                     passes
+Cells, standard-cell area       34,690, 0.557 mm2
+=============================== ============
+
+The worst setup endpoint is again an SRAM read capture
+(``gen_capture[3].captured[12]``). The same back end at 4 threads on CPUs 8
+to 11 gave the same final figures as at 8 threads.

@@ -11,8 +11,10 @@ worst setup slack at the slow corner (slow_1p08V_125C) in func mode with 5 %
 derates and the SDC's uncertainties; hold is the worst hold slack of any
 mode and corner. Runs 1 and 2 are judged at placement with ideal clocks and
 estimated parasitics, so their hold misses at the SRAM inputs belong to the
-tree stage. Runs 3 and 4 are the sign-off command's figures on the routed
-layout with extracted parasitics. Area is the standard-cell area. Each run
+tree stage. Runs 3 to 8 are the sign-off command's figures on the routed
+layout with extracted parasitics. Run 7 is the back end of commit 61d9ba4
+on the placement of run 6; run 8 is that commit's whole layout with the
+reset bypass of finding R23, whose record is the closing part of run 7's. Area is the standard-cell area. Each run
 that decided something has its own record.
 
 .. list-table::
@@ -90,6 +92,42 @@ that decided something has its own record.
      - 34,302
      - 546,463
      - ``05_route_shift_delays.rst``
+   * - 6
+     - 75873dd
+     - 3.58 mm
+     - GDS, sign-off
+     - +0.118
+     - 0.00
+     - +0.037
+     - 0
+     - 0
+     - 35,459
+     - 555,206
+     - ``06_outline_3580.rst``
+   * - 7
+     - 61d9ba4
+     - 3.58 mm
+     - routing, ECO, timing sign-off
+     - +0.561
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 34,908
+     - 555,395
+     - ``07_correlation.rst``
+   * - 8
+     - 61d9ba4
+     - 3.58 mm
+     - routing, ECO, timing sign-off
+     - +0.199
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 34,690
+     - 556,981
+     - ``07_correlation.rst``
 
 RTL freeze
 ==========
