@@ -93,6 +93,7 @@ equiv-placed: $(PLACED_NETLIST)
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_FLAGS  ?=
 
 # Bench, coverage, mutants and the locked limits, from the sources alone
 signoff-function:
@@ -100,7 +101,7 @@ signoff-function:
 
 # Every check on the final layout, then the project's own checks
 signoff: $(BACKEND_RESULTS)/final.gds
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # Constraints and taps on the placed layout

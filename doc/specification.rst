@@ -710,7 +710,9 @@ chain and a BIST run are simulated on the final netlist.
 The chip has 68 pads: 48 signal pads, 6 core VDD, 6 core VSS, 4 IOVDD and 4 IOVSS. Inputs use
 sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. Pad instances are named ``u_pad_<port>`` (bus bits as
 ``u_pad_fe_bits_3``) and supply pads ``u_pad_vdd_<n>``, ``u_pad_vss_<n>``, ``u_pad_iovdd_<n>`` and
-``u_pad_iovss_<n>``. The pad order of each edge is given below, west and east from south to north, south
+``u_pad_iovss_<n>``. The floorplan places a 70 um x 70 um bond pad (bondpad_70x70) 5 um along each pad cell,
+just outside its outer edge, in the pad cell's orientation, and the chip's terminals lie on the bond pads. The
+pad order of each edge is given below, west and east from south to north, south
 and north from west to east.
 
 =======  ======  ==================================================================================

@@ -63,6 +63,11 @@ set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex 
 
 # Trunk and leaves
 set trunk_buffer      sg13g2_buf_8
+
+# A node's trunk and branch buffers stand four rows above and below it, so
+# that their current does not add to the tap's at one point (the trunk-node
+# peaks of the IR map of run 9)
+set node_spread       15.12
 set tap_buffer        sg13g2_buf_4
 set trunk_hop         350.0
 set trunk_weight      0.5
@@ -417,8 +422,11 @@ foreach name [lsort -command {apply {{a b} {
       incr repeater
     }
   }
-  dict set trunk_net  $name [add_buffer $trunk_buffer clk_trunk_$name $point $source]
-  dict set branch_net $name [add_buffer $trunk_buffer clk_branch_$name $point [dict get $trunk_net $name]]
+  lassign $point x y
+  set spread [expr {round($node_spread * $dbu)}]
+  dict set trunk_net  $name [add_buffer $trunk_buffer clk_trunk_$name [list $x [expr {$y + $spread}]] $source]
+  dict set branch_net $name [add_buffer $trunk_buffer clk_branch_$name [list $x [expr {$y - $spread}]] \
+    [dict get $trunk_net $name]]
   dict set branch_load $name 0
 }
 

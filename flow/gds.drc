@@ -19,12 +19,15 @@ inside   = input(39, 0).holes
 # ----------------------------------------------------------------------------
 
 # The kit's large square on one raster for the die where it fits, then
-# squares of 2 um and 1 um at the kit's least fill gap (MFil.b) in what is
-# left, each piece of it on a raster of its own, so that the bands between
-# wires and in the rows of fill cells take fill too. Metal1 also takes
-# 0.5 um squares between the cells' own shapes, or the standard-cell band
-# stays under the local density of 25 %. Gaps are the kit's
-# defaults for the large square: 1.5 um on Metal1 and Metal2, 2.0 um above.
+# squares of 2.0, 1.8 and 1.0 um at the kit's fill gap (MFil.b) in what
+# is left, each piece on a raster of its own. The 1.8 um square is the
+# largest that fits between the rails of an empty row (3.34 um less
+# 0.425 um on each side), which keeps the standard-cell bands over the
+# 25 % local density. The patterns take no margin, since the keepout
+# already holds the kit's distance to the wires (MFil.c) and a margin
+# would add to it. No square is under the kit's least fill width of 1.0 um
+# (MFil.a1). Gaps of the large square are the kit's defaults, 1.5 um on
+# Metal1 and Metal2, 2.0 um above.
 narrow_gap = 0.6
 [[8, 1.5], [10, 1.5], [30, 2.0], [50, 2.0], [67, 2.0]].each do |number, gap|
   metal   = input(number, 0) + input(number, 2)
@@ -32,10 +35,9 @@ narrow_gap = 0.6
             input(number, 23) + input(number, 24) + no_fill
   large   = 2.0 + gap
   left    = inside - keepout
-  sizes   = [[large, gap, false], [2.0, narrow_gap, true], [1.0, narrow_gap, true]]
-  sizes  += [[0.5, narrow_gap, true]] if number == 8
+  sizes   = [[large, gap, false], [2.0, narrow_gap, true], [1.8, narrow_gap, true], [1.0, narrow_gap, true]]
   sizes.each do |size, space, own_raster|
-    pattern = fill_pattern("fill_#{number}_#{size}").shape(number, 22, box(0.0, 0.0, size, size)).margin(space, space)
+    pattern = fill_pattern("fill_#{number}_#{size}").shape(number, 22, box(0.0, 0.0, size, size))
     if own_raster
       left = left.fill_with_left(pattern, hstep(size + space), vstep(size + space), auto_origin)
     else

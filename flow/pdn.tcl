@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl   Supply ring around the L, top mesh and SRAM straps
+# pdn.tcl   Supply ring, mesh, pad links and SRAM straps
 # ============================================================================
 
 source [file join [file dirname [info script]] libraries.tcl]
@@ -107,7 +107,225 @@ foreach net_name {VDD VSS} {
     [expr {$edge_x - $half}] [expr {$edge_y - $half}] [expr {$edge_x + $half}] [expr {$north_y + $half}] RING
 }
 
-# Vias wherever the new edges cross straps and ring ends of their own net
+# Mesh straps that fall into the band between the reserved corner and the L
+# run beside the new edges closer than TopMetal spacing allows (TM1.b and
+# TM2.bR in the decks of run 6). A TopMetal1 strap there feeds no cell and
+# goes; a TopMetal2 strap starts clear of the edges instead. The vias of
+# the removed parts on that layer go with them, in any grid of the net.
+set band_x    [expr {round($reserved_x * $dbu)}]
+set band_y    [expr {round($reserved_y * $dbu)}]
+set band_clear [expr {round(5.0 * $dbu)}]
+set edges_end [expr {$inner_x + $band_clear}]
+
+# The grid's straps are the nets' pin shapes too, so a pin box goes or is
+# cut with its strap.
+proc cut_band {net layer x0 y0 x1 y1 keep_x} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] < $x0 || [$box xMax] > $keep_x || [$box yMin] < $y0 || [$box yMax] > $y1} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0
+            && [$box xMax] == $x1 && [$box yMax] == $y1} {
+          odb::dbBox_destroy $box
+          if {$x1 > $keep_x} {
+            odb::dbBox_create $bpin $layer $keep_x $y0 $x1 $y1
+          }
+        }
+      }
+    }
+  }
+}
+
+set in_band {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {([$layer getName] eq "TopMetal1" && [$box xMin] >= $band_x && [$box xMax] <= $inner_x
+           && [$box yMin] >= $inner_y - 4 * $band_clear)
+          || ([$layer getName] eq "TopMetal2" && [$box yMin] >= $inner_y && [$box yMax] <= $band_y
+              && [$box xMin] < $edges_end && [$box xMax] > $edges_end)} {
+        lappend in_band [list $net_name $swire $box $layer]
+      }
+    }
+  }
+}
+
+foreach entry $in_band {
+  lassign $entry net_name swire box layer
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  odb::dbSBox_destroy $box
+  if {[$layer getName] eq "TopMetal1"} {
+    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $x1
+  } else {
+    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $edges_end
+    odb::dbSBox_create $swire $layer $edges_end $y0 $x1 $y1 STRIPE
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pad links on the south and north edges
+# ----------------------------------------------------------------------------
+
+# The grid tool joins the ring to the pad rails along the west and east
+# edges only, so the south arm drew its current along the ring from the
+# corners. That made hot spots VDD-1 and VSS-1 of run 6 and raised the
+# smaller ones around them (doc/ir_report.rst). Each core supply pad on the
+# south and north edges is joined to its own ring here: VDD on TopMetal2
+# from the pad's TopMetal2 rail to the outer ring, VSS on TopMetal1 from
+# the pad's rail to the inner ring, clear of the VDD straps.
+set core_area [$block getCoreArea]
+set link_inset [expr {round(5.0 * $dbu)}]
+set strap_gap  [expr {round(3.0 * $dbu)}]
+
+proc ring_box {net_name layer side} {
+  set found {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$found eq {} || ($side eq "south" && [$box yMin] < [$found yMin])
+                       || ($side eq "north" && [$box yMax] > [$found yMax])} {
+        set found $box
+      }
+    }
+  }
+  return $found
+}
+
+proc rail_box {inst pin layer side} {
+  set found {}
+  foreach geometry [[$inst findITerm $pin] getGeometries] {
+    lassign $geometry shape_layer box
+    if {[$shape_layer getName] ne $layer} {
+      continue
+    }
+    if {$found eq {} || ($side eq "south" && [$box yMax] > [$found yMax])
+                     || ($side eq "north" && [$box yMin] < [$found yMin])} {
+      set found $box
+    }
+  }
+  return $found
+}
+
+proc free_spans {low high boxes gap} {
+  set spans [list [list $low $high]]
+  foreach box $boxes {
+    set cut_low  [expr {[$box xMin] - $gap}]
+    set cut_high [expr {[$box xMax] + $gap}]
+    set next {}
+    foreach span $spans {
+      lassign $span a b
+      if {$cut_high <= $a || $cut_low >= $b} {
+        lappend next $span
+        continue
+      }
+      if {$cut_low > $a} { lappend next [list $a $cut_low] }
+      if {$cut_high < $b} { lappend next [list $cut_high $b] }
+    }
+    set spans $next
+  }
+  return $spans
+}
+
+# The grid tool would join a VSS link to the ring at the one via of the
+# mesh strap inside it. Each link gets an array of its own width instead,
+# built like the ring's corner vias.
+set ring_via {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getWireShapeType] eq "RING" && [$box getBlockVia] ne "NULL"} {
+      set ring_via [$box getBlockVia]
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core_area yMin]} {
+    set side south
+  } elseif {[$box yMin] >= [$core_area yMax]} {
+    set side north
+  } else {
+    continue
+  }
+
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set rail [rail_box $inst vdd TopMetal2 $side]
+    set ring [ring_box VDD TopMetal2 $side]
+    set low  [expr {$side eq "south" ? [$rail yMin] : [$ring yMin]}]
+    set high [expr {$side eq "south" ? [$ring yMax] : [$rail yMax]}]
+    odb::dbSBox_create [lindex [[$block findNet VDD] getSWires] 0] [$tech findLayer TopMetal2] \
+      [$rail xMin] $low [$rail xMax] $high STRIPE
+    continue
+  }
+
+  set rail [rail_box $inst vss TopMetal1 $side]
+  set ring [ring_box VSS TopMetal2 $side]
+  set low  [expr {$side eq "south" ? [$rail yMin] : [$ring yMin]}]
+  set high [expr {$side eq "south" ? [$ring yMax] : [$rail yMax]}]
+  set blocking {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"
+          && [$wire yMax] > $low && [$wire yMin] < $high} {
+        lappend blocking $wire
+      }
+    }
+  }
+
+  set swire [lindex [[$block findNet VSS] getSWires] 0]
+  foreach span [free_spans [expr {[$rail xMin] + $link_inset}] [expr {[$rail xMax] - $link_inset}] \
+                  $blocking $strap_gap] {
+    lassign $span a b
+    if {$b - $a < 10 * $dbu} {
+      continue
+    }
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $a $low $b $high STRIPE
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [$wire xMin] >= $a && [$wire xMax] <= $b
+          && [$wire yMin] >= [$ring yMin] && [$wire yMax] <= [$ring yMax]} {
+        odb::dbSBox_destroy $wire
+      }
+    }
+    set params [$ring_via getViaParams]
+    set pitch  [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+    set edge   [expr {2 * max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+    $params setNumCutCols [expr {($b - $a - $edge + [$params getXCutSpacing]) / $pitch}]
+    set via [odb::dbVia_create $block "pad_link_[$inst getName]_$a"]
+    $via setViaGenerateRule [$ring_via getViaGenerateRule]
+    $via setViaParams $params
+    odb::dbSBox_create $swire $via [expr {($a + $b) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Vias of the added shapes
+# ----------------------------------------------------------------------------
+
+# TopMetal1 to TopMetal2 wherever the ring's inner edges and the links
+# cross shapes of their own net
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name ring_joints -existing

@@ -167,6 +167,21 @@ if {$phase eq "global"} {
   # Detailed route and fill cells
   # --------------------------------------------------------------------------
 
+  # The router spaces its wires from an SRAM's Metal1 obstruction by the
+  # minimum space, but the obstruction stands for wide metal, which needs
+  # 0.22 um along runs over 1 um (rule M1.e). A Metal1 band of 0.5 um
+  # around each SRAM keeps the wires off it.
+  set metal1    [[ord::get_db_tech] findLayer Metal1]
+  set sram_band [expr {round(0.5 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $metal1 \
+        [expr {[$box xMin] - $sram_band}] [expr {[$box yMin] - $sram_band}] \
+        [expr {[$box xMax] + $sram_band}] [expr {[$box yMax] + $sram_band}]
+    }
+  }
+
   global_route
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
 

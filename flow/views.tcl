@@ -23,13 +23,30 @@ read_liberty $platform_dir/lib/${sram_master}_${sram_corner}.lib
 read_db $::env(LAYOUT_IN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+foreach {cut resistance} $cut_rc {
+  set_layer_rc -via $cut -resistance $resistance
+}
 
-# Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
-
+# Parasitics of the routed wires, extracted as at sign-off: the rules'
+# nominal model, with the capacitance unit scaled for the corner
 set views $::env(VIEWS)
 file mkdir $views
-write_spef $views/${design_top}_${corner}.spef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+set spef $views/${design_top}_${corner}.spef
+write_spef $spef.nominal
+set cap_scale [dict merge {typ 1.0} $corner_cap_scale]
+set in [open $spef.nominal]
+set text [read $in]
+close $in
+file delete $spef.nominal
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $cap_scale $corner] PF" scaled]} {
+  error "no capacitance unit of 1 PF in the extracted SPEF"
+}
+set out [open $spef w]
+puts -nonewline $out $scaled
+close $out
+read_spef $spef
 write_timing_model -library_name ${design_top}_${corner} $views/${design_top}_${corner}.lib
 
 # Layout-only views once, with the slow session
