@@ -229,8 +229,8 @@ the specification (or the reason for none) and the test or run that covers it.
        only selects between them. The held entries have no reset, as the held
        word had none. Bytes, erasures and their cycles are unchanged.
      - All twelve testbench runs, in the compiled and in the four-state
-       simulator; sign-off setup at the slow corner of the next routed run,
-       which is not yet made.
+       simulator; sign-off setup at the slow corner, +0.118 ns in run 6 and
+       +0.199 ns in run 8, with an SRAM read capture as the worst path.
    * - R23
      - The crossing check reads every register that a domain reset or a soft
        reset clears (2,013 in func) as a first stage of ``rst_n`` and fails
@@ -243,5 +243,5 @@ the specification (or the reason for none) and the test or run that covers it.
        ``reset_mux``, selected by ``test_mode``, in the four places that had
        the expression (the three reset synchronizers, ``rst_div_n``,
        ``decode_rst_n`` and ``host_rst_n``).
-     - Sign-off's crossing check; testbench runs ``resets`` and
-       ``reset_all``; scan shift on the final netlist.
+     - Sign-off's crossing check, which passes from run 8 on; testbench
+       runs ``resets`` and ``reset_all``; scan shift on the final netlist.

@@ -31,7 +31,7 @@ Hold, fast                   +0.037 ns
 Output hold, shift fast      +0.080 ns
 Port skew, shift             0.114 ns (limit 1.2)
 Power, virus run             22.83 mW (14.03 internal, 8.78 switching)
-IR drop at 1.25x power       VDD 3.28 mV, VSS 2.67 mV
+IR drop at 1.25x power       VDD 4.11 mV, VSS 3.33 mV
 Coverage                     98.9 % lines, 97.9 % branches
 Mutants                      26 of 30, 18 of 20
 ===========================  ===========================================
