@@ -847,11 +847,20 @@ workload and a worst drop of 3.56 mV on VDD and 2.69 mV on VSS, which is 4.45 mV
 times that power. The worst spot lies in the south arm, where the decode units switch. Hot spots are cleared
 with straps, vias and spread clock buffers, and the IR map is kept before and after each fix.
 
-A hot spot is a tile of a rail's map at 1.25 times the workload power whose drop is above 80 % of the worst
-drop of that rail. A tile is one 10 um x 10 um bin of the map that holds at least one supply pin, and it takes
-the worst drop of its pins. The rule follows the rail's own worst drop because it always marks the region that
-sets that drop, which is where a strap or via pays. A share of the budget, such as 50 % of 24 mV, marks no
-tile at all while the worst drop is about 4 mV, and the budget is judged on the worst drop alone.
+A hot spot is a connected group of tiles, corners included, of a rail's map at 1.25 times the workload power
+whose drop is above 80 % of the worst drop of that rail. A tile is one 10 um x 10 um bin of the map that holds
+at least one supply pin, and it takes the worst drop of its pins. The rule follows the rail's own worst drop
+because it always marks the region that sets that drop, which is where a strap or via pays. A share of the
+budget, such as 50 % of 24 mV, marks no tile at all while the worst drop is about 4 mV, and the budget is
+judged on the worst drop alone.
+
+A hot spot is cleared when every tile of it lies below the threshold of the map on which it was found. The
+threshold of a later map is lower, and the rule marks some tiles on every map, so hot spots are cleared in
+rounds, each round finding them again on the newest map. Every round must keep the drop below a quarter of
+the limit (6 mV at 1.25 times the workload power) on both rails, which leaves the budget four times the drop
+for what the analysis leaves out (the pads' own resistance, the bond wires and the package). The rounds end
+when the next change of the grid or the clock tree would cost a timing target, and the hot spots of the last
+map are then listed with their causes.
 
 13 Clock plan
 =============
