@@ -14,7 +14,9 @@ estimated parasitics, so their hold misses at the SRAM inputs belong to the
 tree stage. Runs 3 to 8 are the sign-off command's figures on the routed
 layout with extracted parasitics. Run 7 is the back end of commit 61d9ba4
 on the placement of run 6; run 8 is that commit's whole layout with the
-reset bypass of finding R23, whose record is the closing part of run 7's. Area is the standard-cell area. Each run
+reset bypass of finding R23, whose record is the closing part of run 7's.
+Run 9 is commit 3912c40 with the grid of run 10 in the working tree, and
+run 10 the closing run, ``make signoff`` from a clean checkout. Area is the standard-cell area. Each run
 that decided something has its own record.
 
 .. list-table::
@@ -128,6 +130,30 @@ that decided something has its own record.
      - 34,690
      - 556,981
      - ``07_correlation.rst``
+   * - 9
+     - 3912c40
+     - 3.58 mm
+     - routing, IR and timing sign-off
+     - +0.428
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 34,843
+     - n/a
+     - ``09_ir_hotspots.rst``
+   * - 10
+     - 132041a
+     - 3.58 mm
+     - make signoff, SIGNOFF PASS
+     - +0.400
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 34,842
+     - 560,221
+     - ``10_closing.rst``
 
 RTL freeze
 ==========
