@@ -16,7 +16,8 @@ layout with extracted parasitics. Run 7 is the back end of commit 61d9ba4
 on the placement of run 6; run 8 is that commit's whole layout with the
 reset bypass of finding R23, whose record is the closing part of run 7's.
 Run 9 is commit 3912c40 with the grid of run 10 in the working tree, and
-run 10 the closing run, ``make signoff`` from a clean checkout. Area is the standard-cell area. Each run
+run 10 the closing run, ``make signoff`` from a clean checkout. Run 11 is
+the release run of version 1.0 with the sign-off command's release bars. Area is the standard-cell area. Each run
 that decided something has its own record.
 
 .. list-table::
@@ -154,6 +155,18 @@ that decided something has its own record.
      - 34,842
      - 560,221
      - ``10_closing.rst``
+   * - 11
+     - 4e6c3a6
+     - 3.58 mm
+     - release 1.0, SIGNOFF PASS
+     - +0.400
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 34,842
+     - 560,221
+     - ``11_release_1_0.rst``
 
 RTL freeze
 ==========
