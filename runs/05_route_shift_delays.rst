@@ -35,7 +35,7 @@ The shift-mode port skew is solved. The decode table path
 (``u_efm.held_word`` to ``u_efm.data``) moves between -0.08 and -0.48 ns
 from run to run: the flow's own extraction read +0.08 ns on it in run 5,
 sign-off's maximum RC -0.38 ns. The tool's routed-timing repair stopped
-with an internal error (LPN-0009) on this database, so a scripted ECO round
+with an internal error on this database (``tools/README.rst``), so a scripted ECO round
 on the extracted wires (repair, legalization, incremental global route,
 detailed route) is the next step for it and for the capacitance miss.
 
