@@ -13,14 +13,12 @@ BACKEND_HASHES   := $(BACKEND_DIR)/hashes
 
 BACKEND_PLACED   := $(LAYOUT_RESULTS)/5_place.odb
 BACKEND_SDC      ?= $(LAYOUT_SDC)
-BACKEND_LIBS     := $(BACKEND_DIR)/lib
-SRAM_RUN_LIBS    := $(addprefix $(BACKEND_LIBS)/$(SRAM_MASTER)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
 
 BACKEND_KIT      := $(addprefix $(PLATFORM_DIR)/, \
                       lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                       lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                      lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
-                      IHP_rcx_patterns.rules)
+                      IHP_rcx_patterns.rules) \
+                    $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 BACKEND_COMMON   := $(LAYOUT_COMMON) $(BACKEND_KIT)
 
 GDS_LEFS         := $(filter %.lef,$(LAYOUT_KIT))
@@ -53,28 +51,12 @@ $(BACKEND_HASHES)/variables.txt: backend_force
 backend_force:
 
 BACKEND_STAGE_HASHES = $(BACKEND_HASHES)/variables.txt \
-                       $(call backend_hash,$(BACKEND_COMMON) $(BACKEND_SDC) $(SRAM_RUN_LIBS))
+                       $(call backend_hash,$(BACKEND_COMMON) $(BACKEND_SDC))
 
 $(call backend_hash,$(BACKEND_PLACED)): $(BACKEND_PLACED)
-$(call backend_hash,$(SRAM_RUN_LIBS)): $(SRAM_RUN_LIBS)
 $(call backend_hash,$(BACKEND_SDC)): $(BACKEND_SDC)
 $(foreach stage,6_cts 7_global 8_route 8_eco, \
   $(eval $(call backend_hash,$(BACKEND_RESULTS)/$(stage).odb): $(BACKEND_RESULTS)/$(stage).odb))
-
-# ----------------------------------------------------------------------------
-# SRAM views
-# ----------------------------------------------------------------------------
-
-# The SRAM's Liberty gives its outputs' load limit in farads under a pF unit,
-# so the layout tool reads a limit of nearly nothing and keeps every output
-# on the smallest buffer. The run-time copies give it in pF, as sign-off
-# reads it.
-$(BACKEND_LIBS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
-	@mkdir -p $(@D)
-	@{ echo '/* Made by flow/backend.mk from $< */'; \
-	  sed 's/max_capacitance  : "6.4e-14" ;/max_capacitance  : 0.064 ;/' $<; } > $@.new
-	@grep -q 'max_capacitance  : 0.064 ;' $@.new || { echo "backend: no SRAM output limit to mend in $<"; exit 1; }
-	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -86,7 +68,7 @@ define backend_stage
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(BACKEND_SDC) LAYOUT_OVERRIDES=$(LAYOUT_OVERRIDES) \
-	SRAM_LIB_DIR=$(BACKEND_LIBS) THREADS=$(BACKEND_THREADS) LAYOUT_IN=$(3) LAYOUT_OUT=$@.new \
+	THREADS=$(BACKEND_THREADS) LAYOUT_IN=$(3) LAYOUT_OUT=$@.new \
 	REPORTS=$(BACKEND_REPORTS) $(4) \
 	taskset -c $(BACKEND_CPUS) $(call pnr_run,$(BACKEND_THREADS)) flow/$(2).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/$(1).log; exit 1; }; \

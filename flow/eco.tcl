@@ -11,8 +11,6 @@ if {[info exists ::env(LAYOUT_OVERRIDES)] && $::env(LAYOUT_OVERRIDES) ne ""} {
 # Corners
 # ----------------------------------------------------------------------------
 
-# The SRAM's views are the back end's run-time copies.
-set slow_lib_files [string map [list $platform_dir/lib/$sram_master $::env(SRAM_LIB_DIR)/$sram_master] $slow_lib_files]
 set fast_lib_files [lmap lib $slow_lib_files {
   string map [list ${sram_master}_slow_1p08V_125C ${sram_master}_fast_1p32V_m55C \
                    slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C \

@@ -17,8 +17,8 @@ LAYOUT_KIT       := $(addprefix $(PLATFORM_DIR)/, \
                       lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef lef/sg13g2_io.lef \
                       lef/bondpad_70x70.lef lef/$(SRAM_MASTER).lef \
                       lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                      lib/$(SRAM_MASTER)_slow_1p08V_125C.lib)
+                      lib/sg13g2_io_slow_1p08V_3p0V_125C.lib) \
+                    $(SRAM_SLOW)
 LAYOUT_COMMON    := flow/settings.tcl flow/libraries.tcl $(LAYOUT_OVERRIDES) $(LAYOUT_KIT)
 
 .PHONY: floorplan place layout_check layout_picture layout_force

@@ -19,10 +19,15 @@ set lef_files [list \
   $platform_dir/lef/bondpad_70x70.lef \
   $platform_dir/lef/$sram_master.lef]
 
+# The platform's copy of the SRAM Liberty gives the output load limit in
+# farads under a pF unit, which reads as nearly no load. The kit's own copy
+# gives it in pF, so every stage reads the kit's.
+set sram_lib_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
 set slow_lib_files [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+  $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
 
 set dont_use_cells {
   sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1

@@ -18,7 +18,7 @@ foreach lef_file $lef_files {
 }
 read_liberty $platform_dir/lib/sg13g2_stdcell_${cell_corner}.lib
 read_liberty $platform_dir/lib/sg13g2_io_${pad_corner}.lib
-read_liberty $platform_dir/lib/${sram_master}_${sram_corner}.lib
+read_liberty $sram_lib_dir/${sram_master}_${sram_corner}.lib
 
 read_db $::env(LAYOUT_IN)
 read_sdc $::env(SDC)
