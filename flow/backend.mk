@@ -81,7 +81,7 @@ $(BACKEND_RESULTS)/6_cts.odb: $(BACKEND_STAGE_HASHES) \
 	$(call backend_stage,cts,cts,$(BACKEND_PLACED))
 
 $(BACKEND_RESULTS)/7_global.odb: $(BACKEND_STAGE_HASHES) \
-    $(call backend_hash,flow/route.tcl $(BACKEND_RESULTS)/6_cts.odb)
+    $(call backend_hash,flow/route.tcl flow/macro_antennas.tcl $(BACKEND_RESULTS)/6_cts.odb)
 	$(call backend_stage,global_route,route,$(BACKEND_RESULTS)/6_cts.odb,ROUTE_PHASE=global)
 
 $(BACKEND_RESULTS)/8_route.odb: $(BACKEND_STAGE_HASHES) \

@@ -68,11 +68,8 @@ set layer_adjustments {
   Metal5    0.15
   TopMetal1 0.15
 }
-set antenna_diode     sg13g2_antennanp
-set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations  64
-set antenna_rounds    3
 
 # Repair on extracted wires keeps no setup margin.
 set setup_margin      0.00
@@ -377,7 +374,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iteratio
 
 # Rerouted long nets can break the antenna rules again; each round adds
 # diodes, legalizes them and routes the nets that they join.
-for {set round 0} {$round < $antenna_rounds} {incr round} {
+for {set round 0} {$round < $antenna_eco_rounds} {incr round} {
   set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
   if {$antenna_count == 0} {
     break

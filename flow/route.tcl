@@ -72,8 +72,6 @@ set layer_adjustments {
   TopMetal1 0.15
 }
 
-set antenna_diode     sg13g2_antennanp
-set antenna_margin    30
 set cleanup_rounds    5
 set nudge_rows        3
 set setup_margin      0.10
@@ -122,6 +120,8 @@ if {$phase eq "global"} {
   # --------------------------------------------------------------------------
   # Global route and repair
   # --------------------------------------------------------------------------
+
+  source [file join [file dirname [info script]] macro_antennas.tcl]
 
   global_route -congestion_report_file $reports/congestion.rpt
   estimate_parasitics -global_routing

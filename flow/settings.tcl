@@ -203,3 +203,14 @@ set scan_flop_map {
   sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
 }
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Repair by the router's own check after global route, in each cleanup round
+# of detailed route and in the ECO. The SRAM's LEF gives its pins the gate
+# and diffusion areas of its GDS, so nets into the SRAMs are judged there too.
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     30
+set antenna_eco_rounds 3
