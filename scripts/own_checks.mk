@@ -82,6 +82,67 @@ pinout-check:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC) --check $(OWN_DEF)
 
 # ----------------------------------------------------------------------------
+# Antenna decks
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck and its strict copy each take half an hour or more
+# on the full GDS, so they stay out of own-checks. The strict copy is made
+# from the kit's deck at run time.
+ANTENNA_DIR      ?= build/antenna
+ANTENNA_GDS      ?= $(OWN_RESULTS)/final.gds
+ANTENNA_DEF      ?= $(OWN_DEF)
+ANTENNA_CPUS     ?= $(OWN_CPUS)
+ANTENNA_KEPT     ?= scripts/antenna_kept.tsv
+ANTENNA_CASES    := build/antenna_cases
+
+.PHONY: antenna-decks antenna-summary antenna-cases macro-antennas-case
+
+antenna-decks:
+	$(OWN_PYTHON) scripts/antenna_decks.py --gds $(ANTENNA_GDS) --top $(TOP) --work $(ANTENNA_DIR) \
+	  --cpus $(ANTENNA_CPUS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory antenna-summary
+
+antenna-summary:
+	$(OWN_PYTHON) scripts/antenna_summary.py --top $(TOP) \
+	  --report kit=$(ANTENNA_DIR)/kit.lyrdb --report strict=$(ANTENNA_DIR)/strict.lyrdb \
+	  --kept $(ANTENNA_KEPT) --def $(ANTENNA_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
+	  --out $(ANTENNA_DIR)/summary.txt
+
+# Both decks on a small layout with one bare and one late-protected gate;
+# the summary must fail, and the strict deck must flag the late one alone.
+antenna-cases:
+	@mkdir -p $(ANTENNA_CASES)
+	$(OWN_PYTHON) tests/cases/checks/antenna_layout.py $(ANTENNA_CASES)/antenna_cases.gds
+	$(OWN_PYTHON) scripts/antenna_decks.py --gds $(ANTENNA_CASES)/antenna_cases.gds --top antenna_cases \
+	  --work $(ANTENNA_CASES) --cpus $(ANTENNA_CPUS)
+	@if $(OWN_PYTHON) scripts/antenna_summary.py --top antenna_cases --report kit=$(ANTENNA_CASES)/kit.lyrdb \
+	    --report strict=$(ANTENNA_CASES)/strict.lyrdb --out $(ANTENNA_CASES)/summary.txt > /dev/null; then \
+	  echo "FAIL  antenna-cases: the summary passed a layout with antenna faults"; exit 1; fi
+	@grep -q '^kit deck' $(ANTENNA_CASES)/summary.txt && \
+	 test "$$(grep -c 'Ant.b_Metal2 .*at (1.00, 21.00)' $(ANTENNA_CASES)/summary.txt)" = 1 && \
+	 test "$$(grep -c 'Ant.b_Metal1 .*at (1.00, 1.00)' $(ANTENNA_CASES)/summary.txt)" = 2 || \
+	  { echo "FAIL  antenna-cases: markers other than expected"; cat $(ANTENNA_CASES)/summary.txt; exit 1; }
+	@echo "PASS  antenna-cases: both decks flag the bare gate, the strict deck alone the late one"
+
+# The routing stage's check of macro pin antenna areas, on the SRAM's LEF and
+# on a run-time copy stripped of its antenna lines, which must stop it
+MACRO_LEF        := $(OWN_PLATFORM)/lef/$(SRAM_MASTER).lef
+
+macro-antennas-case:
+	@mkdir -p $(ANTENNA_CASES)
+	grep -v ANTENNA $(MACRO_LEF) > $(ANTENNA_CASES)/$(SRAM_MASTER)_bare.lef
+	TECH_LEF=$(TECH_LEF) MACRO_LEF=$(MACRO_LEF) MACRO=$(SRAM_MASTER) CHECK_SCRIPT=flow/macro_antennas.tcl \
+	  $(OWN_RUN) $(call pnr_run,1) tests/cases/checks/macro_antennas_case.tcl > $(ANTENNA_CASES)/macro_good.log 2>&1
+	@grep -q '^macro antennas: every signal pin' $(ANTENNA_CASES)/macro_good.log || \
+	  { echo "FAIL  macro-antennas-case: the kit's SRAM LEF did not pass"; tail -5 $(ANTENNA_CASES)/macro_good.log; exit 1; }
+	-TECH_LEF=$(TECH_LEF) MACRO_LEF=$(ANTENNA_CASES)/$(SRAM_MASTER)_bare.lef MACRO=$(SRAM_MASTER) \
+	  CHECK_SCRIPT=flow/macro_antennas.tcl $(OWN_RUN) $(call pnr_run,1) tests/cases/checks/macro_antennas_case.tcl \
+	  > $(ANTENNA_CASES)/macro_bare.log 2>&1
+	@grep -q '350 macro pins without antenna areas' $(ANTENNA_CASES)/macro_bare.log || \
+	  { echo "FAIL  macro-antennas-case: a LEF without antenna areas passed"; tail -5 $(ANTENNA_CASES)/macro_bare.log; exit 1; }
+	@echo "PASS  macro-antennas-case: the SRAM's LEF passes, its bare copy stops the check"
+
+# ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
 
