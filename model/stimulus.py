@@ -112,10 +112,10 @@ class Stream:
         self.next_number = number + 1
         return start
 
-    def random_sector(self, number):
+    def random_sector(self, number, frames=26):
         """Random channel bits between valid syncs, valid Data ID in frame 0."""
         start = len(self.bits)
-        for frame in range(26):
+        for frame in range(frames):
             variant = self.rng.randrange(2)
             code_number = efm.SYNC_SEQUENCE[frame]
             self.bits += self.code.sync[2 * code_number + variant].to_bytes(4, "big")
@@ -578,15 +578,24 @@ def case_commands(code):
     return case
 
 
+# The first block has sectors of two frames, which give the Data ID alone, so
+# that it completes after 0.11 ms and the first drain starts as early as the
+# sector rules allow. Two blocks of whole sectors follow.
+VIRUS_SHORT_FRAMES = 2
+
+
 def case_virus(code):
     stream = Stream(code, SEED + 7, random_sectors=True)
     stream.lead_in(FIRST_SECTOR)
-    for k in range(2 * BLOCK_SECTORS):
+    for k in range(BLOCK_SECTORS):
+        stream.random_sector(FIRST_SECTOR + k, frames=VIRUS_SHORT_FRAMES)
+    for k in range(BLOCK_SECTORS, 3 * BLOCK_SECTORS):
         stream.random_sector(FIRST_SECTOR + k)
     case = Case("virus", stream, noise_source(SEED + 8))
     case.sync_misses = None
-    case.notes.append("random channel bits between valid syncs and Data IDs, uniform noise wobble")
-    case.finish(block_end(stream, FIRST_SECTOR + BLOCK_SECTORS) + drain_words(), closing=True)
+    case.notes.append("a block of two-frame sectors, then random channel bits between valid syncs and Data IDs, "
+                      "uniform noise wobble")
+    case.finish(block_end(stream, FIRST_SECTOR + 2 * BLOCK_SECTORS) + drain_words(), closing=True)
     return case
 
 

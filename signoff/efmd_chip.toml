@@ -35,6 +35,16 @@ rc        = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ----------------------------------------------------------------------------
+# Power window of the virus run: two whole block periods, from the first row
+# packet of block 1 to that of block 3, so that both blocks fill and drain
+# once inside it and the first fill, with the host link idle, stays out
+# ----------------------------------------------------------------------------
+
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
