@@ -301,6 +301,7 @@ def draw(net, tiles, drops, path, caption, top, hot_threshold):
 # ----------------------------------------------------------------------------
 
 def main():
+    global SUPPLY_V, LIMIT_MV
     parser = argparse.ArgumentParser(description="Static IR maps of VDD and VSS from the sign-off run's voltage files.")
     parser.add_argument("--ir-dir", default="build/signoff/efmd_chip/ir", help="folder with NET.voltage.csv")
     parser.add_argument("--out", required=True, help="folder for the maps")
@@ -310,7 +311,12 @@ def main():
     parser.add_argument("--prefix", default="", help="file name prefix, as in run6_ for run6_VDD_ir.png")
     parser.add_argument("--hot-pct", type=float, default=80.0,
                         help="outline tiles over this share of the rail's worst drop; 0 for none")
+    parser.add_argument("--supply", type=float, default=SUPPLY_V,
+                        help="supply of the analysis in V; the limit stays 2 %% of it")
     args = parser.parse_args()
+
+    LIMIT_MV = LIMIT_MV * args.supply / SUPPLY_V
+    SUPPLY_V = args.supply
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -34,6 +34,11 @@ OWN_SDC          ?= $(wildcard constraints/*.sdc)
 # Maps of each fix go to a folder of their own under runs/ir
 OWN_IR_MAPS      ?= $(OWN_DIR)/ir
 
+# Own drop analysis: final database, SRAM Liberty of the power corner
+OWN_DATABASE     ?= $(OWN_RESULTS)/9_final.odb
+OWN_SRAM_LIB     ?= $(OWN_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+OWN_IR_SRAM      ?= $(OWN_DIR)/ir_sram
+
 PINOUT_DOC       ?= doc/pinout.rst
 PINOUT_INPUTS     = --settings flow/settings.tcl --rtl rtl/efmd_chip.sv \
                     --lefs $(addprefix $(OWN_PLATFORM)/lef/, sg13g2_io.lef bondpad_70x70.lef)
@@ -43,6 +48,7 @@ OWN_CHECKS       := own-scan \
                     own-clocks \
                     own-util \
                     own-ir \
+                    own-ir-sram \
                     own-clock-slew \
                     pinout-check
 
@@ -72,6 +78,20 @@ own-util:
 
 own-ir:
 	$(OWN_PYTHON) scripts/ir_map.py --ir-dir $(OWN_SIGNOFF)/ir --out $(OWN_IR_MAPS)
+
+# Sign-off's power charges each SRAM access at the product of the enable
+# duties, so the SRAM power is taken from the access counts instead and the
+# drop is solved again on the router's solver
+own-ir-sram:
+	rm -rf $(OWN_IR_SRAM) && mkdir -p $(OWN_IR_SRAM)
+	$(OWN_PYTHON) scripts/sram_power.py --activity $(OWN_SIGNOFF)/activity/activity.tcl \
+	  --power $(OWN_SIGNOFF)/power/instances.tsv --liberty $(OWN_SRAM_LIB) \
+	  --out $(OWN_IR_SRAM)/instances.tsv --table $(OWN_IR_SRAM)/srams.txt
+	IR_DATABASE=$(OWN_DATABASE) IR_POWER=$(OWN_IR_SRAM)/instances.tsv IR_OUT=$(OWN_IR_SRAM) \
+	  $(OWN_RUN) $(call pnr_run,1) flow/ir_drop.tcl > $(OWN_IR_SRAM)/ir_drop.log 2>&1 \
+	  || (tail -20 $(OWN_IR_SRAM)/ir_drop.log; exit 1)
+	grep -h '^IR POWER' $(OWN_IR_SRAM)/ir_drop.log && grep -q '^IR DONE' $(OWN_IR_SRAM)/ir_drop.log
+	$(OWN_PYTHON) scripts/ir_map.py --ir-dir $(OWN_IR_SRAM) --out $(OWN_IR_SRAM) --label "SRAM access power"
 
 own-clock-slew:
 	$(OWN_RUN) $(OWN_PYTHON) scripts/clock_slew.py --sdc $(OWN_SDC) --layout $(OWN_LAYOUT) --lefs $(OWN_LEFS) \
