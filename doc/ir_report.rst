@@ -10,49 +10,60 @@ EFMD decoder chip: static IR drop report
 ring. The core is an L around the reserved north-west quarter. Its supply runs from the bond pads through the
 pad cells to a ring around the L, over a mesh on TopMetal1 and TopMetal2, and down through via stacks to the
 cells' Metal1 rails. This report gives the static drop of both rails in the power virus workload, the maps,
-and the hot spots that were found and cleared.
+the hot spots that were found and cleared, the SRAMs' access power and the project's own drop check.
 
 The figures come from three routed layouts, each named by its run in ``runs/``. Run 6 has the first grid and
 the back end of commit 75873dd. Run 9 has the pad links and band cut of section 3 and the back end of commit
 3912c40. Run 10, the closing layout of commit 132041a, has run 9's netlist and grid and adds the trunk node
-spread of section 5.2. Runs 9 and 10 are recorded in ``runs/09_ir_hotspots.rst``.
+spread of section 5.2. Runs 9 and 10 are recorded in ``runs/09_ir_hotspots.rst``. Run 11, the release 1.0
+run, has run 10's layout. The development run has the release 1.0 layout and the virus run of commit 4ccfce2
+with its power window (section 1). Its figures are marked "dev." and will be replaced by those of the
+release 1.1 run.
 
 1 Workload and power
 ====================
 
-Power comes from the testbench's virus run (``+test=virus`` in ``tb/efmd_tb.sv``): random channel bits
-between valid syncs and Data IDs, and noise on the wobble input, with the core clock at 9.433 ns. The sign-off
-command simulates the final netlist over the whole run (2.97 ms), annotates every pin's activity, and computes
-power in func mode at the typical corner (1.2 V, 25 C) with extracted parasitics. Glitches are not counted.
-The locked limits name this workload, so the drop limit applies to it.
+Power comes from the testbench's virus run (``+test=virus`` in ``tb/efmd_tb.sv``, section 7.1 of the
+specification): random channel bits between valid syncs and Data IDs, and noise on the wobble input, with the
+core clock at 9.433 ns. The sign-off command simulates the final netlist, annotates every pin's activity and
+computes power in func mode with extracted parasitics. Glitches are not counted. Power, and with it every
+drop in this report, is taken at the typical corner (1.2 V, 25 C). Section 9 gives the fast corner's as a
+sensitivity. The locked limits name this workload, so the drop limit applies to it.
 
-The power of runs 9 and 10 is split by unit below, from the sign-off command's ``power/instances.tsv`` of
-each. The clock tree row holds the top-level tree (trunk, branch, tap and balance cells). Clock cells inside a
+Runs 9 to 11 counted activity over the whole run (2.97 ms). In its first half block A filled with the host
+link idle, and the drain overlapped the fill only in the second half, so SRAMs 6 to 9 were never read. The
+development run counts it over the run's power window (``[power]`` in ``signoff/efmd_chip.toml``), two block
+periods of 2.956 ms from 121.7 us to 3,077.2 us, in which both blocks fill once and drain once.
+
+The power of runs 9, 10 and the development run is split by unit below, from the sign-off command's
+``power/instances.tsv`` of each. Run 11 has run 10's figures to 0.01 mW. The clock tree row holds the top-level tree (trunk, branch, tap and balance cells). Clock cells inside a
 unit count with the unit.
 
-=====================  ===========  ===========
-Unit                   Run 9 (mW)   Run 10 (mW)
-=====================  ===========  ===========
-Clock tree             5.59         5.61
-``u_wob``              4.58         4.57
-``u_fb`` with SRAMs    4.34         4.35
-``u_sync``             1.71         1.72
-``u_fe``               0.66         0.66
-``u_host``             0.50         0.50
-``u_cmd``              0.33         0.34
-Repair buffers         0.33         0.33
-``u_efm``              0.30         0.30
-``u_status``           0.29         0.29
-``u_bist``             0.17         0.17
-``u_clk``              0.07         0.07
-Other cells            0.01         0.01
-Core                   18.88        18.93
-Pad cells              3.96         3.96
-Total                  22.84        22.89
-=====================  ===========  ===========
+=====================  ===========  ===========  ============
+Unit                   Run 9 (mW)   Run 10 (mW)  Dev. (mW)
+=====================  ===========  ===========  ============
+Clock tree             5.59         5.61         5.61
+``u_wob``              4.58         4.57         4.58
+``u_fb`` with SRAMs    4.34         4.35         4.37
+``u_sync``             1.71         1.72         1.72
+``u_fe``               0.66         0.66         0.66
+``u_host``             0.50         0.50         0.52
+``u_cmd``              0.33         0.34         0.34
+Repair buffers         0.33         0.33         0.34
+``u_efm``              0.30         0.30         0.30
+``u_status``           0.29         0.29         0.29
+``u_bist``             0.17         0.17         0.17
+``u_clk``              0.07         0.07         0.07
+Other cells            0.01         0.01         0.01
+Core                   18.88        18.93        18.98
+Pad cells              3.96         3.96         4.07
+Total                  22.84        22.89        23.05
+=====================  ===========  ===========  ============
 
-In run 10 the ten SRAMs draw 0.02 mW together. The pad cells' own power is left out of the drop, as section 7
-says.
+In run 10 the ten SRAMs draw 0.02 mW together, and 0.02 mW in the development run. These SRAM figures are
+wrong: the sign-off command's power tool charges an SRAM access at the product of the enable duties, and the
+access counts give 0.56 mW in run 11 and 0.72 mW in the development run (section 8). With them the core of the
+development run draws 19.68 mW. The pad cells' own power is left out of the drop, as section 7 says.
 
 2 Limit and method
 ==================
@@ -61,7 +72,8 @@ The limit is a static drop of 2 % (24 mV) on each rail at 1.25 times the workloa
 linear in current, so every drop in this report is the solver's drop times 1.25, and the sign-off check holds
 the workload itself to 1.6 %.
 
-The solver is OpenROAD's PDNSim as the sign-off command's ir check runs it. Each rail is fed at its six bond
+The solver is OpenROAD's PDNSim as the sign-off command's ir check runs it. The project's own check of
+section 8.3 solves the same grid on the router's solver. Each rail is fed at its six bond
 pads on TopMetal2, cell currents come from the power of each instance, and resistances are the kit's. The
 via resistances decide the local drop: a single cut of Via1 to Via4 is 20 ohm, of TopVia1 4 ohm and of
 TopVia2 2.2 ohm.
@@ -253,5 +265,144 @@ The analysis is static and covers the core rails VDD and VSS from the bond pads 
 - dynamic drop from switching current peaks, and the decoupling that the fill and the SRAMs give;
 - glitch power, since the activity comes from a run without cell delays;
 - the SRAMs' internal supply, which ends at their LEF pins;
-- power at the slow and fast corners;
+- power at the slow corner, and at the fast corner but for the sensitivity of section 9;
 - current density and electromigration, which the sign-off check writes out but does not judge.
+
+8 SRAM access power
+===================
+
+8.1 Weighting in the power tool
+-------------------------------
+
+The typical Liberty of the SRAM macro gives its clock pin ``A_CLK`` a rise energy for each state of the
+enables: 110.92 pJ with ``A_MEN`` and ``A_WEN`` high (a write), 91.83 pJ with ``A_MEN`` and ``A_REN`` high (a
+read), 0.50 pJ and 0.44 pJ with ``A_WEN`` or ``A_REN`` high alone, and none when idle. The power tool that
+the sign-off command runs (OpenSTA in OpenROAD) takes the probability of each state as the product of the
+pins' duties, as if the three enables were independent. In run 11 ``A_MEN`` of SRAM 0 is high 0.658 % of the
+time, ``A_WEN`` 0.325 % and ``A_REN`` 0.334 %. A write is then charged at 0.658 % x 0.325 % of the clock
+edges in place of 0.325 %, 150 times too little, while the states with ``A_WEN`` or ``A_REN`` high alone,
+which never occur, are charged.
+
+``scripts/sram_power_probe.tcl`` reads run 11's layout, parasitics, port loads and activity annotation in
+OpenROAD as the sign-off command's power check does, and reports SRAM 0 with one enable duty changed at a
+time. Its figures are given below.
+
+=========================  =============  ===========
+Activity of SRAM 0         Internal (uW)  Total (uW)
+=========================  =============  ===========
+Run 11, as annotated       1.616          2.414
+``A_MEN`` duty x 2         2.079          2.877
+``A_MEN`` duty x 10        5.777          6.575
+``A_MEN`` duty 1           71.374         72.172
+``A_MEN`` duty 0           1.155          1.953
+``A_WEN`` duty x 2         2.038          2.836
+``A_WEN`` duty 0           1.196          1.993
+``A_REN`` duty x 2         1.985          2.783
+``A_REN`` duty 0           1.249          2.047
+=========================  =============  ===========
+
+The share that follows ``A_MEN`` (0.462 uW) is linear in its duty and reaches 70.2 uW at duty 1, where the
+product of the duties equals the true share of writes and reads. ``A_WEN`` carries 0.421 uW, which is
+0.251 uW of writes weighted by the product and 0.171 uW for the state with ``A_WEN`` high alone. The sign-off
+power thus misses almost all of the SRAMs' access energy.
+
+8.2 Access counts
+-----------------
+
+In ``sram_pin_stage`` the RTL registers ``A_MEN`` as the OR of the write and read selects of the macro and
+``A_WEN`` and ``A_REN`` as the selects themselves, and the assertion ``ports_apart`` keeps the two selects
+apart. All three are flops on the core clock, which also drives ``A_CLK``, so each holds its value for a
+whole period and is sampled once, at the macro's rising edge. The duty times the clock frequency (half the
+transition density of ``A_CLK`` in the annotation) is then the count of writes or reads a second, and the
+``A_MEN`` duty must be the sum of the other two. ``scripts/sram_power.py`` checks that sum on every SRAM,
+and adds count times energy to the instance's power from ``power/instances.tsv``. It keeps the tool's own
+figure of about 2 uW, which overstates each SRAM by about 0.8 uW. The counts and powers are given below.
+
+=====  ========================  ========================  ==============  ==============
+SRAM   Run 11 writes, reads      Dev. writes, reads        Run 11 (uW)     Dev. (uW)
+       (millions a second)       (millions a second)
+=====  ========================  ========================  ==============  ==============
+0      0.344, 0.354              0.341, 0.355              73.1            72.9
+1      0.340, 0.354              0.341, 0.355              72.6            72.9
+2      0.340, 0.354              0.341, 0.355              72.6            72.9
+3      0.340, 0.354              0.341, 0.355              72.6            72.9
+4      0.324, 0.337              0.325, 0.338              69.2            69.4
+5      0.340, 0.019              0.341, 0.355              41.2            72.8
+6      0.340, 0                  0.341, 0.355              39.3            72.7
+7      0.340, 0                  0.341, 0.355              39.3            72.7
+8      0.340, 0                  0.341, 0.355              39.3            72.7
+9      0.324, 0                  0.325, 0.338              37.5            69.2
+All                                                        556.4           720.9
+=====  ========================  ========================  ==============  ==============
+
+The sign-off command gives the ten SRAMs 20.2 uW in run 11 and 23.1 uW in the development run. In the
+development run's window each SRAM takes 1,008 writes and 1,050 reads (960 and 1,000 for SRAMs 4 and 9).
+
+8.3 Own drop check
+------------------
+
+The check ``own-ir-sram`` in ``scripts/own_checks.mk`` runs with ``make own-checks`` and ``make signoff``,
+beside the sign-off command's ir check, which stays as it is. It takes the SRAM power of section 8.2 from the
+last sign-off run's activity and power table and solves both rails with the router's ``analyze_power_grid``
+on the final database (``flow/ir_drop.tcl``). Each rail is fed at its six supply bond pads, one source of
+the pad's size at its centre, the layer resistances are the kit's of section 2, and every core instance takes
+its power from the table. The check fails if an input is missing or unparsed, if the ``A_MEN`` duty of an
+SRAM is not the sum of the others, if an instance has no power or a power names no instance, and if a rail's
+worst drop at 1.25 times the power exceeds 24 mV (1.6 % at the workload), judged by ``scripts/ir_map.py``.
+
+The same script, run in OpenROAD on the same layout with run 11's sign-off powers, gives exactly the sign-off
+command's drops (1.95 mV on VDD and 1.71 mV on VSS at the workload). The router's solver gives 2.07 mV and
+2.40 mV for the same input. Their median pin differs by 0.01 mV, but at a few high-current cells near the
+inside corner of the L and beside SRAM 9 the router's reads up to 0.95 mV more, so the check errs high.
+
+The worst drops at 1.25 times the power are given below, with the rail's mean in brackets.
+
+============================================  ====================  ====================
+Power and solver                              VDD (mV)              VSS (mV)
+============================================  ====================  ====================
+Run 11, sign-off ir check                     2.44 (1.05)           2.13 (0.94)
+Dev., sign-off ir check                       2.44 (1.05)           2.14 (0.94)
+Run 11, sign-off power, router                2.58 (1.07)           3.00 (0.95)
+Run 11, SRAM access power, router             2.60 (1.10)           3.04 (0.98)
+Dev., sign-off power, router                  2.59 (1.07)           3.01 (0.96)
+Dev., SRAM access power, router               2.61 (1.11)           3.07 (0.99)
+============================================  ====================  ====================
+
+No worst pin moves with the SRAM power. VDD has it at about (1876, 798) in the south arm on every row, and VSS
+at (2208, 2147) beside SRAM 9 on the router and at (2750, 1693) by SRAM 5 on the sign-off check. The SRAM access power raises
+the drop at the SRAMs' own supply pins by at most 0.10 mV on VDD (SRAM 2) and 0.07 mV on VSS (SRAM 6), and
+every rail keeps about 87 % of the 24 mV limit in hand.
+
+8.4 Maps
+--------
+
+The maps below are the development run's on the router's solver, before and after the SRAM access power, on
+the scale of section 6.
+
+.. figure:: ../runs/ir/dev_signoff_power_VDD_ir.png
+
+   VDD, development run, sign-off power.
+
+.. figure:: ../runs/ir/dev_sram_power_VDD_ir.png
+
+   VDD, development run, SRAM access power.
+
+.. figure:: ../runs/ir/dev_signoff_power_VSS_ir.png
+
+   VSS, development run, sign-off power.
+
+.. figure:: ../runs/ir/dev_sram_power_VSS_ir.png
+
+   VSS, development run, SRAM access power.
+
+9 Fast corner
+=============
+
+As a sensitivity, ``scripts/corner_power.tcl`` took the development run's activity to the fast corner (cell
+Liberty fast_1p32V_m40C, SRAM Liberty fast_1p32V_m55C and the sign-off command's fast parasitics of the same
+layout). At typical the same script gives the sign-off command's 23.05 mW exactly. The fast corner gives
+28.13 mW with the pads, 1.22 times the typical power. With the fast SRAM energies (139.59 pJ a write and
+118.33 pJ a read, 0.89 mW of accesses in all), the steps of ``own-ir-sram`` with a 1.32 V supply give 24.08
+mW of core power and a worst drop at 1.25 times the power of 2.89 mV on VDD and 3.44 mV on VSS, 0.22 % and
+0.26 % of 1.32 V. The current rises by 1.22 / 1.1 = 1.11, so the drop in millivolts rises by about 11 % and
+its share of the supply stays as at typical.

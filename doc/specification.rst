@@ -635,6 +635,37 @@ host link is busy about 26 % of the time with rows, so a block completed while t
 most 0.385 ms, well before the next block completes. Address packets (3 transfers every 0.185 ms at most)
 and status packets take a negligible share.
 
+7.1 Virus run
+-------------
+
+The power workload is the testbench's virus run (``+test=virus``). ``fe_clk`` runs at 19.1 ns and carries
+random channel bits between valid sync codes and Data IDs, and the wobble input carries uniform noise. The
+stream is built by ``model/stimulus.py`` in three blocks, listed below with the block buffer and its SRAMs.
+
+=====  ===========  ==========================================  ====================================
+Block  Buffer       Sectors                                     Host link
+=====  ===========  ==========================================  ====================================
+1      A (0 to 4)   16 sectors of two frames, Data ID only      Idle, block complete after 0.12 ms
+2      B (5 to 9)   16 whole sectors                            Drains block 1
+3      A (0 to 4)   16 whole sectors                            Drains block 2
+=====  ===========  ==========================================  ====================================
+
+The first block completes at the Data ID of the next sector (rule 2 of section 3.4), which is the earliest
+that a drain can start. Its rows go out as not written, but every one of its 4,992 words is read. The run
+prints the start of the first row packet of block 1 and of block 3 as ``power_from_ns`` and ``power_to_ns``,
+and the ``[power]`` window of the sign-off configuration names them. The window holds two block periods of
+26 x 16 x 186 x 19.1 ns = 1.478 ms, in which block B and then block A fill once at the full channel rate while
+the other drains once, in the first 0.385 ms of each period. A block drains only when it is full, so this is
+the longest share of drain while fill that the design allows. The first fill of a whole block, with the host
+link idle, is never inside the window.
+
+The run fails if the channel rate measured over 283 frames from frame 20 is below 418.56 Mb/s, if the idle
+share is below 1 %, on a FIFO overflow, on any row packet that differs from the model, if fewer than three
+blocks complete or a sector is dropped or a block discarded, or if the window differs from two block periods
+by more than 1 % or does not hold the whole drain of block 2. It simulates 3.08 ms (326,622 core cycles).
+In the development run on the release 1.0 layout the window ran from 121.7 us to 3,077.2 us, and each SRAM
+took 1,008 writes and 1,050 reads in it (960 and 1,000 for SRAMs 4 and 9), 25 reads for each row.
+
 8 Memory BIST
 =============
 
