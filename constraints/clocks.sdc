@@ -56,6 +56,15 @@ set_clock_uncertainty -setup [expr {ceil(30.0 * $host_period - 1e-6) / 1000.0}] 
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# Derived in the clock plan of the specification. The timer also applies it
+# to the clock ports and the pads' board-side pins, which carry the board's
+# edges, so the layout's slew reports list those against it.
+set_max_transition -clock_path 0.30 [all_clocks]
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 

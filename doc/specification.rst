@@ -905,8 +905,50 @@ fast corner. Without the tree the hold at the pins would be 0.11 ns short, becau
 3.8 ns and falls in 3.1 ns into 5 pF, so a falling data bit could reach its pin before the rising edge of
 ``ho_clk``.
 
-The clk_fe, clk_hc and clk_div trees are small. The registers on the root net of each form one group
-behind a head buffer at the root, and each clock gate forms a group of its own.
+The clk_fe, clk_hc and clk_div trees are small. The ``fe_clk`` and ``hc_clk`` pads each drive a root buffer
+in the core right inside the pad, as ``clk`` does. The registers behind the root of each tree form one group
+behind a head buffer, and each clock gate forms a group of its own.
+
+Every pin of every clock network, from the core side of the clock pads to the sinks, is held to a transition
+of 0.30 ns in every mode and at every corner. The timer measures it from 20 to 80 % at the kit's cells and
+from 10 to 90 % at the pad cells. The board-side pins of the pads carry the board's edges (1 ns at the inputs,
+2.08 ns on ``ho_clk`` into 5 pF at the slow corner) and are outside the limit. The bounds below come from the
+slow-corner Liberty unless another corner is named.
+
+=============================  =========================================  ===================================
+Bound                          Figure                                     Effect on the limit
+=============================  =========================================  ===================================
+SRAM ``A_CLK`` and             max_transition 0.595 ns slow, 0.476 ns     One limit serves every corner, so
+``A_BIST_CLK`` limit           typical, 0.38 ns fast                      at most 0.38 ns
+SRAM minimum pulse width       0.40 ns high, flat over the pin's slew     Not binding against the 4.717 ns
+                               range                                      high phase of clk_core
+Register clock pin             Minimum pulse width 0.12 ns high and       0.53 ns high and 0.57 ns low at
+(sg13g2_sdfrbpq_1)             0.21 ns low at a 0.019 ns edge, 0.85 ns    0.30 ns, not binding; setup and
+                               at 0.516 ns                                hold are tabled at clock edges of
+                                                                          0.019 and 0.516 ns only
+Tree buffer (sg13g2_buf_8)     Delay into 39 fF of 0.11 ns at a sharp     Each 0.1 ns of edge adds about
+                               edge, 0.24 ns at 0.33 ns                   0.04 ns to a stage, so uneven edges
+                                                                          turn into skew
+Slowest tree cells             Pad ``p2c`` 0.21 ns into 24 fF (10 to      At least 0.27 ns, with room for the
+                               90 %), clock gate sg13g2_slgcp_1 0.26 ns   wire to the next cell
+                               and delay cell sg13g2_dlygate4sd3_1
+                               0.27 ns into 39 fF
+Duty cycle of ``ho_clk``       The output pad's rise delay into 5 pF      At 0.30 ns the high phase is 9.21
+                               grows with its input edge, its fall delay  ns (48.8 %), within 1.2 % of the
+                               hardly: the high phase at the pin is 0.12  period of half
+                               ns short of 9.433 ns at a sharp edge and
+                               0.36 ns short at 0.64 ns
+=============================  =========================================  ===================================
+
+The limit of 0.30 ns lies above the slowest cells' own edges and 21 % below the SRAM clock pins' fast-corner
+limit. The constraints of every mode and of the layout set it with ``set_max_transition -clock_path`` on all
+clocks. The tree builder aims its leaves at 84 ps at the registers, four fifths of a sink limit of 0.105 ns,
+which is the libraries' own pace, since the clock limit alone would let it slow the leaves to 0.17 ns. The
+trunk, its branches, the pad roots and the clk_div root are built outside the tree builder, and they are held
+to 0.24 ns on the flow's estimate at the slow corner, which leaves a fifth of the limit for extraction. Loads
+of such a net beyond that get a trunk buffer at the centre of each group of them, reached by repeaters every
+350 um, before the groups are balanced. The project's clock transition script judges every pin of the four
+trees in the three modes at the three corners on the sign-off's extracted parasitics.
 
 14 Budgets
 ==========
