@@ -74,6 +74,13 @@ set tap_sinks         160
 set leaf_fanout       8
 set clock_padding     1
 
+# Transition, in ns at the slow corner. Leaves aim at 4/5 of sink_slew, the
+# libraries' own pace, since the clock limit of the constraints would let
+# the tree builder slow them to 0.17 ns. Nets built here are held to
+# transition_aim, which keeps a fifth of the limit for extraction.
+set sink_slew         0.105
+set transition_aim    0.24
+
 # Balance, in ns at the slow corner. A coarse cell is taken at its longest
 # delay when a gap is closed from below, and at its shortest when a hold
 # gap must be covered.
@@ -304,11 +311,31 @@ foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   lappend groups [list clk_sram_$index clk_core [$head findITerm A] $pins $sram_lead]
 }
 
+# An input pad drives its root buffer alone, from a point in the core right
+# inside the pad. Its output edge is slow, so a wire across the core to the
+# loads would break the clock transition limit at the pad pin.
+proc inside_core {point} {
+  lassign $point x y
+  set inset [expr {round(20 * $::dbu)}]
+  set box $::core_box
+  list [expr {min(max($x, [$box xMin] + $inset), [$box xMax] - $inset)}] \
+       [expr {min(max($y, [$box yMin] + $inset), [$box yMax] - $inset)}]
+}
+
+set pad_roots {}
+foreach {clock pad} {clk_fe u_pad_fe_clk clk_hc u_pad_hc_clk} {
+  set output [[$block findInst $pad] findITerm p2c]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  set buffer [buffer_pins $trunk_buffer $loads ${clock}_root [inside_core [centre_of $output]]]
+  set_dont_touch [get_cells [$buffer getName]]
+  dict set pad_roots $clock [[$buffer findITerm X] getNet]
+}
+
 # clk_fe, clk_hc and clk_div: registers of the root net as one group behind
 # a head buffer at the root's driver, and one group for each clock gate.
 foreach {clock root} [list \
-    clk_fe  [[[$block findInst u_pad_fe_clk] findITerm p2c] getNet] \
-    clk_hc  [[[$block findInst u_pad_hc_clk] findITerm p2c] getNet] \
+    clk_fe  [dict get $pad_roots clk_fe] \
+    clk_hc  [dict get $pad_roots clk_hc] \
     clk_div $div_net] {
   set loads [clock_loads $root]
   set iterms [dict get $loads registers]
@@ -491,10 +518,102 @@ puts [format "trunk: %d taps, %d buffers, %d of them repeaters" [expr {[llength 
 # Trees
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $leaf_fanout
+clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $leaf_fanout -max_sink_slew $sink_slew
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# The trunk, its branches and the pad roots are built here, outside the tree
+# builder's aim. Where loads of such a net see more than transition_aim at
+# the slow corner, those loads get trunk buffers at the centres of their
+# groups. This runs ahead of the balance, which then covers the added delay.
+proc slow_loads {net} {
+  set late {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [get_property [sta_pins [list $iterm]] slew_max] > $::transition_aim} {
+      lappend late $iterm
+    }
+  }
+  return $late
+}
+
+# Late loads in groups that span at most one trunk hop, each around the load
+# farthest from the driver that is left
+proc load_groups {driver iterms} {
+  lassign [centre_of $driver] dx dy
+  set reach [expr {round($::trunk_hop * $::dbu / 2)}]
+  set groups {}
+  while {[llength $iterms] > 0} {
+    set far [lindex [lsort -decreasing -integer -index 1 [lmap iterm $iterms {
+      lassign [centre_of $iterm] x y
+      list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]] 0 0]
+    lassign [centre_of $far] fx fy
+    set group {}
+    set rest {}
+    foreach iterm $iterms {
+      lassign [centre_of $iterm] x y
+      if {abs($x - $fx) + abs($y - $fy) <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set iterms $rest
+  }
+  return $groups
+}
+
+set hand_nets [concat [lmap cell $trunk_cells {[$cell findITerm X] getNet}] [dict values $pad_roots] [list $div_net]]
+set sharpened 0
+set sharp_cells {}
+for {set round 0} {$round < 4} {incr round} {
+  set added_now 0
+  foreach net $hand_nets {
+    set late [slow_loads $net]
+    if {[llength $late] == 0} {
+      continue
+    }
+    foreach group [load_groups [driver_of $net] $late] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [centre_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set buffer [buffer_pins $trunk_buffer $group clk_sharpen_$sharpened $centre]
+      lappend sharp_cells [$buffer getName]
+      lappend hand_nets [[$buffer findITerm X] getNet]
+      incr sharpened
+
+      # A group beyond a trunk hop is reached by repeaters, as the trunk is
+      set head [$buffer findITerm A]
+      foreach location [lreverse [place_repeaters [centre_of [driver_of $net]] $centre]] {
+        set buffer [buffer_pins $trunk_buffer [list $head] clk_sharpen_$sharpened $location]
+        lappend sharp_cells [$buffer getName]
+        set head [$buffer findITerm A]
+        incr sharpened
+      }
+      incr added_now
+    }
+  }
+  if {$added_now == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {[llength $sharp_cells] > 0} {
+  set_dont_touch [get_cells $sharp_cells]
+}
+puts [format "clock transition: %d buffers on hand-built clock nets" $sharpened]
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -685,10 +804,22 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow > $reports/cts_latency_slow.rpt
 report_clock_latency -scenes fast > $reports/cts_latency_fast.rpt
 report_clock_skew -scenes slow > $reports/cts_skew_slow.rpt
+report_check_types -max_slew -violators -scenes slow > $reports/cts_slew_slow.rpt
 report_clock_skew -scenes fast -hold > $reports/cts_skew_fast.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 3 > $reports/cts_hold.rpt
+
+# Slew misses at the slow corner, clock limit included; the pads' board
+# pins and the ports carry the board's edges
+set slew_misses 0
+set report [open $reports/cts_slew_slow.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+/\S+)\s.*VIOLATED} $line -> pin] && ![string match */pad $pin]} {
+    incr slew_misses
+  }
+}
+close $report
 
 set cell_count 0
 set cell_area 0.0
@@ -706,6 +837,7 @@ set figures [list \
   cells          $cell_count \
   cell_area_um2  [format %.0f $cell_area] \
   clock_cells    [llength $clock_buffers] \
+  slew_misses    $slew_misses \
   delay_buffers  [tcl::mathop::+ 0 {*}[dict values $added]]]
 write_db $::env(LAYOUT_OUT)
 
