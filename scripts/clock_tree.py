@@ -37,7 +37,7 @@ def fail(text):
     sys.exit(1)
 
 
-def dump_pins(args, corner, mode, work):
+def dump_pins(args, corner, mode, work, sdc=None):
     # One timer session for each corner and mode, as sign-off reads them
     out = work / f"{mode}_{corner}.tsv"
     spef = ""
@@ -47,7 +47,7 @@ def dump_pins(args, corner, mode, work):
             fail(f"no parasitics {spef}")
     environment = dict(os.environ,
                        CLOCK_LEFS=" ".join(args.lefs), CLOCK_LIBS=" ".join(str(KIT / lib) for lib in CORNERS[corner]),
-                       CLOCK_LAYOUT=args.layout, CLOCK_SDC=MODES[mode], CLOCK_SPEF=str(spef), CLOCK_RC=args.rc,
+                       CLOCK_LAYOUT=args.layout, CLOCK_SDC=sdc or MODES[mode], CLOCK_SPEF=str(spef), CLOCK_RC=args.rc,
                        CLOCK_LAYERS=args.signal_layers, CLOCK_OUT=str(out))
     command = shlex.split(args.tool) + [str(pathlib.Path(__file__).with_name("clock_pins.tcl"))]
     log = work / f"{mode}_{corner}.log"

@@ -29,7 +29,6 @@ OWN_LEFS         ?= $(addprefix $(OWN_PLATFORM)/lef/, \
 OWN_RC           ?= $(OWN_PLATFORM)/setRC.tcl
 OWN_MODELS       ?= $(KIT_PADS) $(KIT_MODELS)
 OWN_RTL          ?= $(RTL_FILES)
-OWN_SDC          ?= $(wildcard constraints/*.sdc)
 
 # Maps of each fix go to a folder of their own under runs/ir
 OWN_IR_MAPS      ?= $(OWN_DIR)/ir
@@ -74,8 +73,9 @@ own-ir:
 	$(OWN_PYTHON) scripts/ir_map.py --ir-dir $(OWN_SIGNOFF)/ir --out $(OWN_IR_MAPS)
 
 own-clock-slew:
-	$(OWN_RUN) $(OWN_PYTHON) scripts/clock_slew.py --sdc $(OWN_SDC) --layout $(OWN_LAYOUT) --lefs $(OWN_LEFS) \
-	  --rc $(OWN_RC) $(if $(OWN_SPEF),--spef '$(OWN_SPEF)') --tool '$(PNR_RUN)' --work $(OWN_DIR)/clock_slew
+	$(OWN_RUN) $(OWN_PYTHON) scripts/clock_slew.py --constraints constraints --flow-sdc $(FLOW_SDC_SOURCE) \
+	  --layout $(OWN_LAYOUT) --lefs $(OWN_LEFS) --rc $(OWN_RC) $(if $(OWN_SPEF),--spef '$(OWN_SPEF)') \
+	  --tool '$(PNR_RUN)' --work $(OWN_DIR)/clock_slew
 
 # The pads of the layout against the settings and the pinout document
 pinout-check:
