@@ -88,7 +88,7 @@ $(LAYOUT_RESULTS)/4_pdn.odb: $(LAYOUT_STAGE_HASHES) \
 	$(call layout_stage,pdn,$(LAYOUT_RESULTS)/3_scan.odb)
 
 $(LAYOUT_RESULTS)/5_place.odb: $(LAYOUT_STAGE_HASHES) \
-    $(call layout_hash,flow/place.tcl $(LAYOUT_SDC) $(LAYOUT_RESULTS)/4_pdn.odb)
+    $(call layout_hash,flow/place.tcl flow/spares.tcl $(LAYOUT_SDC) $(LAYOUT_RESULTS)/4_pdn.odb)
 	$(call layout_stage,place,$(LAYOUT_RESULTS)/4_pdn.odb)
 
 floorplan: $(LAYOUT_RESULTS)/4_pdn.odb
@@ -107,9 +107,11 @@ layout_check: $(LAYOUT_RESULTS)/5_place.odb flow/check_layout.py
 	  $(addprefix --lef ,$(filter %.lef,$(LAYOUT_KIT))) --placed > $(LAYOUT_REPORTS)/check_layout.rpt; \
 	  status=$$?; cat $(LAYOUT_REPORTS)/check_layout.rpt; exit $$status
 	@# ho_clk carries the forwarded clock clk_ho, the reference of the host
-	@# outputs' budgets, and so has no budget of its own; any other
-	@# unconstrained endpoint fails
+	@# outputs' budgets, and so has no budget of its own. The spare flops
+	@# have their clock pins tied low, which the timer reports as unclocked.
+	@# Any other unconstrained endpoint or unclocked register fails.
 	@if grep -v -x -e 'Warning: There is 1 unconstrained endpoint.' -e '  ho_clk' \
+	    -e 'Warning: There are [0-9]* unclocked register/latch pins.' -e '  spare_[a-z0-9]*_flop_[0-9]*/CLK' \
 	    $(LAYOUT_REPORTS)/check_setup.rpt | grep -q .; then \
 	  cat $(LAYOUT_REPORTS)/check_setup.rpt; echo "layout: constraints leave gaps"; exit 1; fi
 	@if grep -E 'STA-0(349|363|366|47[0-9])' $(LAYOUT_LOGS)/place.log; then \

@@ -373,6 +373,7 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2.0
 detailed_placement
+source [file join [file dirname [info script]] spares.tcl]
 check_placement
 
 estimate_parasitics -placement
@@ -414,6 +415,8 @@ set figures [list \
   hold_wns_ns       [sta::format_time [sta::worst_slack_cmd min] 3] \
   cells             $cell_count \
   cell_area_um2     [format %.0f $cell_area] \
+  spare_cells       $spare_count \
+  spare_area_um2    [format %.0f $spare_area] \
   macro_area_um2    [format %.0f $macro_area] \
   core_box_um2      [format %.0f $box_area] \
   l_area_um2        [format %.0f [expr {$box_area - $cut_area}]] \

@@ -203,3 +203,30 @@ set scan_flop_map {
   sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group beside each planned tap of the core tree and spare_channel_groups
+# along each pin channel of the comb. spare_tap_sinks must equal tap_sinks of
+# the tree stage, so that the groups stand at its taps.
+set spare_tap_sinks       160
+set spare_channel_groups  4
+set spare_channel_width   50.0
+set spare_row_length      40.0
+
+# Mix of a group: name, cell and count. Every input is tied low, at most
+# spare_tie_fanout to a tie cell, and every output is left open.
+set spare_tie             sg13g2_tielo
+set spare_tie_fanout      8
+set spare_mix {
+  nand2   sg13g2_nand2_2    3
+  nor2    sg13g2_nor2_2     3
+  inv     sg13g2_inv_2      2
+  aoi21   sg13g2_a21oi_1    1
+  aoi22   sg13g2_a22oi_1    1
+  mux2    sg13g2_mux2_1     1
+  buf     sg13g2_buf_4      2
+  flop    sg13g2_dfrbp_1    2
+}
