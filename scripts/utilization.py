@@ -54,6 +54,7 @@ def main():
     die = None
     rows = []
     masters = []
+    spares = []
     section = None
     with open(args.def_file) as handle:
         for line in handle:
@@ -70,7 +71,10 @@ def main():
             elif line.startswith("END COMPONENTS"):
                 section = None
             elif section == "components" and line.lstrip().startswith("- "):
-                masters.append(line.split()[2])
+                fields = line.split()
+                masters.append(fields[2])
+                if fields[1].startswith("spare_"):
+                    spares.append(fields[2])
     if scale is None or die is None or not rows or not masters:
         fail(f"{args.def_file} lacks units, die area, rows or components")
     unknown = sorted({m for m in masters if m not in sizes})
@@ -85,11 +89,15 @@ def main():
     cut_area = max(0.0, inner_x - core[0]) * max(0.0, core[3] - inner_y)
     l_area = (core[2] - core[0]) * (core[3] - core[1]) - cut_area
 
+    # Spare cells count as standard cells; their share is printed beside
     cell_area = sum(sizes[m][0] for m in masters if sizes[m][1].startswith("CORE") and sizes[m][1] != "CORE SPACER")
+    spare_area = sum(sizes[m][0] for m in spares)
     macro_area = sum(sizes[m][0] for m in masters if sizes[m][1].startswith("BLOCK"))
     utilization = 100.0 * (cell_area + macro_area) / l_area
     print(f"utilization: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, L {l_area:.0f} um2 "
           f"(core box {(core[2] - core[0]) * (core[3] - core[1]):.0f} um2)")
+    print(f"utilization: spares {len(spares)} cells, {spare_area:.0f} um2 of the cell area, "
+          f"{100.0 * spare_area / l_area:.2f} % of the L")
     if not LOW_PCT <= utilization <= HIGH_PCT:
         fail(f"{utilization:.1f} % over the L, outside {LOW_PCT:.0f} to {HIGH_PCT:.0f} % (target {TARGET_PCT:.0f} %)")
     print(f"PASS  utilization: {utilization:.1f} % over the L, within {LOW_PCT:.0f} to {HIGH_PCT:.0f} % (target {TARGET_PCT:.0f} %)")
