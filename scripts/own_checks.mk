@@ -38,15 +38,22 @@ PINOUT_DOC       ?= doc/pinout.rst
 PINOUT_INPUTS     = --settings flow/settings.tcl --rtl rtl/efmd_chip.sv \
                     --lefs $(addprefix $(OWN_PLATFORM)/lef/, sg13g2_io.lef bondpad_70x70.lef)
 
+# Spare list of the integration notes, from the final DEF
+SPARES_DOC       ?= doc/integration.rst
+SPARES_PLACED    ?= $(LAYOUT_RESULTS)/5_place.def
+SPARES_INPUTS     = --settings flow/settings.tcl --lefs $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    --doc $(SPARES_DOC) --def $(OWN_DEF) --placed $(SPARES_PLACED)
+
 OWN_CHECKS       := own-scan \
                     own-xcheck \
                     own-clocks \
                     own-util \
                     own-ir \
                     own-clock-slew \
-                    pinout-check
+                    pinout-check \
+                    spares-check
 
-.PHONY: own-checks pinout $(OWN_CHECKS)
+.PHONY: own-checks pinout spares $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -81,12 +88,20 @@ own-clock-slew:
 pinout-check:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC) --check $(OWN_DEF)
 
+# The spare cells of the layout: mix, ties, open outputs, moves since
+# placement, and their list in the integration notes
+spares-check:
+	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS) --check
+
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
 
 pinout:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC)
+
+spares:
+	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS)
 
 # ----------------------------------------------------------------------------
 # Summary
