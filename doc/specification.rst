@@ -822,6 +822,50 @@ The SRAMs draw little current in the sustained workload, and the inside corner o
 farthest from any supply pad. Placing the memories there and the busy logic next to the pads keeps the
 worst drop low.
 
+11.4 Spare cells
+----------------
+
+Spare cells let a later revision change the logic in the metal layers alone. The usual share is about 1 % of
+the standard cells, which is about 350 of the 34,842 cells of the release layout. The spares stand in groups
+where such a change is most likely to be needed, which is among the core registers and at the SRAM pins.
+
+One group stands beside each tap of the core tree. The taps are planned at placement as the tree stage
+builds them (section 13): the clk_core registers on the root net are split into compact groups of about 160,
+and each group's spares go to its centre. The layout of commit 7fc3170 has 1,722 such registers, which gives
+11 taps. Four more groups stand along each of the three pin channels of the comb, at 1/8, 3/8, 5/8 and
+7/8 of the macro height, since the SRAM pin registers and capture flops fill those channels. With 23 groups,
+350 cells give about 15 cells a group. The mix of a group is given below.
+
+==============  ==============  =====  ===================================================
+Function        Cell            Count  Use
+==============  ==============  =====  ===================================================
+NAND            sg13g2_nand2_2  3      Gating and decoding, and with NOR most logic fixes
+NOR             sg13g2_nor2_2   3      As NAND
+Inverter        sg13g2_inv_2    2      Polarity
+AND-OR-invert   sg13g2_a21oi_1  1      Set or clear terms
+AND-OR-invert   sg13g2_a22oi_1  1      Two-way select or a mux in another polarity
+Mux             sg13g2_mux2_1   1      Select
+Buffer          sg13g2_buf_4    2      Long new wires and added load
+Flop            sg13g2_dfrbp_1  2      A missing state bit, with reset and both outputs
+==============  ==============  =====  ===================================================
+
+Every input is tied low to sg13g2_tielo, at most 8 inputs to a tie cell as the cells' fanout limit allows,
+so the 32 inputs of a group take 4 tie cells. Every output is left open. The spare flops are plain flops, not
+scan flops, and join no chain. With their clock, data and reset pins tied low they hold reset and carry no
+clock, and the timer reports their clock pins as unclocked, which the layout check accepts for them alone.
+The 23 groups hold 345 spare cells and 92 tie cells, 437 cells and 6,468 um2 in all (placement of commit
+7fc3170). Utilization counts them as standard cells, so they add 0.11 percentage points over the L.
+``scripts/utilization.py`` prints their share beside the total, and the placement report gives them as
+``spare_cells`` and ``spare_area_um2`` within its cell count and area.
+
+The groups are created once the placement is legal and are legalized, which moves a group by up to 148 um
+where its centre falls on a macro. The tap buffer of such a group is moved off the macro alike, and in the
+layout of commit 7fc3170 every tap group ends within 30 um of its tap. The groups are then locked, so that no later legalization moves them, and the
+gates and tie cells are kept from repair. The flops are not, because the tree builder stops on a flop that
+repair may not touch; they have no timing path, so no repair changes them. Each cell is named
+``spare_<group>_<cell>_<n>`` (``spare_tap03_nand2_1``, ``spare_comb12_flop_0``), with the tap groups
+``tap00`` to ``tap10`` and the comb groups ``comb<channel><place>``.
+
 12 Power grid
 =============
 
