@@ -42,6 +42,12 @@ PINOUT_DOC       ?= doc/pinout.rst
 PINOUT_INPUTS     = --settings flow/settings.tcl --rtl rtl/efmd_chip.sv \
                     --lefs $(addprefix $(OWN_PLATFORM)/lef/, sg13g2_io.lef bondpad_70x70.lef)
 
+# Spare list of the integration notes, from the final DEF
+SPARES_DOC       ?= doc/integration.rst
+SPARES_PLACED    ?= $(LAYOUT_RESULTS)/5_place.def
+SPARES_INPUTS     = --settings flow/settings.tcl --lefs $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    --doc $(SPARES_DOC) --def $(OWN_DEF) --placed $(SPARES_PLACED)
+
 OWN_CHECKS       := own-scan \
                     own-xcheck \
                     own-clocks \
@@ -49,9 +55,10 @@ OWN_CHECKS       := own-scan \
                     own-ir \
                     own-ir-sram \
                     own-clock-slew \
-                    pinout-check
+                    pinout-check \
+                    spares-check
 
-.PHONY: own-checks pinout $(OWN_CHECKS)
+.PHONY: own-checks pinout spares $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -100,6 +107,11 @@ own-clock-slew:
 # The pads of the layout against the settings and the pinout document
 pinout-check:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC) --check $(OWN_DEF)
+
+# The spare cells of the layout: mix, ties, open outputs, moves since
+# placement, and their list in the integration notes
+spares-check:
+	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS) --check
 
 # ----------------------------------------------------------------------------
 # Antenna decks
@@ -168,6 +180,9 @@ macro-antennas-case:
 
 pinout:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC)
+
+spares:
+	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS)
 
 # ----------------------------------------------------------------------------
 # Summary
