@@ -17,8 +17,9 @@ the back end of commit 75873dd. Run 9 has the pad links and band cut of section 
 3912c40. Run 10, the closing layout of commit 132041a, has run 9's netlist and grid and adds the trunk node
 spread of section 5.2. Runs 9 and 10 are recorded in ``runs/09_ir_hotspots.rst``. Run 11, the release 1.0
 run, has run 10's layout. The development run has the release 1.0 layout and the virus run of commit 4ccfce2
-with its power window (section 1). Its figures are marked "dev." and will be replaced by those of the
-release 1.1 run.
+with its power window (section 1). Its figures are marked "dev.". Run 13, the recording run of release 1.1
+(commit 92ec49a, ``runs/13_release_1_1.rst``), has the 1.1 layout, with spare cells and the clock transition
+limit, and the same virus run. Section 10 gives its figures.
 
 1 Workload and power
 ====================
@@ -35,30 +36,30 @@ link idle, and the drain overlapped the fill only in the second half, so SRAMs 6
 development run counts it over the run's power window (``[power]`` in ``signoff/efmd_chip.toml``), two block
 periods of 2.956 ms from 121.7 us to 3,077.2 us, in which both blocks fill once and drain once.
 
-The power of runs 9, 10 and the development run is split by unit below, from the sign-off command's
+The power of runs 9, 10, 13 and the development run is split by unit below, from the sign-off command's
 ``power/instances.tsv`` of each. Run 11 has run 10's figures to 0.01 mW. The clock tree row holds the top-level tree (trunk, branch, tap and balance cells). Clock cells inside a
 unit count with the unit.
 
-=====================  ===========  ===========  ============
-Unit                   Run 9 (mW)   Run 10 (mW)  Dev. (mW)
-=====================  ===========  ===========  ============
-Clock tree             5.59         5.61         5.61
-``u_wob``              4.58         4.57         4.58
-``u_fb`` with SRAMs    4.34         4.35         4.37
-``u_sync``             1.71         1.72         1.72
-``u_fe``               0.66         0.66         0.66
-``u_host``             0.50         0.50         0.52
-``u_cmd``              0.33         0.34         0.34
-Repair buffers         0.33         0.33         0.34
-``u_efm``              0.30         0.30         0.30
-``u_status``           0.29         0.29         0.29
-``u_bist``             0.17         0.17         0.17
-``u_clk``              0.07         0.07         0.07
-Other cells            0.01         0.01         0.01
-Core                   18.88        18.93        18.98
-Pad cells              3.96         3.96         4.07
-Total                  22.84        22.89        23.05
-=====================  ===========  ===========  ============
+=====================  ===========  ===========  ============  ============
+Unit                   Run 9 (mW)   Run 10 (mW)  Dev. (mW)      Run 13 (mW)
+=====================  ===========  ===========  ============  ============
+Clock tree             5.59         5.61         5.61           5.56
+``u_wob``              4.58         4.57         4.58           4.57
+``u_fb`` with SRAMs    4.34         4.35         4.37           4.53
+``u_sync``             1.71         1.72         1.72           1.72
+``u_fe``               0.66         0.66         0.66           0.64
+``u_host``             0.50         0.50         0.52           0.54
+``u_cmd``              0.33         0.34         0.34           0.41
+Repair buffers         0.33         0.33         0.34           0.33
+``u_efm``              0.30         0.30         0.30           0.31
+``u_status``           0.29         0.29         0.29           0.29
+``u_bist``             0.17         0.17         0.17           0.18
+``u_clk``              0.07         0.07         0.07           0.07
+Other cells            0.01         0.01         0.01           0.01
+Core                   18.88        18.93        18.98          19.16
+Pad cells              3.96         3.96         4.07           4.07
+Total                  22.84        22.89        23.05          23.23
+=====================  ===========  ===========  ============  ============
 
 In run 10 the ten SRAMs draw 0.02 mW together, and 0.02 mW in the development run. These SRAM figures are
 wrong: the sign-off command's power tool charges an SRAM access at the product of the enable duties, and the
@@ -406,3 +407,15 @@ layout). At typical the same script gives the sign-off command's 23.05 mW exactl
 mW of core power and a worst drop at 1.25 times the power of 2.89 mV on VDD and 3.44 mV on VSS, 0.22 % and
 0.26 % of 1.32 V. The current rises by 1.22 / 1.1 = 1.11, so the drop in millivolts rises by about 11 % and
 its share of the supply stays as at typical.
+
+10 Release 1.1
+==============
+
+Run 13 has the layout of release 1.1 (commit 92ec49a) and the virus run with its power window, whose
+power by unit is in section 1. The sign-off command gives 23.23 mW and a worst drop at 1.25 times that power of
+2.39 mV on VDD and 2.92 mV on VSS, against 2.44 and 2.13 mV in run 11. The VSS peak stands at a tap buffer
+of the core tree (``clkbuf_0_clk_tap_4``), which the transition limit of the clock plan added. The project's
+own check with the SRAMs' access power (0.70 mW of accesses, about 70 uW for each SRAM) gives 2.88 mV on VDD
+and 2.94 mV on VSS, both an eighth of the limit. The hot-spot rounds of section 5 were not repeated on this
+layout.
+

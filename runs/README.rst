@@ -17,7 +17,10 @@ on the placement of run 6; run 8 is that commit's whole layout with the
 reset bypass of finding R23, whose record is the closing part of run 7's.
 Run 9 is commit 3912c40 with the grid of run 10 in the working tree, and
 run 10 the closing run, ``make signoff`` from a clean checkout. Run 11 is
-the release run of version 1.0 with the sign-off command's release bars. Area is the standard-cell area. Each run
+the release run of version 1.0 with the sign-off command's release bars.
+Run 12 ran the kit's antenna decks on run 11's GDS and on a layout of
+commit d9a8f16, with a partial sign-off. Run 13 is the recording run of
+version 1.1 and run 14 its release run. Area is the standard-cell area. Each run
 that decided something has its own record.
 
 .. list-table::
@@ -167,6 +170,42 @@ that decided something has its own record.
      - 34,842
      - 560,221
      - ``11_release_1_0.rst``
+   * - 12
+     - d9a8f16
+     - 3.58 mm
+     - antenna decks, partial sign-off
+     - +0.198
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 33,669
+     - n/a
+     - ``12_antenna_decks.rst``
+   * - 13
+     - 92ec49a
+     - 3.58 mm
+     - make signoff --record, SIGNOFF PASS
+     - +0.317
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,335
+     - 557,752
+     - ``13_release_1_1.rst``
+   * - 14
+     - 5f18955
+     - 3.58 mm
+     - release 1.1, SIGNOFF PASS
+     - +0.317
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,335
+     - 557,752
+     - ``13_release_1_1.rst``
 
 RTL freeze
 ==========
