@@ -181,8 +181,3 @@ scheme = "other"
 from   = ["fe_bits", "fe_wob"]
 to     = ["u_core.u_fe.captured"]
 reason = "synchronous to fe_clk with 0.8 to 8.6 ns of input delay; only their scan-data paths carry the 40 ns bound that makes them look asynchronous"
-
-# The kit's extra rules run on one core and take over an hour on this die;
-# a release of over 10,000 cells leaves them out as well
-[decks]
-extra_rules = false
