@@ -104,9 +104,13 @@ say("added the seal ring")
 # ----------------------------------------------------------------------------
 
 # Device-layer fill stays clear of every cell, macro and pad, by the
-# kit's largest fill distance to their wells, gates and contacts. The two
-# fills overlap on their rasters as in the kit's own fill, since no rule
-# relates one to the other. Sizes in microns.
+# kit's largest fill distance to their wells, gates and contacts. Activ and
+# GatPoly fill come as one tile on one raster: a 3.4 um Activ square with a
+# 4.0 x 2.4 um GatPoly plate across its middle, which runs 0.3 um past the
+# square's two sides (GFil.j asks for 0.18 um of end cap wherever GatPoly
+# fill crosses Activ fill) and stays 0.5 um inside its other two. Spaces
+# between tiles: 1.6 um of Activ (AFil.b 0.42), 1.0 um and 2.6 um of
+# GatPoly (GFil.c 0.8). Sizes in microns.
 def um(value):
     return int(round(value / layout.dbu))
 
@@ -125,23 +129,21 @@ for instance in top_cell.each_inst():
 outlines.merge()
 own_activ = pya.Region(top_cell.shapes(layer(ACTIV))) + pya.Region(top_cell.shapes(layer(GATPOLY)))
 
+TILE_PITCH = 5.0
+TILE_ACTIV = (0.8, 0.8, 4.2, 4.2)
+TILE_GATPOLY = (0.5, 1.3, 4.5, 3.7)
+
 fill_work = layout.create_cell("fill_work")
-
-
-def fill(region, pair, width, height, step_x, step_y, shift_x=0.0, shift_y=0.0):
-    """Fills the region with boxes on one grid for the die."""
-    pattern = layout.create_cell(f"fill_{pair[0]}_{pair[1]}")
-    pattern.shapes(layer(pair)).insert(pya.Box(0, 0, um(width), um(height)))
-    fill_work.fill_region(region, pattern.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                          pya.Vector(um(step_x), um(shift_y)), pya.Vector(um(shift_x), um(step_y)),
-                          inside.bbox().p1)
-
+tile = layout.create_cell("fill_activ_gatpoly")
+tile.shapes(layer(ACTIV_FILL)).insert(pya.Box(*[um(v) for v in TILE_ACTIV]))
+tile.shapes(layer(GATPOLY_FILL)).insert(pya.Box(*[um(v) for v in TILE_GATPOLY]))
+footprint = pya.Box(um(TILE_GATPOLY[0]), um(TILE_ACTIV[1]), um(TILE_GATPOLY[2]), um(TILE_ACTIV[3]))
 
 keepout = outlines.sized(um(1.5)) + own_activ.sized(um(1.5))
-fill(inside - keepout, ACTIV_FILL, 3.4, 3.4, 5.0, 5.0, shift_y=2.5)
-say("filled Activ")
-fill(inside - keepout, GATPOLY_FILL, 5.0, 1.4, 10.0, 2.5, shift_x=5.0)
-say("filled GatPoly")
+fill_work.fill_region(inside - keepout, tile.cell_index(), footprint,
+                      pya.Vector(um(TILE_PITCH), 0), pya.Vector(0, um(TILE_PITCH)),
+                      inside.bbox().p1)
+say(f"filled Activ and GatPoly, {fill_work.child_instances()} tiles")
 flatten_into_top(fill_work)
 
 # ----------------------------------------------------------------------------
