@@ -194,6 +194,93 @@ set core_area [$block getCoreArea]
 set link_inset [expr {round(5.0 * $dbu)}]
 set strap_gap  [expr {round(3.0 * $dbu)}]
 
+# TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c), so each link
+# is drawn as straps of about 22 um and at most 29 um, 6 um apart: more than
+# the 5 um that TopMetal2 keeps beside a wide line (TM2.bR). A gap never
+# falls on a wire of the link's own net, which would close it to a notch.
+set piece_target [expr {round(22.0 * $dbu)}]
+set piece_max    [expr {round(29.0 * $dbu)}]
+set piece_min    [expr {round(8.0 * $dbu)}]
+set piece_gap    [expr {round(6.0 * $dbu)}]
+set own_space    [expr {round(2.0 * $dbu)}]
+set grid_step    10
+
+proc grid_down {value} {
+  return [expr {int(floor($value / double($::grid_step))) * $::grid_step}]
+}
+
+proc grid_up {value} {
+  return [expr {int(ceil($value / double($::grid_step))) * $::grid_step}]
+}
+
+# Splits low..high into straps with piece_gap between them, on a 10 nm grid.
+# avoid holds {low high} spans that no gap may touch; a gap that meets one
+# moves to its nearer side. The count of straps that gives about
+# piece_target each is tried first, then one fewer and one or two more.
+proc try_pieces {low high avoid count} {
+  set width [expr {$high - $low}]
+  set piece [expr {($width - ($count - 1) * $::piece_gap) / double($count)}]
+  set starts [list $low]
+  set ends {}
+  for {set i 1} {$i < $count} {incr i} {
+    set gap_low [grid_down [expr {$low + $i * $piece + ($i - 1) * $::piece_gap}]]
+    for {set round 0} {$round < 4} {incr round} {
+      set moved 0
+      foreach span $avoid {
+        lassign $span a b
+        if {$gap_low < $b && $gap_low + $::piece_gap > $a} {
+          set before [grid_down [expr {$a - $::piece_gap}]]
+          set after  [grid_up $b]
+          set gap_low [expr {$gap_low - $before <= $after - $gap_low ? $before : $after}]
+          set moved 1
+        }
+      }
+      if {!$moved} break
+    }
+    lappend ends $gap_low
+    lappend starts [expr {$gap_low + $::piece_gap}]
+  }
+  lappend ends $high
+  set pieces {}
+  foreach a $starts b $ends {
+    if {$b - $a > $::piece_max || $b - $a < $::piece_min} {
+      return {}
+    }
+    lappend pieces [list $a $b]
+  }
+  return $pieces
+}
+
+proc link_pieces {low high avoid} {
+  set count [expr {int(ceil(($high - $low + $::piece_gap) / double($::piece_target + $::piece_gap)))}]
+  foreach tried [list $count [expr {$count - 1}] [expr {$count + 1}] [expr {$count + 2}]] {
+    if {$tried < 1} {
+      continue
+    }
+    set pieces [try_pieces $low $high $avoid $tried]
+    if {[llength $pieces] > 0} {
+      return $pieces
+    }
+  }
+  error "PDN no split of the link [expr {$low / 1000.0}] to [expr {$high / 1000.0}] um into straps of 8 to 29 um"
+}
+
+# Upright wires of a net on one layer that reach into the rows low..high,
+# as spans in x widened by the layer's spacing; the rings, which cross the
+# links, close their gaps at one end and are left out.
+proc own_spans {net_name layer low high} {
+  set spans {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer && [$wire getDY] > [$wire getDX]
+          && [$wire yMax] > $low && [$wire yMin] < $high} {
+        lappend spans [list [expr {[$wire xMin] - $::own_space}] [expr {[$wire xMax] + $::own_space}]]
+      }
+    }
+  }
+  return $spans
+}
+
 proc ring_box {net_name layer side} {
   set found {}
   foreach swire [[$::block findNet $net_name] getSWires] {
@@ -276,8 +363,11 @@ foreach inst [$block getInsts] {
     set ring [ring_box VDD TopMetal2 $side]
     set low  [expr {$side eq "south" ? [$rail yMin] : [$ring yMin]}]
     set high [expr {$side eq "south" ? [$ring yMax] : [$rail yMax]}]
-    odb::dbSBox_create [lindex [[$block findNet VDD] getSWires] 0] [$tech findLayer TopMetal2] \
-      [$rail xMin] $low [$rail xMax] $high STRIPE
+    foreach piece [link_pieces [$rail xMin] [$rail xMax] [own_spans VDD TopMetal2 $low $high]] {
+      lassign $piece a b
+      odb::dbSBox_create [lindex [[$block findNet VDD] getSWires] 0] [$tech findLayer TopMetal2] \
+        $a $low $b $high STRIPE
+    }
     continue
   }
 
@@ -296,15 +386,21 @@ foreach inst [$block getInsts] {
   }
 
   set swire [lindex [[$block findNet VSS] getSWires] 0]
+  set own [own_spans VSS TopMetal1 $low $high]
+  set pieces {}
   foreach span [free_spans [expr {[$rail xMin] + $link_inset}] [expr {[$rail xMax] - $link_inset}] \
                   $blocking $strap_gap] {
     lassign $span a b
     if {$b - $a < 10 * $dbu} {
       continue
     }
+    lappend pieces {*}[link_pieces $a $b $own]
+  }
+  foreach piece $pieces {
+    lassign $piece a b
     odb::dbSBox_create $swire [$tech findLayer TopMetal1] $a $low $b $high STRIPE
     foreach wire [$swire getWires] {
-      if {[$wire isVia] && [$wire xMin] >= $a && [$wire xMax] <= $b
+      if {[$wire isVia] && [$wire xMax] > $a && [$wire xMin] < $b
           && [$wire yMin] >= [$ring yMin] && [$wire yMax] <= [$ring yMax]} {
         odb::dbSBox_destroy $wire
       }
@@ -331,6 +427,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name ring_joints -existing
 add_pdn_connect -grid ring_joints -layers {TopMetal1 TopMetal2}
 pdngen
+
+# ----------------------------------------------------------------------------
+# No via under a bond pad
+# ----------------------------------------------------------------------------
+
+# The last pass joins TopMetal1 and TopMetal2 wherever the bond pads' pin
+# shapes overlap, which puts a TopVia2 array under each supply pad's
+# opening (Pad.kR, Pad.gR). The bond pad and its pad cell join their metal
+# layers themselves, and the links and the ring take the supply from the
+# pad cell's rails, so every via that meets a bond pad goes.
+set bond_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bondpad_master} {
+    lappend bond_boxes [$inst getBBox]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach pad $bond_boxes {
+        if {[$box xMax] > [$pad xMin] && [$box xMin] < [$pad xMax]
+            && [$box yMax] > [$pad yMin] && [$box yMin] < [$pad yMax]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "PDN removed $removed via arrays under [llength $bond_boxes] bond pads"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
