@@ -71,8 +71,11 @@ set layer_adjustments {
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations  64
 
-# Repair on extracted wires keeps no setup margin.
-set setup_margin      0.00
+# Repair on extracted wires is the first to see the router's detours, such
+# as an SRAM read net taken 1,000 um round to a flop 250 um away behind a
+# small buffer. It repairs to 0.40 ns of setup slack, so that such a net gets
+# a stronger driver here instead of eating the margin.
+set setup_margin      0.40
 set hold_margin       0.03
 set sram_hold_margin  0.10
 
