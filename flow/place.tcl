@@ -107,6 +107,41 @@ proc behind_clock_mux {inst} {
   return 0
 }
 
+# A register whose output reaches a clock pin within a few cells, such as
+# the clock divider: its output net is a clock, so no repair may buffer it,
+# and a hold miss into the register after it in a chain could never be
+# mended.
+proc drives_clock {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          return 1
+        }
+        if {[[$load getMaster] findMTerm CLK] ne "NULL"} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return 0
+}
+
 # Clock source of a register, traced back through buffers, clock gates and
 # the test clock mux (test_mode selects A1, the core clock) to an input pad.
 proc clock_pad {net} {
@@ -302,6 +337,20 @@ foreach entry $groups {
     lassign [dict get $left $best] px py
     dict unset left $best
   }
+  # Registers that drive a clock go first, right behind the scan input,
+  # where the register after them shares their clock (the divider of run
+  # 17 sat just ahead of the host output registers, whose
+  # hold it missed by 0.44 ns with its output net closed to repair).
+  set sources {}
+  set others {}
+  foreach inst $order {
+    if {[drives_clock $inst]} {
+      lappend sources $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  set order [concat $sources $others]
   for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
     if {![dict exists $first_stage [lindex $order $position]]} {
       break
