@@ -72,7 +72,7 @@ set trunk_weight      0.5
 set trunk_fanout      8
 set tap_sinks         160
 set leaf_fanout       8
-set clock_padding     1
+set clock_padding     3
 
 # Transition, in ns at the slow corner. Leaves aim at 4/5 of sink_slew, the
 # libraries' own pace, since the clock limit of the constraints would let
@@ -781,8 +781,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock buffers switch every cycle, so each keeps a free site on either side
-# and the tree's current spreads over more rail.
+# Clock buffers switch every cycle, so each keeps three free sites on either
+# side and the tree's current spreads over more rail (one site left the
+# worst VDD bump of run 18 at 2.23 mV by a tap's leaf buffers; three gave
+# 2.00 mV in run 19).
 set_placement_padding -instances [get_cells $clock_buffers] -left $clock_padding -right $clock_padding
 
 repair_timing -setup -setup_margin $setup_margin

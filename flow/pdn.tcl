@@ -29,7 +29,7 @@ add_pdn_ring -grid core -layers $grid_layers -widths $ring_width -spacings $ring
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

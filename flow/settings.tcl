@@ -171,7 +171,12 @@ set ring_width        10.0
 set ring_spacing      3.0
 set ring_offset       4.0
 
+# TopMetal1 carries signals too, so its straps stay narrow. TopMetal2 carries
+# the supply alone; its straps are 16 um wide, which brings the south arm's
+# broad hot spot under the map's threshold and keeps TopMetal2 with its fill
+# under the kit's 70 % density.
 set strap_width       4.0
+set tm2_strap_width   16.0
 set strap_pitch       75.6
 set strap_offset      20.0
 
