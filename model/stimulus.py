@@ -269,7 +269,8 @@ def prepit_signal(length, first_address, amplitude=WOBBLE_AMPL, phase=0.0, noise
                   frames=None, corrupt_words=(), aux=0):
     """-R wobble as wobble.synth_minus_r, with pre-pit frames replaced.
 
-    frames maps (word, frame) to the pre-pit bits (b2, b1, b0) of that frame.
+    frames maps (word, frame) to the pre-pit bits (b2, b1, b0) of that frame,
+    or to the pits of its wobbles 0 to 7.
     """
     frames = frames or {}
     corrupt = set(corrupt_words)
@@ -295,7 +296,7 @@ def prepit_signal(length, first_address, amplitude=WOBBLE_AMPL, phase=0.0, noise
                 if word not in words:
                     words[word] = wobble.address_word_bits(first_address + word, aux, word in corrupt)
                 bits = (1, 0, words[word][frame - 1])
-            if position < 3:
+            if position < len(bits):
                 pit = bits[position]
         wob.append(_clip8(amplitude * math.sin(psi) + gauss()))
         lpp.append(pit)
@@ -381,10 +382,10 @@ def plus_r_source(first_sector, lead_words=LEAD_FRAMES * FRAME_WORDS):
     return source
 
 
-def minus_r_source(first_sector, lead_words):
+def minus_r_source(first_sector, lead_words, frames=None):
     def source(length):
-        return wobble.synth_minus_r(length, first_sector >> 1, aux=0x00, amplitude=WOBBLE_AMPL,
-                                    phase=-2.0 * math.pi * lead_words / wobble.MINUS_R_SPW)
+        return prepit_signal(length, first_sector >> 1, aux=0x00, frames=frames,
+                             phase=-2.0 * math.pi * lead_words / wobble.MINUS_R_SPW)
     return source
 
 
@@ -436,13 +437,37 @@ def minus_r_settings(case, index, tolerance=1):
     return index
 
 
+# Pre-pit frames of the minus_r case that do not match, one, two and three in
+# a row, so that the flywheel bridges each run inside a word whose check stays
+# good. None leaves out the pit of wobble 0, a number adds a stray pit at that
+# wobble.
+MINUS_R_MISSED = {(1, 9): None, (3, 25): None, (3, 26): 5, (5, 0): None, (5, 1): 7, (5, 2): 3}
+
+
+def missed_frames(first_address, missed):
+    frames = {}
+    for (word, frame), stray in missed.items():
+        if frame == 0:
+            bits = [1, 1, 1]
+        else:
+            bits = [1, 0, wobble.address_word_bits(first_address + word, 0x00)[frame - 1]]
+        if stray is None:
+            bits[0] = 0
+        else:
+            bits += [0] * (stray - len(bits)) + [1]
+        frames[(word, frame)] = tuple(bits)
+    return frames
+
+
 def case_minus_r(code):
     stream = Stream(code, SEED + 2)
     lead_frames = 8
     stream.lead_in(FIRST_SECTOR, lead_frames)
     for k in range(BLOCK_SECTORS):
         stream.sector(FIRST_SECTOR + k)
-    case = Case("minus_r", stream, minus_r_source(FIRST_SECTOR, lead_frames * FRAME_WORDS))
+    first_address = FIRST_SECTOR >> 1
+    missed = missed_frames(first_address, MINUS_R_MISSED)
+    case = Case("minus_r", stream, minus_r_source(FIRST_SECTOR, lead_frames * FRAME_WORDS, missed))
     case.blocks = [FIRST_SECTOR]
 
     # configure while the decode path is held in reset, so the wobble
@@ -450,10 +475,18 @@ def case_minus_r(code):
     index = minus_r_settings(case, 0)
     require(index + 200 < (lead_frames - 2) * FRAME_WORDS, "minus_r: lead-in too short")
     case.notes.append("decode path held in reset while CTRL, NCO and coefficients are written")
+    case.notes.append("pre-pit frames without a match, 1, 2 and 3 in a row, in words 1, 3 and 5")
 
     case.finish(block_end(stream, FIRST_SECTOR) + drain_words(), closing=True)
-    case.address_first = FIRST_SECTOR >> 1
+    case.address_first = first_address
     case.word_samples = MINUS_R_SAMPLES
+
+    def check(case, result):
+        good = [(packet[1] << 8) | (packet[2] >> 8) for _, packet in result.addresses if packet[0] & 1]
+        for word in sorted({word for word, _ in MINUS_R_MISSED}):
+            require(first_address + word in good, "minus_r: word %d with missed frames not decoded" % word)
+
+    case.check = check
     return case
 
 
