@@ -245,3 +245,82 @@ the specification (or the reason for none) and the test or run that covers it.
        ``decode_rst_n`` and ``host_rst_n``).
      - Sign-off's crossing check, which passes from run 8 on; testbench
        runs ``resets`` and ``reset_all``; scan shift on the final netlist.
+   * - R24
+     - The kit's extra DRC rules find 285,344 GFil.j markers on the GDS of releases 1.0
+       and 1.1 (runs 11 and 15): the Activ and GatPoly fill were drawn on two unrelated
+       rasters, so GatPoly strips began flush with Activ squares, with no end cap.
+     - high
+     - One fill tile on one 5 um raster: a 3.4 um Activ square with a 4.0 x 2.4 um
+       GatPoly plate across it, 0.3 um past two of its sides (the kit asks 0.18 um).
+       Specification section 11.
+     - Sign-off DRC with the extra rules: no GFil marker in runs 16 and 20; GatPoly
+       density 23.0 %, Activ 39.2 % (run 16).
+   * - R25
+     - The last pass of the grid joined TopMetal1 and TopMetal2 wherever the bond
+       pads' pin shapes overlap, which put a 70 x 70 um TopVia2 array under the
+       opening of each of the twelve core supply pads: 10,092 Pad.kR and 1,486
+       Pad.gR markers (runs 11 and 15).
+     - medium
+     - Every via that meets a bond pad is removed after the grid is built; the bond
+       pad and its pad cell join their own layers, and the links take the supply
+       from the pad cell's rails. Specification section 12.
+     - Sign-off DRC (no Pad marker), LVS 24 of 24 and IR in runs 16 and 20.
+   * - R26
+     - The south and north pad links, 65 um of TopMetal2 for VDD and up to 66 um of
+       TopMetal1 for VSS, are wider than the 30 um that the kit allows without slits:
+       3 Slt.c markers on each layer (runs 11 and 15).
+     - medium
+     - Each link is straps of 16 to 22 um, 6 um apart, with no gap on a strap of
+       the link's own net and a via array under each VSS strap at the ring. No other
+       shape of the design is over 30 um wide (ring 10 um, mesh 4 and 16 um).
+     - Sign-off DRC with the extra rules, Slt.c on every metal layer clean in runs 16
+       and 20.
+   * - R27
+     - Run 16's IR map has a hot spot over 1,668 tiles in the middle of the south arm
+       (VDD 2.19 mV, VSS 2.06 mV at 1.25x): 3.9 mW fed through 4 um mesh straps
+       840 um from the nearest supply pad.
+     - low
+     - TopMetal2, which carries no signal, has 16 um straps at the same pitch.
+       Specification section 12.
+     - IR report section 11.2: run 17 clears 48 of run 16's 50 hot spots; VSS
+       worst 1.81 mV.
+   * - R28
+     - The hot spots left after R27 are groups of clock buffers (40 to 100 uW within
+       20 um) that stand 0.3 to 0.8 mV above their surroundings on the Metal1 rails
+       between two via stacks.
+     - low
+     - Clock buffers keep three free sites on either side in place of one; the rest
+       are left, since clearing them needs via stacks at twice the density.
+     - IR report sections 11.2 and 11.3: worst VDD 2.23 to 2.00 mV from run 18 to
+       run 19 on one placement.
+   * - R29
+     - Nearest-neighbour scan stitching put the clock divider just ahead of the host
+       output registers in one chain of run 17: hold from ``divider/Q`` to
+       ``ho_data[6]/SCD`` missed by 0.44 ns at slow in func and bist, and the ECO
+       could not mend it, because the divider's output is a clock net.
+     - high
+     - A register whose output reaches a clock pin within four cells goes first in
+       its chain, behind the scan input, where its successor shares its clock.
+     - Sign-off hold +0.081 ns in every mode and corner in run 18 and later; layout
+       check of the chains.
+   * - R30
+     - Setup fell from +0.400 ns (release 1.0) to +0.317 ns (release 1.1): the router
+       took SRAM 2's read net about 1,000 um round to a flop 250 um away behind a
+       ``sg13g2_buf_2``, and the ECO, the first stage that sees the detour, repaired to
+       zero slack only. The clock tree changes and the SRAM Liberty change are not the
+       cause (``runs/15_release_1_2.rst`` section 6).
+     - low
+     - The ECO repairs setup to 0.40 ns of slack.
+     - Sign-off setup +0.443 ns (run 18) and +0.436 ns (runs 19 and 20).
+   * - R31
+     - The sign-off command's clock skew read 0.776 ns on release 1.1 (clk_core in
+       shift at slow): the host output registers behind the test clock mux landed 0.66
+       ns after the core mean, as the delay chain on the test clock is rounded up to
+       whole cells of about 0.59 ns and the deeper core tree had pushed it from two
+       cells to three.
+     - low
+     - None: those registers are outside the core skew set of specification section
+       13, and the shift port skew limit (1.2 ns) holds. Ending the chain with fine
+       delay cells would bring them within about 0.1 ns; not tried.
+     - Sign-off port skew in shift, 0.478 ns in run 20 (three cells); there the
+       command's clock skew is 0.589 ns, with ``ho_data[12]`` as the late end.

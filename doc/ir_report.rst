@@ -19,7 +19,9 @@ spread of section 5.2. Runs 9 and 10 are recorded in ``runs/09_ir_hotspots.rst``
 run, has run 10's layout. The development run has the release 1.0 layout and the virus run of commit 4ccfce2
 with its power window (section 1). Its figures are marked "dev.". Run 13, the recording run of release 1.1
 (commit 92ec49a, ``runs/13_release_1_1.rst``), has the 1.1 layout, with spare cells and the clock transition
-limit, and the same virus run. Section 10 gives its figures.
+limit, and the same virus run. Section 10 gives its figures. Runs 16 to 20 are the layouts of release 1.2, with the pad links split
+for the kit's extra DRC rules and a third round of hot spots (section 11); run 20, the recording run, has
+the release layout.
 
 1 Workload and power
 ====================
@@ -419,3 +421,98 @@ own check with the SRAMs' access power (0.70 mW of accesses, about 70 uW for eac
 and 2.94 mV on VSS, both an eighth of the limit. The hot-spot rounds of section 5 were not repeated on this
 layout.
 
+
+11 Release 1.2
+==============
+
+Release 1.2 changes the grid for the kit's extra DRC rules (the south and north pad links are split into
+straps of at most 22 um, and no via stands under a bond pad) and repeats one hot-spot round on its layout.
+Runs 16 to 19 are development layouts on the way, run 20 is the recording run of commit 0ecc0ba and run 21
+the release run (``runs/15_release_1_2.rst``). Run 20 has the final DEF of run 19 byte for byte, so the maps of
+run 19 are those of the release. Every figure below is the sign-off command's drop at 1.25 times the virus
+run's power unless it is marked as the own check.
+
+11.1 The pad links (run 16)
+---------------------------
+
+Run 16 has the split links and no vias under the bond pads, with the 1.1 grid otherwise. The sign-off command
+feeds each rail at its six pin shapes on TopMetal2 at the pads, as before, and gives 2.19 mV on VDD and 2.06
+mV on VSS (release 1.1: 2.39 and 2.92 mV, on another placement). The own check with the SRAM accesses, which
+feeds each rail at its six bond pads, gives 2.53 and 2.97 mV, against 2.88 and 2.94 mV in run 13. The links
+carry the pads' current as before; the split takes 9 % of the VDD links' width (six gaps of 6 um in 65 um).
+
+11.2 Round 3: TopMetal2 straps and clock buffer padding
+-------------------------------------------------------
+
+Run 16's map has 26 hot spots on VDD and 24 on VSS. The largest, VDD-1 (1,668 tiles, x 1330 to 2270 um, y
+630 to 950 um, 2.19 mV) and VSS-1 (1,087 tiles, 2.06 mV at the branch buffer of tap 1), cover the middle of
+the south arm, where 3.9 mW of the front end, sync search and wobble channel sit 840 um from the nearest
+supply pad and draw their current through the mesh. The other 48 are clock buffer groups (35 to 110 uW within
+20 um of the worst pin) and the channels of the SRAM comb.
+
+The mesh straps were 4 um wide on both layers. TopMetal1 carries 157 mm of signal wire in run 16, but
+TopMetal2 carries none, so the TopMetal2 straps widen to 16 um at the same 75.6 um pitch, with via arrays of
+their full width at every TopMetal1 crossing. The router's solver on run 16's own database, with the straps
+widened there alone and its via arrays kept, put the south arm's worst drop at 2.48, 2.14, 2.02 and 1.95 mV
+for widths of 4, 10, 16 and 20 um; 16 um keeps TopMetal2 with its fill under the kit's 70 % density. Run 17
+is the layout with the wider straps:
+
+=====================  ================  ================  ================  ================
+Figure                 Run 16            Run 17            Run 18            Run 19 (= 20)
+=====================  ================  ================  ================  ================
+TopMetal2 straps       4 um              16 um             16 um             16 um
+Clock buffer padding   1 site            1 site            1 site            3 sites
+VDD worst              2.19 mV           2.14 mV           2.23 mV           2.00 mV
+VSS worst              2.06 mV           1.81 mV           1.85 mV           1.84 mV
+VDD mean               1.07 mV           1.03 mV           1.03 mV           1.03 mV
+VSS mean               0.95 mV           0.74 mV           0.74 mV           0.74 mV
+Hot spots, VDD / VSS   26 / 24           15 / 9            7 / 8             40 / 10
+=====================  ================  ================  ================  ================
+
+Run 17 also differs from run 16 in its placement, which the grid change moved, and run 18 differs from run
+17 only in the scan order of one chain (``runs/15_release_1_2.rst`` section 5). Judged against run 16's
+thresholds (1.75 mV on VDD, 1.65 mV on VSS), run 17 clears 48 of its 50 hot spots, every one on VSS. VDD-1
+keeps 2.14 mV at a filler beside the leaf buffer ``clkbuf_2_0__f_clk_tap_2`` inside its old box, where the
+broad drop has gone, and VDD-6 keeps 1.85 mV at the branch buffer of tap 9.
+
+The spots left on run 18's map are all clock buffer groups that stand 0.3 to 0.8 mV over their surroundings:
+a 40 to 100 uW group between two VDD straps 75.6 um apart draws its current along the Metal1 rails and up one
+via stack per rail and strap. The clock buffers kept one free site on either side. Run 19 keeps three, on the
+same placement: the worst VDD drop falls from 2.23 to 2.00 mV and VDD-1 of run 18 from 2.23 to 1.92 mV, while
+the other 14 spots of run 18 move by -0.03 to +0.14 mV (VDD-2, at tap 7), since three sites (1.4 um) do not
+take a buffer to another rail. Setup is +0.436 ns against +0.443 ns and hold +0.081 ns in both. Run 19 has more hot spots than run 18, because its threshold follows its
+own, lower worst drop (1.60 mV against 1.79 mV on VDD): the broad tiles between 1.60 and 1.79 mV count again.
+
+11.3 Hot spots left on the release layout
+-----------------------------------------
+
+Against its own thresholds, run 19 has 40 hot spots on VDD and 10 on VSS, none above 2.00 mV, a twelfth of
+the limit. Every one lies at clock buffers of the core tree, mostly those of taps 2, 3, 7, 8 and 9 on the east
+side of the comb and in the south arm, or in the comb channels beside them. The worst are:
+
+======  ============================  =======  ==============================================================
+Spot    Place (um)                    Drop     Cause
+======  ============================  =======  ==============================================================
+VDD-12  2880 to 3040, 1500 to 1510    2.00 mV  tap 7's root, trunk and leaf buffers, 91 uW within 20 um
+VDD-4   1430 to 1630, 780 to 800      1.92 mV  leaf buffer of tap 2, 41 uW, in the south arm's middle
+VDD-10  2740 to 2940, 1680 to 1690    1.85 mV  tap 9's branch and leaf buffers, 47 uW
+VSS-2   1520 to 1570, 1500 to 1510    1.84 mV  leaf buffer of tap 4, 49 uW, beside SRAM 2's channel
+VSS-4   2070 to 2110, 660 to 670      1.63 mV  branch buffers of tap 1 in the south arm
+======  ============================  =======  ==============================================================
+
+They are left, and the rounds end here. Each is a Metal1 rail and via stack effect of one group of clock
+buffers. Clearing them needs via stacks at twice the density, that is TopMetal1 straps at half the pitch,
+each of which would take another 4 um column of TopMetal1 (about a tenth more of its tracks, by the strap
+widths) and of the Metal2 to Metal5 tracks above every rail crossing, or clock buffers placed on the strap
+columns, which the tree builder does not do. Neither was tried, since both move the whole placement and
+route again for under 0.5 mV, a fiftieth of the limit; their cost to timing is therefore not measured.
+
+11.4 Own check with the SRAM accesses
+-------------------------------------
+
+The project's own check with the SRAMs' access power (0.70 mW of accesses added to the sign-off command's
+23.48 mW, ``own-ir-sram``) gives 2.30 mV on VDD at a leaf buffer of tap 10 and 2.47 mV on VSS at a clock delay cell
+of the frame buffer's tree (``u_fb/clk_delay_267``) beside SRAM 9 on run 20, against 2.88 and 2.94 mV in run 13, a tenth of the limit.
+The router's solver, which the check uses, reads higher than the sign-off command at a few high-current pins
+(section 8.3). Its maps are ``runs/ir/run20_sram_VDD_ir.png`` and ``runs/ir/run20_sram_VSS_ir.png``; the
+sign-off maps of runs 16, 17 and 19 (the release layout) are beside them, on the same 0 to 5 mV scale.

@@ -775,7 +775,10 @@ apply in every window of the die (for example 25 % of Metal1 in each 800 um wind
 corner of about 1.5 mm on a side would fail every window inside it. The fill is connected to nothing, so it
 brings no supply into the corner, and the blockage and obstructions keep out only the design's cells and
 wires. The revision that places analog there brings its own layout in place of this fill and marks with the
-kit's no-fill layers what must stay clear of fill. The core is an L around that corner. The floorplan follows
+kit's no-fill layers what must stay clear of fill. The Activ and GatPoly fill is one tile on a 5 um raster:
+a 3.4 um Activ square with a 4.0 um x 2.4 um GatPoly plate across it, which runs 0.3 um past two sides of the
+square (the kit's end cap of GatPoly fill over Activ fill is 0.18 um) and stays 0.5 um inside the other two.
+The core is an L around that corner. The floorplan follows
 the data flow from the front-end pads in the south west to the host pads on the east edge.
 
 11.1 Core size
@@ -904,7 +907,12 @@ TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring ar
 fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. The grid tool
 rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes each
 ring along the two inner edges of the L at the same distance from the core, with vias wherever the new edges
-cross straps of their own net. The mesh straps are 4 um wide at a pitch of 75.6 um on both layers.
+cross straps of their own net. The mesh straps are 75.6 um apart on both layers, 4 um wide on TopMetal1,
+which also carries signals, and 16 um wide on TopMetal2, which carries the supply alone. Each VDD pad on the
+south and north edges joins the outer ring on TopMetal2 and each VSS pad the inner ring on TopMetal1, with
+straps of 16 um to 22 um, 6 um apart, since the kit asks for slits in TopMetal1 and TopMetal2 wider than 30
+um. No via lies under a bond pad: the bond pad and its pad cell join their own metal layers, and the grid
+takes the supply from the pad cell's rails.
 Standard-cell rails are on Metal1 and reach TopMetal1 through via stacks. Signals route on Metal1 to
 TopMetal1.
 
@@ -947,8 +955,8 @@ beside the pad and joins the tap centres by a tree that weighs wire length again
 so it runs along the L without long detours. Each trunk node drives the next nodes and a branch buffer that
 feeds its tap and the nearest gates and SRAMs, and hops longer than 350 um get repeaters that turn their
 corner inside the L. The leaves have a fanout of 8. Every group is then brought to the latest one by delay
-cells in front of its head pin, within 0.04 ns. Clock buffers keep a free site on either side, so that
-their switching current spreads over more rail.
+cells in front of its head pin, within 0.04 ns. Clock buffers keep three free sites on either side, so
+that their switching current spreads over more rail.
 
 The clock pins ``A_CLK`` and ``A_BIST_CLK`` of each SRAM hang on a buffer of their own at its pin edge, fed
 from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of hold on
