@@ -20,7 +20,10 @@ run 10 the closing run, ``make signoff`` from a clean checkout. Run 11 is
 the release run of version 1.0 with the sign-off command's release bars.
 Run 12 ran the kit's antenna decks on run 11's GDS and on a layout of
 commit d9a8f16, with a partial sign-off. Run 13 is the recording run of
-version 1.1 and run 14 its release run. Area is the standard-cell area. Each run
+version 1.1 and run 14 its release run. Run 15 ran the kit's extra DRC rules on
+run 14's GDS; runs 16 to 19 are development layouts of release 1.2 with a
+partial sign-off (their trees are described in the record), run 20 is its
+recording run and run 21 its release run. Area is the standard-cell area. Each run
 that decided something has its own record.
 
 .. list-table::
@@ -233,3 +236,87 @@ quarters of the core box less the 40 um band kept around the reserved
 corner (0.13 mm2 at this size), and the core box edge is the die edge less
 2 x 360 um of pad ring, which gives a 3.58 mm die. The next layout run
 uses that outline.
+   * - 15
+     - 5f18955
+     - 3.58 mm
+     - extra DRC rules on run 14's GDS, FAIL
+     - as run 14
+     - as run 14
+     - as run 14
+     - as run 14
+     - 296,928
+     - 34,335
+     - 557,752
+     - ``15_release_1_2.rst``
+   * - 16
+     - d7b88fd + tree
+     - 3.58 mm
+     - sign-off without bench, coverage and mutants; every layout check PASS
+     - +0.294
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 35,116
+     - 562,546
+     - ``15_release_1_2.rst``
+   * - 17
+     - d7b88fd + tree
+     - 3.58 mm
+     - power, IR, timing; hold FAIL
+     - +0.412
+     - 0.00
+     - -0.440
+     - 0
+     - not run
+     - 35,749
+     - not kept
+     - ``15_release_1_2.rst``
+   * - 18
+     - d7b88fd + tree
+     - 3.58 mm
+     - power, IR, timing, PASS
+     - +0.443
+     - 0.00
+     - +0.081
+     - 0
+     - not run
+     - 35,416
+     - 568,272
+     - ``15_release_1_2.rst``
+   * - 19
+     - d7b88fd + tree
+     - 3.58 mm
+     - power, IR, timing, PASS
+     - +0.436
+     - 0.00
+     - +0.081
+     - 0
+     - not run
+     - 35,380
+     - 566,995
+     - ``15_release_1_2.rst``
+   * - 20
+     - 0ecc0ba
+     - 3.58 mm
+     - make signoff --record, SIGNOFF PASS
+     - +0.436
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``15_release_1_2.rst``
+   * - 21
+     - 700009f
+     - 3.58 mm
+     - release 1.2, SIGNOFF PASS
+     - +0.436
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``15_release_1_2.rst``
