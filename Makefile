@@ -37,6 +37,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include eco/eco.mk
 -include scripts/own_checks.mk
 
 .PHONY: synth cells equiv
@@ -99,10 +100,18 @@ SIGNOFF_FLAGS  ?=
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Every check on the final layout, then the project's own checks
-signoff: $(BACKEND_RESULTS)/final.gds
+# The release's layout and its sign-off, then the supply strap ECO on it,
+# the ECO's sign-off and the project's own checks on the ECO's layout
+ECO_CONFIG     ?= signoff/$(ECO_NAME).toml
+ECO_OWN         = OWN_RESULTS=$(ECO_RESULTS) OWN_SIGNOFF=build/signoff/$(ECO_NAME) OWN_DIR=build/own_eco1 \
+                  ANTENNA_DIR=build/antenna_eco1
+
+signoff:
+	$(MAKE) --no-print-directory gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco-gds || exit 1; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks own-checks-eco $(ECO_OWN) || status=1; exit $$status
 
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb
@@ -131,7 +140,10 @@ VIEWS_DIR      ?= build/views
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift bist
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(BACKEND_RESULTS)/9_final.odb flow/views.tcl $(LAYOUT_SDC)
+# From the supply strap ECO's layout
+VIEW_RESULTS   ?= $(ECO_RESULTS)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_RESULTS)/9_final.odb flow/views.tcl $(LAYOUT_SDC)
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* LAYOUT_IN=$< SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS_DIR) \
 	  $(PNR_RUN) flow/views.tcl > $(BACKEND_LOGS)/views_$*.log 2>&1 \
@@ -142,6 +154,6 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) scripts/inline_sdc.py
 	python3 scripts/inline_sdc.py $< > $@
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
-       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(BACKEND_RESULTS)/final.gds
-	cp $(BACKEND_RESULTS)/final.gds $(VIEWS_DIR)/$(TOP).gds
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEW_RESULTS)/final.gds
+	cp $(VIEW_RESULTS)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	ls -l $(VIEWS_DIR)

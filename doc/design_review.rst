@@ -324,3 +324,63 @@ the specification (or the reason for none) and the test or run that covers it.
        delay cells would bring them within about 0.1 ns; not tried.
      - Sign-off port skew in shift, 0.478 ns in run 20 (three cells); there the
        command's clock skew is 0.589 ns, with ``ho_data[12]`` as the late end.
+   * - R32
+     - Release 1.2 left 40 hot spots on VDD and 10 on VSS at groups of clock buffers
+       (worst 2.00 mV at 1.25 times the virus power, IR report section 11.3): each
+       group draws its current along the Metal1 rails to via stacks up to 37.8 um away.
+     - low
+     - A metal-only ECO on release 1.2's routed database (``eco/``) adds TopMetal1
+       straps at half the mesh pitch over each hot spot and at its worst pin, via
+       stacks to every rail of their net that they cross, and links two short rows
+       to the core ring; signal nets in the way are routed again, and no cell moves.
+     - Runs 22 and 23 (``runs/16_release_1_3.rst``): every hot spot of run 20 under
+       its threshold on the sign-off map, worst 1.59 / 1.47 mV; [frozen] and goals
+       of ``signoff/efmd_chip_eco1.toml``.
+   * - R33
+     - The SRAM 2 and 3 read nets of R30 are still taken round in release 1.2. The
+       route stage's global route finds the pin channel of SRAMs 2 and 3 full (446
+       vertical gcell edges over capacity, every column at one height) and sends the
+       nets it evicts over the macro on Metal5, where no pin or cell blocks them, and
+       back through the gap between SRAMs 1 and 2.
+     - low
+     - The ECO routes the 13 buffered read nets whose wire exceeds twice their pins'
+       span by more than 100 um again on their own; they fit the channel's free
+       tracks. The route stage is unchanged, since release 1.2 is frozen.
+     - Run 22: the 13 nets fall from 543 to 1,304 um to 207 to 709 um; sign-off setup
+       +0.513 ns against +0.436 ns.
+   * - R34
+     - The integration notes gave run 10's power and drop (22.9 mW, 2.44 and 2.13 mV)
+       ahead of the released layout's figures.
+     - low
+     - The notes give the released layout's figures with their runs; earlier figures
+       stay in the IR report's history.
+     - ``doc/integration.rst`` at release 1.3.
+   * - R35
+     - The shift delay chain of R31 is sized with 0.55 ns a cell where each gives about
+       0.59 ns at slow, so it rounds up to three cells.
+     - low
+     - None in release 1.3: the ECO may not change cells or the scripts that build
+       release 1.2. Kept on the open list.
+     - Sign-off port skew in shift 0.478 ns, clock skew 0.589 ns in run 22.
+   * - R36
+     - Sign-off's rtl check proves the final netlist against the RTL only in part
+       (135 of 15,017 compare points, the wobble mixer's products, rest on 20,000 random
+       cycles), CI proves the placed netlist, and sign-off's equiv proves the final
+       netlist against the synthesized one, so no full proof joined the final netlist
+       to the RTL.
+     - medium
+     - ``make equiv-final`` proves the final netlist against the RTL with scan held
+       off and is one of ``make signoff``'s own checks; ``make equiv-final-case``
+       shows it fails on a netlist with one gate changed.
+     - Run 22: equivalent, in about a minute.
+   * - R37
+     - The first ECO version routed every clock net in the way of a new stack again,
+       which moved the core spread from 0.251 to 0.287 ns, and the new straps added
+       coupling to wires beside them: one path with a 0.13 pF net behind a
+       ``sg13g2_nand4_1`` lost 0.19 ns.
+     - medium
+     - The clock tree's planned trunk, taps, branches and delay chains keep their wires
+       (no stack may meet one), and only the tree builder's nets and clock hops under
+       25 um are routed again. Nets of paths under 0.46 ns after the route are routed
+       once more, first.
+     - Run 22: core spread 0.252 ns (release 0.251), setup +0.513 ns, hold +0.081 ns.

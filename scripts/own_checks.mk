@@ -49,6 +49,7 @@ SPARES_INPUTS     = --settings flow/settings.tcl --lefs $(OWN_PLATFORM)/lef/sg13
                     --doc $(SPARES_DOC) --def $(OWN_DEF) --placed $(SPARES_PLACED)
 
 OWN_CHECKS       := own-scan \
+                    equiv-final \
                     own-xcheck \
                     own-clocks \
                     own-util \
@@ -104,6 +105,35 @@ own-clock-slew:
 	  --layout $(OWN_LAYOUT) --lefs $(OWN_LEFS) --rc $(OWN_RC) $(if $(OWN_SPEF),--spef '$(OWN_SPEF)') \
 	  --tool '$(PNR_RUN)' --work $(OWN_DIR)/clock_slew
 
+# The final netlist against the RTL, with the scan chains held off
+equiv-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(OWN_NETLIST) \
+	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=$(OWN_DIR)/equiv_final
+
+# The same proof on a copy of the final netlist with one gate of the EFM
+# decoder changed from NAND to NOR must fail
+EQUIV_CASE_DIR   ?= build/equiv_case
+EQUIV_CASE_GATE  := \\u_core/u_efm/_2023_
+
+equiv-final-case:
+	@mkdir -p $(EQUIV_CASE_DIR)
+	sed 's|sg13g2_nand2_1 $(EQUIV_CASE_GATE) |sg13g2_nor2_1 $(EQUIV_CASE_GATE) |' $(OWN_NETLIST) > $(EQUIV_CASE_DIR)/changed.v
+	@test "$$(grep -c 'sg13g2_nor2_1 $(EQUIV_CASE_GATE) ' $(EQUIV_CASE_DIR)/changed.v)" = 1 || \
+	  { echo "FAIL  equiv-final-case: the gate to change is not in $(OWN_NETLIST)"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(EQUIV_CASE_DIR)/changed.v \
+	    EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=$(EQUIV_CASE_DIR)/run > $(EQUIV_CASE_DIR)/equiv.log 2>&1; then \
+	  echo "FAIL  equiv-final-case: the proof passed a netlist with a changed gate"; exit 1; fi
+	@tail -2 $(EQUIV_CASE_DIR)/equiv.log
+	@echo "PASS  equiv-final-case: the proof fails on the changed netlist"
+
+# The spot table must fail where a rail's worst drop rose
+ir-spot-case:
+	@if $(OWN_PYTHON) scripts/ir_spot_table.py --spots tests/cases/checks/ir_spot_rise/spots.json \
+	    --map before tests/cases/checks/ir_spot_rise/before --map after tests/cases/checks/ir_spot_rise/after \
+	    --judge before after > /dev/null; then \
+	  echo "FAIL  ir-spot-case: the spot table passed a rise of the worst drop"; exit 1; fi
+	@echo "PASS  ir-spot-case: the spot table fails on a rise of the worst drop"
+
 # The pads of the layout against the settings and the pinout document
 pinout-check:
 	$(OWN_PYTHON) scripts/pinout.py $(PINOUT_INPUTS) --doc $(PINOUT_DOC) --check $(OWN_DEF)
@@ -112,6 +142,51 @@ pinout-check:
 # placement, and their list in the integration notes
 spares-check:
 	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS) --check
+
+# ----------------------------------------------------------------------------
+# ECO against the release
+# ----------------------------------------------------------------------------
+
+# The release's hot spots, found again on its sign-off map, must be those
+# that the ECO was given. Each is judged on the sign-off maps and on the
+# maps with the SRAM access power, before and after, and no rail's worst
+# drop may rise on either.
+RELEASE_RESULTS  ?= $(BACKEND_RESULTS)
+RELEASE_SIGNOFF  ?= build/signoff/$(TOP)
+IR_ECO_DIR       ?= $(OWN_DIR)/ir_eco
+
+ir-eco:
+	rm -rf $(IR_ECO_DIR) && mkdir -p $(IR_ECO_DIR)/release_sram
+	$(OWN_PYTHON) scripts/ir_hotspots.py --ir-dir $(RELEASE_SIGNOFF)/ir --power $(RELEASE_SIGNOFF)/power/instances.tsv \
+	  --def $(RELEASE_RESULTS)/final.def --lef $(OWN_LEFS) --json $(IR_ECO_DIR)/spots.json \
+	  --tsv $(IR_ECO_DIR)/spots.tsv > $(IR_ECO_DIR)/spots.txt
+	grep -v '^#' $(ECO_SPOTS) > $(IR_ECO_DIR)/spots_given.tsv
+	grep -v '^#' $(IR_ECO_DIR)/spots.tsv > $(IR_ECO_DIR)/spots_found.tsv
+	diff $(IR_ECO_DIR)/spots_given.tsv $(IR_ECO_DIR)/spots_found.tsv \
+	  || { echo "FAIL  ir-eco: the release's hot spots differ from $(ECO_SPOTS)"; exit 1; }
+	$(OWN_PYTHON) scripts/sram_power.py --activity $(RELEASE_SIGNOFF)/activity/activity.tcl \
+	  --power $(RELEASE_SIGNOFF)/power/instances.tsv --liberty $(OWN_SRAM_LIB) \
+	  --out $(IR_ECO_DIR)/release_sram/instances.tsv --table $(IR_ECO_DIR)/release_sram/srams.txt
+	IR_DATABASE=$(RELEASE_RESULTS)/9_final.odb IR_POWER=$(IR_ECO_DIR)/release_sram/instances.tsv \
+	  IR_OUT=$(IR_ECO_DIR)/release_sram $(OWN_RUN) $(call pnr_run,1) flow/ir_drop.tcl \
+	  > $(IR_ECO_DIR)/release_sram/ir_drop.log 2>&1 || (tail -20 $(IR_ECO_DIR)/release_sram/ir_drop.log; exit 1)
+	grep -q '^IR DONE' $(IR_ECO_DIR)/release_sram/ir_drop.log
+	$(OWN_PYTHON) scripts/ir_spot_table.py --spots $(IR_ECO_DIR)/spots.json \
+	  --map release $(RELEASE_SIGNOFF)/ir --map eco $(OWN_SIGNOFF)/ir \
+	  --map release_sram $(IR_ECO_DIR)/release_sram --map eco_sram $(OWN_IR_SRAM) \
+	  --judge release eco --judge release_sram eco_sram --state eco --rst $(IR_ECO_DIR)/spots.rst
+
+# Checks that only an ECO run adds: the spot table, and both antenna decks
+# on the ECO's GDS
+own-checks-eco:
+	@failed=; \
+	for check in ir-eco antenna-decks; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO FAIL:$$failed"; exit 1; fi; \
+	echo "own checks of the ECO PASS"
+
+.PHONY: equiv-final equiv-final-case ir-spot-case ir-eco own-checks-eco
 
 # ----------------------------------------------------------------------------
 # Antenna decks
