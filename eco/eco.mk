@@ -102,8 +102,9 @@ eco-spots:
 
 .PHONY: eco-spots
 
-# The supply grid over the east hot spots before and after the ECO
-ECO_PICTURE_AREA ?= 2740 1380 3120 1760
+# The supply grid around hot spot VDD-12 before and after the ECO, side by
+# side, signal wires hidden
+ECO_PICTURE_AREA ?= 2860 1420 3060 1620
 
 eco-picture: $(ECO_RESULTS)/9_final.odb eco/picture.tcl
 	@mkdir -p $(ECO_REPORTS)
@@ -113,7 +114,8 @@ eco-picture: $(ECO_RESULTS)/9_final.odb eco/picture.tcl
 	  PICTURE=$(abspath $(ECO_REPORTS))/grid_$$stage.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit eco/picture.tcl > $(ECO_LOGS)/picture_$$stage.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/picture_$$stage.log; exit 1; }; \
-	  convert $(ECO_REPORTS)/grid_$$stage.png -resize 760x760 $(ECO_REPORTS)/grid_$${stage}_small.png; \
 	done
+	convert $(ECO_REPORTS)/grid_release.png $(ECO_REPORTS)/grid_eco.png -resize 500x500 +append \
+	  $(ECO_REPORTS)/grid_release_eco.png
 
 .PHONY: eco-picture
