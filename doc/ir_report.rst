@@ -21,7 +21,8 @@ with its power window (section 1). Its figures are marked "dev.". Run 13, the re
 (commit 92ec49a, ``runs/13_release_1_1.rst``), has the 1.1 layout, with spare cells and the clock transition
 limit, and the same virus run. Section 10 gives its figures. Runs 16 to 20 are the layouts of release 1.2, with the pad links split
 for the kit's extra DRC rules and a third round of hot spots (section 11); run 20, the recording run, has
-the release layout.
+the release layout. Run 22 is the recording run of release 1.3, a metal-only ECO on release 1.2 that clears
+the hot spots left by round 3 (section 12).
 
 1 Workload and power
 ====================
@@ -516,3 +517,77 @@ of the frame buffer's tree (``u_fb/clk_delay_267``) beside SRAM 9 on run 20, aga
 The router's solver, which the check uses, reads higher than the sign-off command at a few high-current pins
 (section 8.3). Its maps are ``runs/ir/run20_sram_VDD_ir.png`` and ``runs/ir/run20_sram_VSS_ir.png``; the
 sign-off maps of runs 16, 17 and 19 (the release layout) are beside them, on the same 0 to 5 mV scale.
+
+
+12 Release 1.3: supply strap ECO
+================================
+
+Release 1.3 keeps every cell of release 1.2 where it stands and changes only metal and via layers, as an ECO
+on release 1.2's routed database (``eco/``, ``runs/16_release_1_3.rst``). Its hot spots are those of run 20's
+sign-off map (section 11.3, ``eco/hotspots.tsv``), judged against run 20's thresholds of 1.60 mV on VDD and
+1.48 mV on VSS (80 % of that map's worst drop). Run 22 is the ECO's recording run.
+
+12.1 Cause
+----------
+
+Each hot spot of section 11.3 lies at a group of clock buffers between two via stacks of its net. A via stack
+from a Metal1 rail to a 4 um TopMetal1 strap has 10 cuts on each of Via1 to Via4 at 20 ohm a cut and 4 cuts of
+TopVia1, about 9 ohm in all, and a 0.44 um Metal1 rail adds about 0.3 ohm a micron. With the straps of a net
+75.6 um apart, a buffer group midway between two straps reaches each stack through about 38 um of rail.
+
+12.2 Straps and via stacks
+--------------------------
+
+The ECO adds three kinds of metal over the hot spots:
+
+- TopMetal1 straps of 4 um at half the mesh pitch: each stands 6 um east of a mesh strap of the other net,
+  over the hot spot's width and 20 um beyond, and reaches from the net's TopMetal2 strap below the hot spot
+  to the one above, with a TopVia2 array at each crossing.
+- A strap at the worst pin, within 16 um, where no strap of the net has a via stack on that pin's rails.
+- At the two hot spots on the short row between the core ring and the north arm's SRAM (VDD-40, VSS-10,
+  a ``sg13g2_inv_16`` of tap 4's tree), the rows end 4 um from the ring, where only a 2 um strap with
+  five-cut stacks fed them. Their rails are drawn on in Metal1 to the ring's bar of their net, with a via
+  stack onto it.
+
+Every strap takes a via stack at each rail of its net that it crosses, unless the stack would meet another
+supply shape or a wire of the clock tree's trunk. A strap that cannot cover a whole TopMetal2 strap ends on
+a 10 um TopVia2 array (VDD-15, at the inside corner of the L). In run 22 this gives 70 straps, 1,183 via
+stacks, 176 TopVia2 arrays and 2 rail links. The stacks block tracks of Metal2 to Metal5, and 2,677 signal
+nets whose wires met a new shape were routed again.
+
+12.3 Hot spots before and after
+-------------------------------
+
+Every one of the 50 hot spots of run 20 lies under its threshold on run 22's sign-off map; the table over all
+of them, with the drop before and after on the sign-off map and on the own check with the SRAM access power,
+is in ``runs/16_release_1_3.rst`` section 3. The worst drops at 1.25 times the virus run's power are:
+
+====================================  ================  ================
+Map                                   Release 1.2       Release 1.3
+                                      (run 20)          (run 22)
+====================================  ================  ================
+Sign-off, VDD                         2.00 mV           1.59 mV
+Sign-off, VSS                         1.84 mV           1.47 mV
+Own check with SRAM accesses, VDD     2.30 mV           2.08 mV
+Own check with SRAM accesses, VSS     2.47 mV           2.40 mV
+====================================  ================  ================
+
+The own check's solver reads higher than the sign-off command at high-current pins (section 8.3). On its map,
+25 of the 50 spots still lie above the sign-off thresholds; its worst pins after the ECO lie at the trunk
+buffer of tap 4 (VDD) and at a repair buffer in the north arm (VSS), not in any of run 20's hot spots. The
+sign-off map is the one the rounds are judged on, as in sections 5 and 11.
+
+12.4 Maps
+---------
+
+The maps of run 22 are ``runs/ir/run22_VDD_ir.png`` and ``runs/ir/run22_VSS_ir.png`` (sign-off) and
+``runs/ir/run22_sram_VDD_ir.png`` and ``runs/ir/run22_sram_VSS_ir.png`` (own check), on the 0 to 5 mV scale
+of the earlier maps, written by ``scripts/ir_map.py`` with ``--label``, ``--prefix`` and ``--scale-mv 5`` from
+run 22's sign-off and own-check folders. The sign-off maps outline the tiles over run 20's thresholds
+(``--hot-pct`` 100.5 on VDD and 100.3 on VSS, that is 1.60 and 1.48 mV), and none is outlined; the own-check
+maps keep the 80 % rule of their own worst drop, as in run 20.
+
+By the rule of section 5 taken afresh on run 22's own sign-off map, tiles over 80 % of its worst drop (1.27 mV
+on VDD, 1.18 mV on VSS) form a new, lower set: ``scripts/ir_hotspots.py`` on run 22 finds 42 on VDD and 29 on
+VSS, 29 of them at clock cells bunched by the tree and 4 broad areas, 0 to 0.53 mV over their surroundings
+(median 0.16 mV). At a worst of 1.59 mV, a fifteenth of the limit, no further round was made.

@@ -23,8 +23,11 @@ commit d9a8f16, with a partial sign-off. Run 13 is the recording run of
 version 1.1 and run 14 its release run. Run 15 ran the kit's extra DRC rules on
 run 14's GDS; runs 16 to 19 are development layouts of release 1.2 with a
 partial sign-off (their trees are described in the record), run 20 is its
-recording run and run 21 its release run. Area is the standard-cell area. Each run
-that decided something has its own record.
+recording run and run 21 its release run. Run 22 is the recording run of
+version 1.3, the supply strap ECO on release 1.2, which signs off both
+configurations, and run 23 its release run; their figures are the ECO's
+layout's, and its development runs are described in the record. Area is the
+standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +212,6 @@ that decided something has its own record.
      - 34,335
      - 557,752
      - ``13_release_1_1.rst``
-
-RTL freeze
-==========
-
-The RTL is frozen at commit d17109f. Every later change of a file in rtl/
-names the report, review finding or failing test that calls for it. The
-areas measured on run 4 and the outline that 53 % utilization over the L
-gives are listed below.
-
-===============================  ============
-Figure                           Value
-===============================  ============
-Standard-cell area               0.551 mm2
-Macro area (ten SRAMs)           2.639 mm2
-L area at the 3.55 mm die        5.878 mm2
-Die area                         12.60 mm2
-Utilization over the L           54.3 %
-L area for 53 %                  6.02 mm2
-Die edge for 53 %                3.58 mm
-Core box edge for 53 %           2.86 mm
-===============================  ============
-
-The L for 53 % is (0.551 + 2.639) / 0.53 = 6.02 mm2. The L is three
-quarters of the core box less the 40 um band kept around the reserved
-corner (0.13 mm2 at this size), and the core box edge is the die edge less
-2 x 360 um of pad ring, which gives a 3.58 mm die. The next layout run
-uses that outline.
    * - 15
      - 5f18955
      - 3.58 mm
@@ -320,3 +296,54 @@ uses that outline.
      - 35,380
      - 566,995
      - ``15_release_1_2.rst``
+   * - 22
+     - 9f4a859
+     - 3.58 mm
+     - make signoff --record, ECO, SIGNOFF PASS
+     - +0.513
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``16_release_1_3.rst``
+   * - 23
+     - ca085ea
+     - 3.58 mm
+     - release 1.3, SIGNOFF PASS
+     - +0.513
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``16_release_1_3.rst``
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d17109f. Every later change of a file in rtl/
+names the report, review finding or failing test that calls for it. The
+areas measured on run 4 and the outline that 53 % utilization over the L
+gives are listed below.
+
+===============================  ============
+Figure                           Value
+===============================  ============
+Standard-cell area               0.551 mm2
+Macro area (ten SRAMs)           2.639 mm2
+L area at the 3.55 mm die        5.878 mm2
+Die area                         12.60 mm2
+Utilization over the L           54.3 %
+L area for 53 %                  6.02 mm2
+Die edge for 53 %                3.58 mm
+Core box edge for 53 %           2.86 mm
+===============================  ============
+
+The L for 53 % is (0.551 + 2.639) / 0.53 = 6.02 mm2. The L is three
+quarters of the core box less the 40 um band kept around the reserved
+corner (0.13 mm2 at this size), and the core box edge is the die edge less
+2 x 360 um of pad ring, which gives a 3.58 mm die. The next layout run
+uses that outline.
