@@ -138,7 +138,7 @@ ci:
 
 VIEWS_DIR      ?= build/views
 VIEW_CORNERS   := slow typ fast
-VIEW_MODES     := func shift bist
+VIEW_MODES     := func shift bist capture
 
 # From the supply strap ECO's layout
 VIEW_RESULTS   ?= $(ECO_RESULTS)

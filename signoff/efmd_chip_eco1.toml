@@ -97,6 +97,10 @@ sdc  = ["constraints/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Views: the kit's cells and, since the layout is read from its DEF, the pad
 # cells' LEF, layout and netlist beside them
@@ -119,11 +123,11 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Board load and shift-mode budgets, which the specification leaves to the
+# Board load and test-mode budgets, which the specification leaves to the
 # implementation: 5 pF is about 2 pF of trace and 3 pF of controller input;
-# shift gives each side 16 ns of the 40 ns test cycle, and the tester holds
-# its scan inputs 4 ns past the clock edge, which covers the core tree's
-# insertion delay at the chain heads
+# shift and capture give each side 16 ns of the 40 ns test cycle, and the
+# tester holds its inputs 4 ns past the clock edge, which covers the core
+# tree's insertion delay at the chain heads
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -132,17 +136,17 @@ load_ff = 5000
 
 [[timing.port]]
 name     = "fe_*"
-modes    = ["shift"]
+modes    = ["shift", "capture"]
 input_ns = [4.0, 16.0]
 
 [[timing.port]]
 name     = "hc_*"
-modes    = ["shift"]
+modes    = ["shift", "capture"]
 input_ns = [4.0, 16.0]
 
 [[timing.port]]
 name      = "ho_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 output_ns = [0.0, 16.0]
 
 # The output pads' Liberty caps their pin at 2.1 pF and 1.2 ns, below any
@@ -181,6 +185,19 @@ scheme = "other"
 modes  = ["bist"]
 from   = ["rst_n", "hc_rst_n"]
 reason = "the resets have the func structure; with A_BIST_EN high the macros' BIST pins count as flip-flops, so the BIST drivers that the reset clears read as synchronizer stages"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n"]
+reason = "in test mode the reset bypass takes rst_n to every clear without a synchronizer; the tester holds rst_n high from the end of test_setup through every load, capture and unload"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_core.u_clk.u_rst_fe.released", "u_core.u_cmd.u_receiver.packet[9]"]
+to     = ["ho_data"]
+reason = "in test mode ho_data[1] and ho_data[3] show the last flops of the clk_fe and clk_hc chains, which change only at a shift edge of their own clock; the tester strobes them 36 ns after it, and the capture cycle pulses one clock only"
 
 [[crossing]]
 scheme = "reset"
