@@ -346,8 +346,9 @@ the specification (or the reason for none) and the test or run that covers it.
      - The ECO routes the 13 buffered read nets whose wire exceeds twice their pins'
        span by more than 100 um again on their own; they fit the channel's free
        tracks. The route stage is unchanged, since release 1.2 is frozen.
-     - Run 22: the 13 nets fall from 543 to 1,304 um to 207 to 709 um; sign-off setup
-       +0.513 ns against +0.436 ns.
+     - Run 22: the router's lengths of the 13 nets fall from 543 to 1,304 um to 186 to
+       729 um (``runs/16_release_1_3.rst`` section 5); sign-off setup +0.513 ns against
+       +0.436 ns.
    * - R34
      - The integration notes gave run 10's power and drop (22.9 mW, 2.44 and 2.13 mV)
        ahead of the released layout's figures.
