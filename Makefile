@@ -113,6 +113,28 @@ signoff:
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks own-checks-eco $(ECO_OWN) || status=1; exit $$status
 
+# Capture-mode paths into the host output registers, which the test clock mux
+# and its delay chain clock late, read from a sign-off run's layout and
+# parasitics at each corner
+CAPTURE_SIGNOFF ?= build/signoff/$(ECO_NAME)
+CAPTURE_DIR     ?= build/capture
+CAPTURE_CORNERS := slow_1p08V_125C:sg13g2_io_slow_1p08V_3p0V_125C:slow_1p08V_125C \
+                   typ_1p20V_25C:sg13g2_io_typ_1p2V_3p3V_25C:typ_1p20V_25C \
+                   fast_1p32V_m40C:sg13g2_io_fast_1p32V_3p6V_m40C:fast_1p32V_m55C
+
+capture-paths:
+	@mkdir -p $(CAPTURE_DIR)
+	@for entry in $(CAPTURE_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  CAPTURE_CORNER=$$1 CAPTURE_SIGNOFF=$(CAPTURE_SIGNOFF) CAPTURE_OUT=$(CAPTURE_DIR)/$$1.rpt \
+	  CAPTURE_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$1.lib $(KIT_DIR)/sg13g2_io/lib/$$2.lib \
+	    $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_$$3.lib views/bondpad_70x70.lib" \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/capture_paths.tcl > $(CAPTURE_DIR)/$$1.log 2>&1 \
+	    || { tail -20 $(CAPTURE_DIR)/$$1.log; exit 1; }; \
+	  grep '^CAPTURE' $(CAPTURE_DIR)/$$1.log; \
+	  test "$$(grep -c '^CAPTURE .* worst' $(CAPTURE_DIR)/$$1.log)" = 4 || { echo "capture-paths: no report at $$1"; exit 1; }; \
+	done
+
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/5_place.def
@@ -130,7 +152,7 @@ ci:
 	$(MAKE) --no-print-directory equiv-placed
 	$(MAKE) --no-print-directory signoff-early
 
-.PHONY: equiv-placed signoff-function signoff-early signoff views ci
+.PHONY: equiv-placed signoff-function signoff-early signoff views ci capture-paths
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode
