@@ -61,12 +61,17 @@ SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps -DFUNCTIONAL
 
 EQUIV_TOOL       := eqcheck
 EQUIV_JOB        := tools/eqcheck.yaml
+EQUIV_PADS       := tools/eqcheck_pads.v
+EQUIV_DROPPED    := tools/eqcheck_dropped.py
 EQUIV_BUDGET_S   ?= 3600
 EQUIV_CLOCKS     := clk fe_clk hc_clk
 
 # Inputs held during the proof. Once scan is stitched, give scan_en and
 # test_mode as 0: the netlist then carries chains that the RTL ties off.
 EQUIV_CONSTANTS  ?=
+
+# Register matching: free, or paired one to one (the stricter claim)
+EQUIV_REGISTERS  ?= free
 
 comma            := ,
 empty            :=
@@ -77,26 +82,36 @@ EQUIV_LIB_LIST    = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS
 EQUIV_CLOCK_LIST  = $(subst $(space),$(comma)$(space),$(EQUIV_CLOCKS))
 
 # Findings of the reference that mark values the RTL leaves open; with any of
-# them the job takes such values as free.
+# them the job takes such values as free. Paired registers refuse dont_care,
+# so a paired job is given EQUIV_GOLDEN_X=free.
 EQUIV_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$(TOP).ref.findings
+EQUIV_GOLDEN_X   ?= $$($(EQUIV_OPEN_VALUES) > /dev/null && echo dont_care || echo free)
 
 # Proves NETLIST against the reference of the last synthesis. eqcheck refuses
 # inputs in its working folder and paths through links, so the job runs in the
 # real folder of EQUIV_DIR with its inputs in in/. Only exit code 0 passes.
+# Each synthesis stage is read on its own and instances the signal pads, so
+# each gets the pad models appended. eqcheck leaves out a stage that it cannot
+# read, and such a run fails here. A pass then lists the dropped instances.
 define EQUIV_RUN
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-cp $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/$(TOP).ref.v.boxes $(EQUIV_LIBS) tools/eqcheck_pads.v $(EQUIV_DIR)/in/
+cp $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/$(TOP).ref.v.boxes $(EQUIV_LIBS) $(EQUIV_PADS) $(EQUIV_DIR)/in/
 cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
-cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 @echo "Values that the RTL leaves open:"; $(EQUIV_OPEN_VALUES) || echo none
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+for stage in $(EQUIV_DIR)/in/stages/*.v; do cat $(EQUIV_PADS) >> $$stage || exit 1; done
 sed -e "s|@TOP@|$(TOP)|g" \
     -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
     -e "s|@CLOCKS@|$(EQUIV_CLOCK_LIST)|" \
     -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS)|" \
-    -e "s|@GOLDEN_X@|$$($(EQUIV_OPEN_VALUES) > /dev/null && echo dont_care || echo free)|" \
+    -e "s|@REGISTERS@|$(EQUIV_REGISTERS)|" \
+    -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
     -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
     -e "s|@THREADS@|$(TOOL_THREADS)|" \
     $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   tail -3 eqcheck.log; exit $$status
+@if grep 'ladder left out' $(EQUIV_DIR)/eqcheck.log; then \
+  echo "FAIL  equivalence: the synthesis stages were not read"; exit 1; fi
+python3 $(EQUIV_DROPPED) $(EQUIV_DIR)
 endef
