@@ -110,6 +110,14 @@ equiv-final:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(OWN_NETLIST) \
 	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=$(OWN_DIR)/equiv_final
 
+# The same proof with registers paired one to one, which takes the RTL's open
+# values as free. It is not an own check: the spare flip-flops have no
+# partner and u_clk/phase is stored inverted, so it ends without an answer.
+equiv-final-strict:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(OWN_NETLIST) \
+	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_REGISTERS=paired EQUIV_GOLDEN_X=free \
+	  EQUIV_DIR=$(OWN_DIR)/equiv_final_strict
+
 # The same proof on a copy of the final netlist with one gate of the EFM
 # decoder changed from NAND to NOR must fail
 EQUIV_CASE_DIR   ?= build/equiv_case
@@ -186,7 +194,7 @@ own-checks-eco:
 	if [ -n "$$failed" ]; then echo "own checks of the ECO FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of the ECO PASS"
 
-.PHONY: equiv-final equiv-final-case ir-spot-case ir-eco own-checks-eco
+.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco own-checks-eco
 
 # ----------------------------------------------------------------------------
 # Antenna decks
