@@ -6,6 +6,7 @@ ECO_NAME         := efmd_chip_eco1
 ECO_DIR          ?= build/eco1
 ECO_CPUS         ?= $(BACKEND_CPUS)
 ECO_THREADS      ?= $(BACKEND_THREADS)
+ECO_GDS_CPUS     ?= $(ECO_CPUS)
 
 ECO_RESULTS      := $(ECO_DIR)/results
 ECO_REPORTS      := $(ECO_DIR)/reports
@@ -77,7 +78,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/9_final.odb $(BACKEND_RESULTS)/sealring
     flow/gds.py flow/gds.drc $(GDS_CELLS) $(GDS_LEFS) $(GDS_MAP)
 	@mkdir -p $(ECO_DIR)/gds
 	@start=$$(date +%s); \
-	taskset -c $(ECO_CPUS) klayout -b -r flow/gds.py \
+	taskset -c $(ECO_GDS_CPUS) klayout -b -r flow/gds.py \
 	  -rd layout_def=$(ECO_RESULTS)/final.def -rd out=$(abspath $@).new -rd layer_map=$(GDS_MAP) \
 	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd seal=$(BACKEND_RESULTS)/sealring.gds \
 	  -rd top=$(TOP) -rd fill_script=flow/gds.drc -rd work=$(abspath $(ECO_DIR))/gds \

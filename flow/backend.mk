@@ -27,6 +27,7 @@ GDS_CELLS        := $(addprefix $(PLATFORM_DIR)/gds/, \
 GDS_MAP          := $(PLATFORM_DIR)/sg13g2.map
 KIT_KLAYOUT      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEALRING_SCRIPT  := $(KIT_KLAYOUT)/tech/scripts/sealring.py
+GDS_CPUS         ?= $(BACKEND_CPUS)
 
 .PHONY: cts groute route eco final gds backend_force
 
@@ -119,7 +120,7 @@ final: $(BACKEND_RESULTS)/9_final.odb
 $(BACKEND_RESULTS)/sealring.gds: $(BACKEND_RESULTS)/9_final.odb $(SEALRING_SCRIPT)
 	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000 " " $$8 / 1000; exit }' $(BACKEND_RESULTS)/final.def); \
 	set -- $$size; \
-	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 taskset -c $(BACKEND_CPUS) \
+	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 taskset -c $(GDS_CPUS) \
 	  klayout -n sg13g2 -zz -r $(SEALRING_SCRIPT) -rd width=$$1 -rd height=$$2 \
 	  -rd output=$(abspath $@) > $(BACKEND_LOGS)/sealring.log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/sealring.log; exit 1; }
@@ -128,7 +129,7 @@ $(BACKEND_RESULTS)/final.gds: $(BACKEND_RESULTS)/9_final.odb $(BACKEND_RESULTS)/
     flow/gds.py flow/gds.drc $(GDS_CELLS) $(GDS_LEFS) $(GDS_MAP)
 	@mkdir -p $(BACKEND_DIR)/gds
 	@start=$$(date +%s); \
-	taskset -c $(BACKEND_CPUS) klayout -b -r flow/gds.py \
+	taskset -c $(GDS_CPUS) klayout -b -r flow/gds.py \
 	  -rd layout_def=$(BACKEND_RESULTS)/final.def -rd out=$(abspath $@).new -rd layer_map=$(GDS_MAP) \
 	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd seal=$(BACKEND_RESULTS)/sealring.gds \
 	  -rd top=$(TOP) -rd fill_script=flow/gds.drc -rd work=$(abspath $(BACKEND_DIR))/gds \
