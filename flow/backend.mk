@@ -116,14 +116,18 @@ final: $(BACKEND_RESULTS)/9_final.odb
 # GDS
 # ----------------------------------------------------------------------------
 
-# The seal ring is the kit's own, drawn to the die of the final DEF.
-$(BACKEND_RESULTS)/sealring.gds: $(BACKEND_RESULTS)/9_final.odb $(SEALRING_SCRIPT)
+# The seal ring is the kit's own, drawn to the die of the final DEF. The
+# kit's script writes the time of day into the GDS, so its dates are set to
+# zero afterwards, as flow/gds.py writes them.
+$(BACKEND_RESULTS)/sealring.gds: $(BACKEND_RESULTS)/9_final.odb $(SEALRING_SCRIPT) flow/gds_dates.py
 	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000 " " $$8 / 1000; exit }' $(BACKEND_RESULTS)/final.def); \
 	set -- $$size; \
 	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 taskset -c $(GDS_CPUS) \
 	  klayout -n sg13g2 -zz -r $(SEALRING_SCRIPT) -rd width=$$1 -rd height=$$2 \
-	  -rd output=$(abspath $@) > $(BACKEND_LOGS)/sealring.log 2>&1 \
+	  -rd output=$(abspath $@).new > $(BACKEND_LOGS)/sealring.log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/sealring.log; exit 1; }
+	python3 flow/gds_dates.py $@.new
+	@mv $@.new $@
 
 $(BACKEND_RESULTS)/final.gds: $(BACKEND_RESULTS)/9_final.odb $(BACKEND_RESULTS)/sealring.gds \
     flow/gds.py flow/gds.drc $(GDS_CELLS) $(GDS_LEFS) $(GDS_MAP)

@@ -156,6 +156,7 @@ merged = f"{work}/merged.gds"
 metal_fill = f"{work}/metal_fill.gds"
 writer = pya.SaveLayoutOptions()
 writer.write_context_info = False
+writer.gds2_write_timestamps = False
 layout.write(merged, writer)
 result = subprocess.run(["klayout", "-b", "-r", fill_script, "-rd", f"input={merged}",
                          "-rd", f"output={metal_fill}"], check=False)
@@ -196,7 +197,10 @@ say("snapped the metal fill to the drawing grid")
 # Output
 # ----------------------------------------------------------------------------
 
+# The library and cell dates are written as zero rather than the write
+# time, so that the same DEF gives the same GDS byte for byte.
 writer = pya.SaveLayoutOptions()
 writer.write_context_info = False
+writer.gds2_write_timestamps = False
 layout.write(out, writer)
 say(f"wrote {out}")
