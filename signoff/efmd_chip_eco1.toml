@@ -15,9 +15,11 @@ gds   = "build/eco1/results/final.gds"
 # The ECO adds supply straps and via stacks and routes signal nets again on
 # the routed layout of release 1.2. The check holds each layer listed under
 # layers to the start. The ECO changes Metal1 to TopMetal1 and every via
-# layer up to TopVia2, and the check counts two of the new TopVia2 arrays as
-# TopMetal2 changes, so no metal layer is listed; base_layers holds the
-# front-end layers and their fill.
+# layer up to TopVia2. TopMetal2 is not listed either, because the check
+# takes a via as a point on each layer that it joins: every new TopVia2
+# array counts as a TopMetal2 change, although its TopMetal2 part lies
+# inside a release strap of its net. base_layers holds the front-end layers
+# and their fill.
 # ----------------------------------------------------------------------------
 
 [frozen]
