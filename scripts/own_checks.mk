@@ -184,17 +184,34 @@ ir-eco:
 	  --map release_sram $(IR_ECO_DIR)/release_sram --map eco_sram $(OWN_IR_SRAM) \
 	  --judge release eco --judge release_sram eco_sram --state eco --rst $(IR_ECO_DIR)/spots.rst
 
-# Checks that only an ECO run adds: the spot table, and both antenna decks
-# on the ECO's GDS
+# The ECO must leave TopMetal2 as the release drew it. The sign-off's frozen
+# check cannot hold this layer, since it takes every new TopVia2 array for a
+# TopMetal2 shape, so the drawing, pins and fill (134/0, 134/2, 134/22) of
+# the two GDS files are compared by XOR instead.
+FROZEN_GDS_LAYERS ?= 134/0 134/2 134/22
+
+eco-top-metal:
+	$(OWN_RUN) $(OWN_PYTHON) scripts/layer_xor.py --before $(RELEASE_RESULTS)/final.gds \
+	  --after $(ECO_RESULTS)/final.gds $(addprefix --layer ,$(FROZEN_GDS_LAYERS))
+
+# TopMetal1 (126/0), which the ECO changes, must fail the same comparison
+eco-top-metal-case:
+	@if $(OWN_RUN) $(OWN_PYTHON) scripts/layer_xor.py --before $(RELEASE_RESULTS)/final.gds \
+	    --after $(ECO_RESULTS)/final.gds --layer 126/0; then \
+	  echo "FAIL  eco-top-metal-case: TopMetal1 of the release and the ECO compared equal"; exit 1; fi
+	@echo "PASS  eco-top-metal-case: the ECO's new TopMetal1 straps differ from the release"
+
+# Checks that only an ECO run adds: the spot table, TopMetal2 held to the
+# release, and both antenna decks on the ECO's GDS
 own-checks-eco:
 	@failed=; \
-	for check in ir-eco antenna-decks; do \
+	for check in ir-eco eco-top-metal antenna-decks; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of the ECO PASS"
 
-.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco own-checks-eco
+.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco eco-top-metal eco-top-metal-case own-checks-eco
 
 # ----------------------------------------------------------------------------
 # Antenna decks
