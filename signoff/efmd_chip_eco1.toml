@@ -19,7 +19,8 @@ gds   = "build/eco1/results/final.gds"
 # takes a via as a point on each layer that it joins: every new TopVia2
 # array counts as a TopMetal2 change, although its TopMetal2 part lies
 # inside a release strap of its net. base_layers holds the front-end layers
-# and their fill.
+# and their fill, and the own check eco-top-metal holds TopMetal2, its pins
+# and its fill to release 1.2 by comparing the two GDS files.
 # ----------------------------------------------------------------------------
 
 [frozen]
