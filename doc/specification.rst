@@ -607,6 +607,8 @@ shift   ``test_mode`` = 1, ``scan_en`` = 1            clk_core, clk_fe and clk_h
                                                       the test clock mux, clk_ho forwarded from it
 bist    ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
         ``A_BIST_EN`` = 1
+capture ``test_mode`` = 1, ``scan_en`` = 0            As in shift; one of clk_core, clk_fe and clk_hc
+                                                      pulses in each capture cycle (section 9.2)
 ======  ============================================  ==============================================
 
 Synthesis and layout use the functional constraints with ``scan_en`` free, so that the shift paths it
@@ -712,28 +714,92 @@ its scan twin after macro placement, stitches the chains after global placement 
 the A1 pins.
 
 Each chain stays in one clock domain, so no lockup latches are needed. The flops of the clk_div output stage
-see clk_core through the test clock mux in shift and join core chains. The chains are listed below.
+see clk_core through the test clock mux in test mode and join core chains. Within a domain the flops are split
+into groups of equal size by position, each group goes to the free chain whose ends lie nearest, and the chain
+is ordered by nearest neighbour from its scan input. No chain ends on the first stage of a synchronizer.
+``scan_en`` reaches the SCE pins of the scan flops through a buffer tree of fan-out at most 8, which the
+timing-driven placement builds. The chains of the released layout are listed below (the layout's chain report).
 
-=========  ==========  ============
-Chains     Domain      Flops each
-=========  ==========  ============
-0          clk_hc      68
-1          clk_fe      174
-2 to 15    clk_core    270 or 271
-=========  ==========  ============
-
-Within a domain the flops are split into groups of equal size by position, each group goes to the free chain
-whose ends lie nearest, and the chain is ordered by nearest neighbour from its scan input. No chain ends on
-the first stage of a synchronizer. ``scan_en`` reaches the SCE pins of the scan flops through a buffer tree
-of fan-out at most 8, which the timing-driven placement builds.
+=====================  ==========  ============
+Chains                 Domain      Flops each
+=====================  ==========  ============
+0, 2, 4 to 15          clk_core    271 or 272
+1                      clk_fe      174
+3                      clk_hc      68
+=====================  ==========  ============
 
 Large enabled register groups are clocked through ``clock_gate`` (kit cell sg13g2_slgcp_1): the FIR delay
 line and coefficients, the configuration registers, the row assembly word, the BIST data and the capture
 flops of each SRAM. Every clock gate has its SCE pin on ``scan_en``, so all gated flops shift. The
 synchronizer bypass of section 6.2 keeps every domain out of reset during shift.
 
+9.1 Scan test procedure
+-----------------------
+
+The tester runs every vector in one 40 ns cycle (25 MHz). Inputs other than the clocks change at 0 ns, outputs
+are strobed at 20 ns, and a clock that the vector pulses rises at 24 ns and falls at 34 ns. The inputs then
+change 16 ns after the previous clock edge and the outputs are strobed 4 ns before the next one, which are the
+budgets of the shift and capture constraints. ``test_mode`` is high for the whole test, ``rst_n`` is high after
+the setup, and ``hc_rst_n`` is held high although test mode ignores it. The procedures are listed below.
+
+===============  ======  =====================================================================================
+Procedure        Cycles  Vectors
+===============  ======  =====================================================================================
+test_setup       6       ``scan_en`` high, no clock; ``rst_n`` low for 4 cycles, then high for 2
+load_unload      273     One cycle with ``scan_en`` high and no clock, then 272 shift cycles that each apply
+                         the next scan-in bit of every chain, strobe the chain ends on ``ho_data`` and pulse
+                         all three clocks
+capture_<clock>  2       ``scan_en`` low and the pattern's inputs with no clock, then the strobe of the
+                         pattern's outputs and a pulse of the one capture clock
+===============  ======  =====================================================================================
+
+A chain of length L keeps the last L bits of a load, so the shorter chains take their data in the last L of
+the 272 shifts. Before shift j a chain end shows the cell j places from it, so the unload of a chain of length
+L is compared for its first L strobes. The unload of each pattern overlaps the load of the next, and one
+load_unload follows the last pattern.
+
+9.2 Capture clocks
+------------------
+
+Each pattern pulses exactly one of ``clk``, ``fe_clk`` and ``hc_clk`` in its capture cycle, and the other two
+stay low. A path between clk_core, clk_fe and clk_hc therefore never launches and captures at one edge in test
+mode, and the capture constraints keep only the crossings' setup bound of one 40 ns period. Within clk_core the
+host output registers sit behind the test clock mux and its delay chain, so their capture edge is late against
+the core registers (findings R31 and R35), and the capture mode times those paths in full. The flops of the
+pulsed domain load their D input, or hold where their clock gate is off; the other domains hold. The SRAM
+outputs are unknown during a pattern, since the SRAMs are clocked through the load, so every register and
+output that they reach is masked in that pattern.
+
+9.3 Scan patterns
+-----------------
+
+The stuck-at patterns are made by the project's own generator and fault simulator (``dft/``), from the final
+netlist. Faults sit on every pin of every standard cell and are collapsed by equivalence. Pads, bond pads and
+SRAM macros are boxes whose pin faults are counted apart. Random patterns with fault dropping come first,
+deterministic patterns for the faults they leave follow, and the set is compacted. The patterns are written in
+STIL (IEEE 1450), from which the testbench takes its vectors. The figures of the released netlist are given
+below.
+
+==========================================  ===========================================
+Item                                        Value
+==========================================  ===========================================
+Patterns                                    2,181 (clk 2,110, fe_clk 48, hc_clk 23)
+Test length                                 600,054 cycles, 24.0 ms at 25 MHz
+Stuck-at faults, uncollapsed / collapsed    232,354 / 141,925
+Fault coverage, collapsed                   89.32 %
+Test coverage, collapsed                    95.04 % (target at least 95 %)
+Lowest unit                                 frame_buffer, 85.2 %, held down by the SRAM
+                                            shadow
+==========================================  ===========================================
+
+Test coverage counts the detected faults over all faults less those that are tied, blocked by the test
+constants, on spare cells, unused or redundant. Faults in the SRAM shadow and aborted faults stay in its base.
+Faults that stop or corrupt every shift are counted as detected by the chain test. The classes, the figures of
+each unit and the box faults are in the generator's coverage report, and ``runs/`` holds the run that made
+these figures.
+
 The memories are tested by the BIST of section 8, started by a command packet. Scan shift through every
-chain and a BIST run are simulated on the final netlist.
+chain, every scan pattern and a BIST run are simulated on the final netlist.
 
 10 Pinout
 =========
