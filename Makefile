@@ -39,6 +39,8 @@ include tools/tools.mk
 -include flow/backend.mk
 -include eco/eco.mk
 -include scripts/own_checks.mk
+-include dft/dft.mk
+-include tb/patterns.mk
 
 .PHONY: synth cells equiv
 
@@ -143,6 +145,14 @@ signoff-early: $(LAYOUT_RESULTS)/5_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Scan patterns of the placed netlist, which carries the stitched chains, and
+# the first of them in simulation: the final netlist needs the whole layout
+CI_PATTERNS     = ATPG_NETLIST=$(PLACED_NETLIST) ATPG_DEF=$(LAYOUT_RESULTS)/5_place.def ATPG_DIR=build/atpg_ci \
+                  PATTERN_NETLIST=$(PLACED_NETLIST) PATTERN_STIL=build/atpg_ci/efmd_chip.stil PATTERN_DIR=build/patsim_ci
+
+ci-patterns: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory atpg-checks patterns-stil-cases patterns patterns-ci patterns-flip-case $(CI_PATTERNS)
+
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory signoff-function
@@ -151,8 +161,9 @@ ci:
 	$(MAKE) --no-print-directory layout_check
 	$(MAKE) --no-print-directory equiv-placed
 	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory ci-patterns
 
-.PHONY: equiv-placed signoff-function signoff-early signoff views ci capture-paths
+.PHONY: equiv-placed signoff-function signoff-early signoff views ci ci-patterns capture-paths
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode

@@ -201,17 +201,41 @@ eco-top-metal-case:
 	  echo "FAIL  eco-top-metal-case: TopMetal1 of the release and the ECO compared equal"; exit 1; fi
 	@echo "PASS  eco-top-metal-case: the ECO's new TopMetal1 straps differ from the release"
 
+# ----------------------------------------------------------------------------
+# Scan patterns
+# ----------------------------------------------------------------------------
+
+# Stuck-at patterns of the final netlist and every one of them simulated on
+# that netlist; then a flipped expected bit that must fail, faults forced into
+# the netlist that must agree with the generator's classes, and the
+# generator's and the converter's own cases
+OWN_ATPG_DIR     ?= $(OWN_DIR)/atpg
+OWN_PATTERN_CPUS ?= 3-11
+OWN_PATTERN_JOBS ?= 6
+OWN_PATTERN_VARS  = ATPG_NETLIST=$(OWN_NETLIST) ATPG_DEF=$(OWN_DEF) ATPG_DIR=$(OWN_ATPG_DIR) \
+                    PATTERN_NETLIST=$(OWN_NETLIST) PATTERN_STIL=$(OWN_ATPG_DIR)/efmd_chip.stil \
+                    PATTERN_DIR=$(OWN_DIR)/patsim PATTERN_CPUS=$(OWN_PATTERN_CPUS) PATTERN_JOBS=$(OWN_PATTERN_JOBS)
+
+own-patterns:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory patterns patterns-sim $(OWN_PATTERN_VARS)
+
+own-pattern-cases:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory atpg-checks patterns-stil-cases \
+	  patterns-flip-case fault-branch-case fault-injection $(OWN_PATTERN_VARS)
+
 # Checks that only an ECO run adds: the spot table, TopMetal2 held to the
-# release, and both antenna decks on the ECO's GDS
+# release, the scan patterns of the released netlist, and both antenna decks
+# on the ECO's GDS
 own-checks-eco:
 	@failed=; \
-	for check in ir-eco eco-top-metal antenna-decks; do \
+	for check in ir-eco eco-top-metal own-patterns own-pattern-cases antenna-decks; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO FAIL:$$failed"; exit 1; fi; \
 	echo "own checks of the ECO PASS"
 
-.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco eco-top-metal eco-top-metal-case own-checks-eco
+.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco eco-top-metal eco-top-metal-case own-checks-eco \
+        own-patterns own-pattern-cases
 
 # ----------------------------------------------------------------------------
 # Antenna decks
