@@ -385,3 +385,78 @@ the specification (or the reason for none) and the test or run that covers it.
        25 um are routed again. Nets of paths under 0.46 ns after the route are routed
        once more, first.
      - Run 22: core spread 0.252 ns (release 0.251), setup +0.513 ns, hold +0.081 ns.
+   * - R38
+     - No mode timed the capture cycle of a scan pattern (``test_mode`` high,
+       ``scan_en`` low). In test mode the three pad clocks come from one tester clock,
+       so the paths between clk_core, clk_fe and clk_hc are real if two clocks pulse in
+       one capture, and the host output registers capture behind the test clock mux and
+       its delay chain, late against the core registers.
+     - medium
+     - Capture is a mode of its own (``constraints/capture.sdc``, both sign-off
+       configurations). Each pattern pulses one capture clock, which the generator and
+       the testbench hold, so the crossings keep only their setup bound; the host output
+       registers are timed in full (``make capture-paths``). Two capture crossing
+       entries: ``rst_n`` through the reset bypass, and the clk_fe and clk_hc chain
+       ends on ``ho_data``.
+     - Capture at every corner on release 1.3's layout: setup +17.49 ns, hold +0.081
+       ns, host output registers +0.675 ns hold (runs 24 and 25).
+   * - R39
+     - No scan patterns or fault coverage existed, so no run showed that the chains
+       capture the functional logic in test mode, and nothing could go to production
+       test.
+     - high
+     - The project's own generator and fault simulator (``dft/``) writes stuck-at
+       patterns in STIL from the final netlist with a coverage report; the testbench
+       replays every pattern on the final netlist, fails on a flipped expected bit, and
+       forced faults check the fault simulator's classes.
+     - Run 24: 2,181 patterns, test coverage 95.04 %, fault coverage 89.32 %, every
+       pattern passes on the final netlist; 24 detected faults from 11 units fail
+       first at the generator's pattern and 6 undetected ones pass (runs 24 and 25).
+   * - R40
+     - The chain tables of the specification and the integration notes named chain 0
+       as the clk_hc chain and chain 1 as the clk_fe chain with 270 or 271 core flops.
+       The layout gives each domain's groups to the nearest free chain, so in the
+       released layout chain 1 is clk_fe (174), chain 3 clk_hc (68) and the 14 core
+       chains hold 271 or 272.
+     - low
+     - Both tables give the released layout's chains; the STIL file lists every cell.
+     - The generator's chain trace equals the layout's chain report (run 24).
+   * - R41
+     - The ECO's GDS differed in checksum between builds of the same DEF, since the
+       GDS writer stamps the time, so no build could be shown to repeat.
+     - low
+     - Every GDS of the flow is written with zero dates (the seal ring's by a patch of
+       its date fields). The integration notes give the hand-off views' checksums.
+     - Two builds of the release, seal ring and ECO GDS gave equal checksums; run 24's
+       views in ``doc/integration.rst`` section 7.1.
+   * - R42
+     - The ECO's [frozen] table listed no layer although TopMetal2 must stay as in the
+       release. With TopMetal2 listed, the check counted two TopVia2 arrays as changes.
+       It takes a via as a point on every layer that it joins and names the first new
+       shape of each net, so each of the 176 new TopVia2 arrays counts, although the
+       TopMetal2 part of every one lies inside a release strap of its net.
+     - low
+     - ``layers`` stays empty with that reason in the configuration. The own check
+       ``eco-top-metal`` compares TopMetal2, its pins and its fill between the release
+       and the ECO GDS, and ``eco-top-metal-case`` shows that it fails on TopMetal1.
+     - Run 24: TopMetal2 equal in both GDS files.
+   * - R43
+     - R33 gave the rerouted read nets as 207 to 709 um where the run record's table
+       gives 186 to 729 um.
+     - low
+     - R33 gives the router's lengths of run 22 from the run record's table.
+     - ``runs/16_release_1_3.rst`` section 5.
+   * - R44
+     - The README called ``make equiv-final`` a full proof, while its pass line shows a
+       one-way proof with free registers, scan held off, the RTL's X values as don't
+       care and no glitch check, and the job's synthesis stages were never read (the
+       stages instance pad cells that they do not define).
+     - medium
+     - The stages get the pad models and a log that leaves them out fails. A script
+       names what a pass drops (20 supply pads in each design, 337 pad-ring fillers and
+       4 corners in the netlist) and lets off (30 antenna diodes). The README states
+       the claim and its conditions. Paired registers (``make equiv-final-strict``)
+       end without an answer: ``u_core.u_clk.phase`` is stored inverted and the spare
+       flops have no partner.
+     - Run 24: equivalent with the stages read; the pass line is quoted in
+       ``runs/17_release_1_4.rst``.

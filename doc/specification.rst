@@ -597,19 +597,19 @@ connected to a clear only through that cell's bypass input (finding R23).
 
 The timing modes are listed below.
 
-======  ============================================  ==============================================
-Mode    Case analysis                                 Clocks
-======  ============================================  ==============================================
-func    ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
-        ``A_BIST_EN`` = 0
-shift   ``test_mode`` = 1, ``scan_en`` = 1            clk_core, clk_fe and clk_hc in phase at 40 ns
-                                                      (25 MHz), clk_div replaced by clk_core through
-                                                      the test clock mux, clk_ho forwarded from it
-bist    ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
-        ``A_BIST_EN`` = 1
-capture ``test_mode`` = 1, ``scan_en`` = 0            As in shift; one of clk_core, clk_fe and clk_hc
-                                                      pulses in each capture cycle (section 9.2)
-======  ============================================  ==============================================
+=======  ============================================  ==============================================
+Mode     Case analysis                                 Clocks
+=======  ============================================  ==============================================
+func     ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
+         ``A_BIST_EN`` = 0
+shift    ``test_mode`` = 1, ``scan_en`` = 1            clk_core, clk_fe and clk_hc in phase at 40 ns
+                                                       (25 MHz), clk_div replaced by clk_core through
+                                                       the test clock mux, clk_ho forwarded from it
+bist     ``test_mode`` = 0, ``scan_en`` = 0,           As in section 6.1
+         ``A_BIST_EN`` = 1
+capture  ``test_mode`` = 1, ``scan_en`` = 0            As in shift; one of clk_core, clk_fe and clk_hc
+                                                       pulses in each capture cycle (section 9.2)
+=======  ============================================  ==============================================
 
 Synthesis and layout use the functional constraints with ``scan_en`` free, so that the shift paths it
 selects are buffered and repaired. The scan input paths are cut outside shift mode.

@@ -26,7 +26,10 @@ partial sign-off (their trees are described in the record), run 20 is its
 recording run and run 21 its release run. Run 22 is the recording run of
 version 1.3, the supply strap ECO on release 1.2, which signs off both
 configurations, and run 23 its release run; their figures are the ECO's
-layout's, and its development runs are described in the record. Area is the
+layout's, and its development runs are described in the record. Run 24 is
+the recording run of version 1.4, which adds the capture mode and the scan
+patterns on release 1.3's unchanged layout, and run 25 its release run, made
+at the same time from the same commit. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -320,6 +323,30 @@ standard-cell area. Each run that decided something has its own record.
      - 35,380
      - 566,995
      - ``16_release_1_3.rst``
+   * - 24
+     - 3a90ec9
+     - 3.58 mm
+     - make signoff --record, ECO, SIGNOFF PASS
+     - +0.513
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``17_release_1_4.rst``
+   * - 25
+     - 3a90ec9
+     - 3.58 mm
+     - release 1.4, SIGNOFF PASS
+     - +0.513
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 35,380
+     - 566,995
+     - ``17_release_1_4.rst``
 
 RTL freeze
 ==========
