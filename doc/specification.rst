@@ -1125,3 +1125,111 @@ Utilization                 53 % over the L                                 Die 
 Placed cells                about 31,000                                    30,945 after placement at 16
                                                                             FIR taps (12 to 24 accepted)
 ==========================  ==============================================  ================================
+
+15 Power plan
+=============
+
+15.1 Starting point
+-------------------
+
+The core of release 1.4 draws 19.41 mW in the window of the virus run (section 7.1), from sign-off's power of
+its routed layout with the activity of that run at the typical corner. The pads add 4.07 mW. The figures
+below come from sign-off's instance table of that run, grouped by ``scripts/power_breakdown.py``.
+
+=================  ========  ==================================================================
+Kind               mW        Content
+=================  ========  ==================================================================
+Sequential         9.82      4,092 registers
+Clock network      6.89      Trunk, tree buffers, balance delay cells and 48 clock gates
+Combinational      2.68      Logic and repair buffers
+SRAM and leakage   0.04      The SRAM figure leaves the accesses out (doc/ir_report.rst, section 8)
+=================  ========  ==================================================================
+
+Of the registers, 1,722 bits on the free-running clk_core draw 7.68 mW, and 2,370 bits behind the 48 clock
+gates or on the slower clocks draw 2.14 mW. A register of the kind sg13g2_sdfrbpq_1 on the free clock draws
+about 3.8 uW at the typical corner whether or not it loads, and close to nothing behind a gate that is
+rarely open (the 640 read capture bits draw 0.03 mW together). The clock network's power splits as shown
+below.
+
+==================  =====  ======  ==========================================================
+Part                Cells  mW      Note
+==================  =====  ======  ==========================================================
+Tree buffers        233    2.62    Levels above the leaves, mostly sg13g2_buf_16 and inv_16
+Leaf buffers        591    2.05    Fanout of 8, on every clock and behind every gate
+Balance delay       386    1.08    In front of each group's head pin, also of gated groups
+Trunk and branch    88     1.04    Root, trunk, repeaters, branch, tap, sharpen and SRAM head
+                                   buffers, the pad roots and the test clock mux
+Clock gates         48     0.09
+==================  =====  ======  ==========================================================
+
+15.2 Registers that load rarely
+-------------------------------
+
+The register groups below sit on the free clock, and their outputs change in few cycles of the virus run
+(toggles per clk_core cycle and bit). The enable is the condition under which the RTL assigns them.
+
+=====================================================  ====  =====  =======  ===================================
+Register group                                         Bits  mW     Toggles  Load condition
+=====================================================  ====  =====  =======  ===================================
+block_control ``written``                              416   1.600  0.000    Block opened, or a row of that block
+                                                                             written
+row_assembler ``positions``, ``erasure_count``,        157   0.70   0.002 to Byte accepted
+``ready_index`` and the PI syndromes                                0.058
+address_checker ``shift``, ``crc``                     64    0.29   0.000    Step A with a valid, locked symbol
+address_checker ``address``, ``aux`` and flags         36    0.17   0.000    Step B at the end of a word
+sector_control ``id_parity``, ``id_horner``,           40    0.18   0.000    Byte of a Data ID
+``id_number``
+efm_decoder ``held_*`` and the decoded byte            60    0.26   0.004    Codeword valid, decode
+wobble_pll registers of steps A and B                  199   0.98   0.03 to  Step A or step B, each in every
+                                                                    0.25     second cycle
+adip_demodulator symbol registers                      57    0.21   0.002    Step B
+=====================================================  ====  =====  =======  ===================================
+
+Registers that load in nearly every cycle stay on the free clock: the sync search window and compare bits
+(0.49 toggles a cycle, since a nibble arrives in 98.7 % of the cycles at the full channel rate), the
+status cycle counter and the pipeline flags.
+
+15.3 Changes
+------------
+
+Each change below keeps the function. A gated group is written as its own ``always_ff`` on the gated clock,
+with the enable of the gate equal to, or wider than, the condition of every assignment in the group, and
+with the original conditions kept inside where the enable is wider. Every gate is an instance of the clock
+gate wrapper (``clock_gate``, kit cell sg13g2_slgcp_1) with its test enable on ``scan_en``, so that every
+gated register shifts in scan mode and the capture cycle sees the gate as in function. Synthesis infers no
+clock gates. A register that a clear or a flag sets outside the gate's condition stays on the free clock
+(the word state and the address event of the address checker). The gains count the register clock pins
+alone, at 3.8 uW per bit times the share of cycles in which the gate is closed. The leaf and tree buffers
+behind a new gate save more, and the balance delay in front of it costs some, which the routed layout
+shows.
+
+==  ========================================================  ==========  ====================================
+No  Change                                                    Gain (mW)   Risk
+==  ========================================================  ==========  ====================================
+P1  block_control: one gate for each block's 208 row flags,   1.58        The gate's clock pin leads the flags
+    open on its clear or on a row written into it                         by the tree behind it
+P2  row_assembler: a byte gate for the row status registers   0.45        As P1
+    and the PI syndromes
+P3  address_checker: a symbol gate for the word and check     0.46        As P1
+    bits (step A) and a result gate (step B)
+P4  sector_control: a Data ID byte gate                       0.18        As P1
+P5  efm_decoder: a gate on the codeword valid for the held    0.17        As P1
+    codeword, one on decode for the decoded byte
+P6  wobble_pll: one gate for step A and one for step B        0.38        The loop of five cycles keeps its
+                                                                          data paths
+P7  adip_demodulator: a gate on step B                        0.11        As P1
+P8  Clock tree: the balance delay of a gated group goes       up to 1     The gate's clock pin then leads by
+    behind the gate, where it toggles only while the gate is              the moved delay too
+    open
+==  ========================================================  ==========  ====================================
+
+Together P1 to P7 are expected to save 3.33 mW, which brings the core to about 16.1 mW against the goal of
+16.5 mW, 15 % below release 1.4. P8 follows P1 to P7 and is made only if these leave the goal in doubt.
+
+Each gate's clock pin leads its registers by the gate and the tree behind it, so the enable has that much
+less of the period than a data path into the same registers. Every enable is checked by the gated-clock
+checks of sign-off's timing in function and capture mode. Each gated bit loses the hold multiplexer that
+its enable needed, together with that multiplexer's faults, so the stuck-at test coverage (section 9.3) is
+computed again on each netlist and must stay at 95 % or more. Each change is judged by the power of the
+routed layout with the activity of the virus run, and the gain of each is recorded in the run record. The
+new layout gets its own IR rounds (section 12) at 1.25 times its virus power.
