@@ -460,3 +460,50 @@ the specification (or the reason for none) and the test or run that covers it.
        flops have no partner.
      - Run 24: equivalent with the stages read; the pass line is quoted in
        ``runs/17_release_1_4.rst``.
+   * - R45
+     - Power plan: each bit that a gate takes over loses the hold multiplexer of its
+       enable. With 613 bits under P2 to P7 and about six collapsed faults each, some
+       3,700 detected faults leave the netlist and test coverage falls from 95.04 % to
+       about 94.9 %.
+     - high
+     - The plan makes 95 % test coverage on each change's netlist a condition of the
+       change, and names the SRAM shadow of the frame buffer as the place to start if
+       it falls short.
+     - Coverage of the release 1.5 netlist in ``runs/18_release_1_5.rst``.
+   * - R46
+     - Power plan: the balance delay stands in front of a gate's clock pin, so the pin
+       leads its registers by the gate and the tree behind it (0.6 to 0.9 ns for 208
+       flags). Each enable loses that much of the period, and P8 would add the moved
+       delay; the plan claimed no timing risk for P1, P3, P4 and P7.
+     - medium
+     - The plan states the lead for every gate and has sign-off's gated-clock checks
+       judge each enable in function and capture mode. P8 is made only if P1 to P7
+       leave the goal in doubt.
+     - Sign-off timing of the release 1.5 layout.
+   * - R47
+     - Power plan: P3's enable (step A with a valid, locked symbol) never opens while
+       the channel is unlocked, although the word assembler is cleared then, and a
+       step B gate would hold the address event high.
+     - medium
+     - No change of function. The RTL clears only the word state (sync, index, misses)
+       when the lock falls, never the word and check bits, so the gate's condition
+       covers every assignment of its group. The word state, the word-done flag and the
+       address event stay on the free clock. The plan says so.
+     - The testbench on the RTL and both netlists, and the proof of the final netlist.
+   * - R48
+     - Spare cells: the groups stand at the planned taps of the free-clock registers
+       (11 taps of 1,722 registers). With 1,029 of them behind new gates only 5 taps
+       remain, 17 groups of about 15 cells, or 0.7 % of the cells.
+     - low
+     - The groups are planned over every clk_core register, free or behind a gate, in
+       compact groups of about 280, which keeps about a dozen groups among the
+       registers.
+     - Spare count of the release 1.5 layout.
+   * - R49
+     - Power plan: the clock parts added to 6.57 mW, not 6.89, the leaf buffers were
+       said to serve the free-clock registers alone, and the gains counted a share of
+       the tree that no figure backs.
+     - low
+     - The table lists every part (6.89 mW). The gains count the register clock pins
+       alone, 3.33 mW for P1 to P7, which gives about 16.1 mW against the 16.5 mW goal.
+     - Power of the release 1.5 layout in ``runs/18_release_1_5.rst``.
