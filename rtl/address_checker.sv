@@ -5,6 +5,7 @@
 module address_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        step_a,
   input  logic        step_b,
   input  logic        symbol_valid,
@@ -43,8 +44,6 @@ module address_checker (
       word_sync   <= 1'b0;
       word_index  <= '0;
       word_misses <= '0;
-      shift       <= '0;
-      crc         <= 16'hFFFF;
       word_done   <= 1'b0;
     end else if (step_a) begin
       word_done <= 1'b0;
@@ -59,8 +58,6 @@ module address_checker (
           word_sync   <= 1'b1;
           word_index  <= 6'd1;
           word_misses <= '0;
-          shift       <= '0;
-          crc         <= 16'hFFFF;
 
         // sync position taken by the flywheel
         end else if (word_sync && word_index == 6'd0) begin
@@ -70,16 +67,10 @@ module address_checker (
           end else begin
             word_misses <= word_misses + 2'd1;
             word_index  <= 6'd1;
-            shift       <= '0;
-            crc         <= 16'hFFFF;
           end
 
         // data bit
         end else if (word_sync) begin
-          if (word_index <= INDEX_CHECKED) begin
-            shift <= {shift[46:0], symbol_bit};
-            crc   <= crc_next;
-          end
           if (word_index == INDEX_LAST) begin
             word_done  <= 1'b1;
             word_index <= '0;
@@ -88,6 +79,29 @@ module address_checker (
           end
         end
       end
+    end
+  end
+
+  // Word and check bits, clocked only for a valid symbol in lock
+  logic symbol_clk;
+
+  clock_gate u_symbol_gate (
+    .clk       (clk),
+    .enable    (step_a && symbol_locked && symbol_valid),
+    .test_en   (test_en),
+    .gated_clk (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+      crc   <= 16'hFFFF;
+    end else if (symbol_sync || (word_sync && word_index == 6'd0 && word_misses != MISS_LAST)) begin
+      shift <= '0;
+      crc   <= 16'hFFFF;
+    end else if (word_sync && word_index != 6'd0 && word_index <= INDEX_CHECKED) begin
+      shift <= {shift[46:0], symbol_bit};
+      crc   <= crc_next;
     end
   end
 
@@ -120,7 +134,16 @@ module address_checker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (step_b && word_done),
+    .test_en   (test_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       address      <= '0;
       aux          <= '0;

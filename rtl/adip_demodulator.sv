@@ -5,6 +5,7 @@
 module adip_demodulator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic               step_b,
   input  logic               enable,
   input  logic               wobble_done,
@@ -79,7 +80,16 @@ module adip_demodulator (
   // Unit state
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_b_clk;
+
+  clock_gate u_step_b_gate (
+    .clk       (clk),
+    .enable    (step_b),
+    .test_en   (test_en),
+    .gated_clk (step_b_clk)
+  );
+
+  always_ff @(posedge step_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       history      <= '0;
       position     <= '0;
@@ -90,7 +100,7 @@ module adip_demodulator (
       symbol_valid <= 1'b0;
       symbol_sync  <= 1'b0;
       symbol_bit   <= 1'b0;
-    end else if (step_b) begin
+    end else begin
       symbol_valid <= 1'b0;
       if (!enable) begin
         history  <= '0;

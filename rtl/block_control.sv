@@ -5,6 +5,7 @@
 module block_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        decode_rst_n,
   input  logic        host_rst_n,
   input  logic        open_request,
@@ -118,16 +119,28 @@ module block_control (
   // Row-written flags
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (open_request && open_block == b[0]) begin
-          written[b] <= '0;
-        end else if (row_written && row_written_block == b[0] && is_filling[b] && row_written_row < 8'd208) begin
-          written[b][row_written_row] <= 1'b1;
-        end
+  logic [1:0] flags_clear;
+  logic [1:0] flags_set;
+  logic [1:0] flags_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_flags
+    assign flags_clear[b] = open_request && open_block == b[0];
+    assign flags_set[b]   = row_written && row_written_block == b[0] && is_filling[b] && row_written_row < 8'd208;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flags_clear[b] || flags_set[b]),
+      .test_en   (test_en),
+      .gated_clk (flags_clk[b])
+    );
+
+    always_ff @(posedge flags_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        written[b] <= '0;
+      end else if (flags_clear[b]) begin
+        written[b] <= '0;
+      end else if (flags_set[b]) begin
+        written[b][row_written_row] <= 1'b1;
       end
     end
   end

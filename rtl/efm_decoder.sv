@@ -7,6 +7,7 @@ module efm_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        word_valid,
   input  logic [15:0] word,
   input  logic [6:0]  word_index,
@@ -51,13 +52,20 @@ module efm_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      held_single <= lookup_single;
-      held_paired <= lookup_paired;
-      held_index  <= word_index;
-      held_frame  <= frame_index;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .test_en   (test_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    held_single <= lookup_single;
+    held_paired <= lookup_paired;
+    held_index  <= word_index;
+    held_frame  <= frame_index;
   end
 
   // ==========================================================================
@@ -93,18 +101,31 @@ module efm_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_valid <= 1'b0;
+    end else begin
+      byte_valid <= decode;
+    end
+  end
+
+  logic decode_clk;
+
+  clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (decode),
+    .test_en   (test_en),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
       data       <= '0;
       erasure    <= 1'b0;
       byte_frame <= '0;
       byte_index <= '0;
     end else begin
-      byte_valid <= decode;
-      if (decode) begin
-        data       <= table_valid ? table_data : 8'h00;
-        erasure    <= ~table_valid;
-        byte_frame <= held_frame;
-        byte_index <= held_index - 7'(FIRST_CODEWORD);
-      end
+      data       <= table_valid ? table_data : 8'h00;
+      erasure    <= ~table_valid;
+      byte_frame <= held_frame;
+      byte_index <= held_index - 7'(FIRST_CODEWORD);
     end
   end
 

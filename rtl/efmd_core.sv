@@ -196,6 +196,7 @@ module efmd_core (
   efm_decoder u_efm (
     .clk         (clk),
     .rst_n       (decode_rst_n),
+    .test_en     (scan_en),
     .word_valid  (word_valid),
     .word        (word),
     .word_index  (word_index),

@@ -95,6 +95,7 @@ module frame_buffer (
   sector_control u_sector_control (
     .clk             (clk),
     .rst_n           (decode_rst_n),
+    .test_en         (test_en),
     .byte_valid      (accepted_valid),
     .byte_start      (accepted_start),
     .byte_row        (accepted_row),
@@ -127,6 +128,7 @@ module frame_buffer (
   block_control u_block_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_en           (test_en),
     .decode_rst_n      (decode_rst_n),
     .host_rst_n        (host_rst_n),
     .open_request      (open_request),

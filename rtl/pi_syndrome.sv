@@ -3,8 +3,7 @@
 // ============================================================================
 
 module pi_syndrome (
-  input  logic       clk,
-  input  logic       byte_valid,
+  input  logic       byte_clk,
   input  logic       row_start,
   input  logic [7:0] data,
   output logic       error
@@ -36,12 +35,11 @@ module pi_syndrome (
     return product;
   endfunction
 
-  // Horner step per byte, byte 0 is the highest power
-  always_ff @(posedge clk) begin
-    if (byte_valid) begin
-      for (int j = 0; j < 10; j++) begin
-        syndrome[j] <= (row_start ? 8'h00 : multiply(syndrome[j], ALPHA_POWER[j])) ^ data;
-      end
+  // Horner step per byte, byte 0 is the highest power. The clock pulses
+  // only for accepted bytes.
+  always_ff @(posedge byte_clk) begin
+    for (int j = 0; j < 10; j++) begin
+      syndrome[j] <= (row_start ? 8'h00 : multiply(syndrome[j], ALPHA_POWER[j])) ^ data;
     end
   end
 

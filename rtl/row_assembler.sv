@@ -103,12 +103,20 @@ module row_assembler (
   logic [7:0][7:0] positions_next;
   logic [7:0] status;
 
+  logic byte_clk;
+
+  clock_gate u_byte_gate (
+    .clk       (clk),
+    .enable    (accepted_valid),
+    .test_en   (test_en),
+    .gated_clk (byte_clk)
+  );
+
   pi_syndrome u_pi_syndrome (
-    .clk        (clk),
-    .byte_valid (accepted_valid),
-    .row_start  (accepted_start),
-    .data       (accepted_data),
-    .error      (pi_error)
+    .byte_clk  (byte_clk),
+    .row_start (accepted_start),
+    .data      (accepted_data),
+    .error     (pi_error)
   );
 
   // First eight erasure positions, 0xFF where unused
@@ -121,11 +129,9 @@ module row_assembler (
   end
 
   // A row holds at most 182 erasures, so the count cannot pass 255
-  always_ff @(posedge clk) begin
-    if (accepted_valid) begin
-      erasure_count <= count_base + {7'd0, accepted_erasure};
-      positions     <= positions_next;
-    end
+  always_ff @(posedge byte_clk) begin
+    erasure_count <= count_base + {7'd0, accepted_erasure};
+    positions     <= positions_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,10 +167,8 @@ module row_assembler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted_valid) begin
-      ready_index <= accepted_pos[7:3];
-    end
+  always_ff @(posedge byte_clk) begin
+    ready_index <= accepted_pos[7:3];
   end
 
   assign word_enable = accepted_valid || row_end[0] || row_end[1];

@@ -5,6 +5,7 @@
 module sector_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        byte_valid,
   input  logic        byte_start,
   input  logic [3:0]  byte_row,
@@ -49,12 +50,19 @@ module sector_control (
   assign parity_next = (byte_start ? 8'h00 : id_parity) ^ byte_data;
   assign horner_next = (byte_start ? 8'h00 : times_alpha(id_horner)) ^ byte_data;
 
-  always_ff @(posedge clk) begin
-    if (id_byte) begin
-      id_parity <= parity_next;
-      id_horner <= horner_next;
-    end
-    if (id_byte && byte_pos >= 8'd1 && byte_pos <= 8'd3) begin
+  logic id_clk;
+
+  clock_gate u_id_gate (
+    .clk       (clk),
+    .enable    (id_byte),
+    .test_en   (test_en),
+    .gated_clk (id_clk)
+  );
+
+  always_ff @(posedge id_clk) begin
+    id_parity <= parity_next;
+    id_horner <= horner_next;
+    if (byte_pos >= 8'd1 && byte_pos <= 8'd3) begin
       id_number <= {id_number[15:0], byte_data};
     end
   end

@@ -85,6 +85,7 @@ module wobble_channel
   wobble_pll u_pll (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .step_a      (step_a),
     .step_b      (step_b),
     .y           (filtered),
@@ -113,6 +114,7 @@ module wobble_channel
   adip_demodulator u_adip (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_en      (test_en),
     .step_b       (step_b),
     .enable       (~minus_r_hold),
     .wobble_done  (wobble_done),
@@ -143,6 +145,7 @@ module wobble_channel
   address_checker u_checker (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .step_a        (step_a),
     .step_b        (step_b),
     .symbol_valid  (minus_r_hold ? minus_valid : plus_valid),

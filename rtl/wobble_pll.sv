@@ -7,6 +7,7 @@ module wobble_pll
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic               step_a,
   input  logic               step_b,
   input  logic signed [11:0] y,
@@ -18,6 +19,29 @@ module wobble_pll
   output logic signed [15:0] wobble_sum,
   output logic               wobble_pit
 );
+
+  // ==========================================================================
+  // Step clocks
+  // ==========================================================================
+
+  // Each register of the loop loads in one of the two steps, so each step
+  // has its own gate
+  logic step_a_clk;
+  logic step_b_clk;
+
+  clock_gate u_step_a_gate (
+    .clk       (clk),
+    .enable    (step_a),
+    .test_en   (test_en),
+    .gated_clk (step_a_clk)
+  );
+
+  clock_gate u_step_b_gate (
+    .clk       (clk),
+    .enable    (step_b),
+    .test_en   (test_en),
+    .gated_clk (step_b_clk)
+  );
 
   // ==========================================================================
   // Mixer (step B)
@@ -36,13 +60,13 @@ module wobble_pll
   assign product_i = y * sin_value;
   assign product_q = y * cos_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_i    <= '0;
       mix_q    <= '0;
       mix_last <= 1'b0;
       mix_pit  <= 1'b0;
-    end else if (step_b) begin
+    end else begin
       mix_i    <= 12'(product_i >>> 7);
       mix_q    <= 12'(product_q >>> 7);
       mix_last <= phase_wrap;
@@ -86,7 +110,7 @@ module wobble_pll
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i       <= '0;
       acc_q       <= '0;
@@ -95,7 +119,7 @@ module wobble_pll
       wobble_sum  <= '0;
       wobble_pit  <= 1'b0;
       wobble_done <= 1'b0;
-    end else if (step_a) begin
+    end else begin
       wobble_done <= mix_last;
       if (mix_last) begin
         error      <= sum_i[15] ? minus_q : sum_q;
@@ -159,19 +183,19 @@ module wobble_pll
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit <= '0;
-    end else if (step_a) begin
+    end else begin
       limit <= nco_freq[23] ? 17'h1FFFF : nco_freq[22:6];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       proportional <= '0;
       integral     <= '0;
-    end else if (step_b) begin
+    end else begin
       proportional <= proportional_next;
       integral     <= integral_next;
     end
@@ -190,11 +214,11 @@ module wobble_pll
 
   assign polarity_step = 6'(polarity) + (wobble_sum[15] ? -6'sd1 : 6'sd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       polarity <= '0;
       flip     <= 1'b0;
-    end else if (step_b) begin
+    end else begin
       flip <= 1'b0;
       if (wobble_done) begin
         if (polarity_step == -6'sd16) begin
@@ -220,11 +244,11 @@ module wobble_pll
   // accumulator adds as separate terms.
   assign phase_next = phase + nco_freq + proportional + 24'(integral) + {flip, 23'h000000};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= '0;
       phase_wrap <= 1'b0;
-    end else if (step_a) begin
+    end else begin
       phase      <= phase_next;
       phase_wrap <= phase[23] & ~phase_next[23];
     end
@@ -240,11 +264,11 @@ module wobble_pll
   assign sin_index = phase[23:16];
   assign cos_index = phase[23:16] + 8'd64;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       sin_value <= '0;
       cos_value <= 8'sd127;
-    end else if (step_b) begin
+    end else begin
       sin_value <= $signed(SINE[sin_index]);
       cos_value <= $signed(SINE[cos_index]);
     end
