@@ -224,10 +224,10 @@ set antenna_eco_rounds 3
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# One group beside each planned tap of the core tree and spare_channel_groups
-# along each pin channel of the comb. spare_tap_sinks must equal tap_sinks of
-# the tree stage, so that the groups stand at its taps.
-set spare_tap_sinks       160
+# One group in each compact group of about spare_group_sinks clk_core
+# registers, free or behind a clock gate, and spare_channel_groups along each
+# pin channel of the comb
+set spare_group_sinks     280
 set spare_channel_groups  4
 set spare_channel_width   50.0
 set spare_row_length      40.0

@@ -1,5 +1,5 @@
 # ============================================================================
-# spares.tcl   Spare cell groups at the core taps and the SRAM comb
+# spares.tcl   Spare cell groups among the core registers and the SRAM comb
 # ============================================================================
 
 # Sourced by place.tcl once the placement is legal; uses its block, dbu,
@@ -20,21 +20,37 @@ set site_width       [[[lindex [$block getRows] 0] getSite] getWidth]
 # Group sites
 # ----------------------------------------------------------------------------
 
-# Planned taps of the core tree: the registers on the clk pad's net, split
-# into compact groups of about spare_tap_sinks, as the tree stage splits them
+# The clk_core registers on the clk pad's net and behind the clock gates on
+# it, split into compact groups of about spare_group_sinks
+proc clocked_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master getType] eq "BLOCK" || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend registers {*}[clocked_registers $gated]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
 set spare_sites {}
 set points {}
-foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$iterm isInputSignal] && [$master getType] ne "BLOCK" && [$master findMTerm CLK] ne "NULL" &&
-      [$master findMTerm GCLK] eq "NULL"} {
-    lassign [centre_of $iterm] x y
-    lappend points $iterm $x $y
-  }
+foreach iterm [clocked_registers [[[$block findInst u_pad_clk] findITerm p2c] getNet]] {
+  lassign [centre_of $iterm] x y
+  lappend points $iterm $x $y
 }
-set tap_count [expr {max(1, ([llength $points] / 3 + $spare_tap_sinks - 1) / $spare_tap_sinks)}]
+set group_count [expr {max(1, ([llength $points] / 3 + $spare_group_sinks - 1) / $spare_group_sinks)}]
+puts [format "spares: %d clk_core registers in %d groups" [expr {[llength $points] / 3}] $group_count]
 set index 0
-foreach group [split_points $points $tap_count] {
+foreach group [split_points $points $group_count] {
   set sum_x 0
   set sum_y 0
   foreach {iterm x y} $group {
@@ -42,7 +58,7 @@ foreach group [split_points $points $tap_count] {
     incr sum_y $y
   }
   set size [expr {[llength $group] / 3}]
-  lappend spare_sites [format tap%02d $index] [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+  lappend spare_sites [format core%02d $index] [expr {$sum_x / $size}] [expr {$sum_y / $size}]
   incr index
 }
 
