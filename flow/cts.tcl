@@ -264,14 +264,22 @@ set groups {}
 set clock_nets {}
 
 # clk_core: registers in compact taps of about tap_sinks, one group for
-# each clock gate, and the SRAM branch.
+# each clock gate, and the SRAM branch. Each tap is a trunk node whose branch
+# buffer also feeds the nearest gates, SRAM heads and other loads, so there
+# are at least as many taps as those loads need at trunk_fanout - 2 a node,
+# which leaves every branch a free place.
 set core_loads [clock_loads $core_root]
 set points {}
 foreach iterm [dict get $core_loads registers] {
   lassign [centre_of $iterm] x y
   lappend points $iterm $x $y
 }
-set tap_count [expr {max(1, ([llength $points] / 3 + $tap_sinks - 1) / $tap_sinks)}]
+set branch_loads [expr {[llength [dict get $core_loads gates]] + [llength [dict get $core_loads other]] +
+                        [llength [lsort -unique [lmap iterm [dict get $core_loads macros] {$iterm getInst}]]]}]
+set tap_count [expr {max(1, ([llength $points] / 3 + $tap_sinks - 1) / $tap_sinks,
+                         ($branch_loads + $trunk_fanout - 3) / ($trunk_fanout - 2))}]
+puts [format "clock taps: %d registers and %d branch loads in %d taps" [expr {[llength $points] / 3}] \
+  $branch_loads $tap_count]
 set taps {}
 set index 0
 foreach group [split_points $points $tap_count] {

@@ -227,7 +227,7 @@ set antenna_eco_rounds 3
 # One group in each compact group of about spare_group_sinks clk_core
 # registers, free or behind a clock gate, and spare_channel_groups along each
 # pin channel of the comb
-set spare_group_sinks     280
+set spare_group_sinks     350
 set spare_channel_groups  4
 set spare_channel_width   50.0
 set spare_row_length      40.0

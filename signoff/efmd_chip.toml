@@ -44,6 +44,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 from_ns = "power_from_ns"
 to_ns   = "power_to_ns"
 
+# Core power of the virus window: 15 % below release 1.4's 19.41 mW
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 16.5
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
