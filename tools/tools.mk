@@ -63,6 +63,11 @@ EQUIV_TOOL       := eqcheck
 EQUIV_JOB        := tools/eqcheck.yaml
 EQUIV_PADS       := tools/eqcheck_pads.v
 EQUIV_DROPPED    := tools/eqcheck_dropped.py
+
+# A case that must fail the proof passes on exit 1 with a counterexample
+# alone: exit 2 is no answer, and a real fault can end there too.
+EQUIV_REFUTED    := tools/eqcheck_refuted.py
+
 EQUIV_BUDGET_S   ?= 3600
 EQUIV_CLOCKS     := clk fe_clk hc_clk
 
