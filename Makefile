@@ -37,9 +37,11 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/layout.mk
 -include flow/backend.mk
--include eco/eco.mk
 -include scripts/own_checks.mk
 -include dft/dft.mk
+
+# Pattern runs read the release's routed netlist
+PATTERN_NETLIST ?= $(BACKEND_RESULTS)/final.v
 -include tb/patterns.mk
 
 .PHONY: synth cells equiv
@@ -102,23 +104,16 @@ SIGNOFF_FLAGS  ?=
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The release's layout and its sign-off, then the supply strap ECO on it,
-# the ECO's sign-off and the project's own checks on the ECO's layout
-ECO_CONFIG     ?= signoff/$(ECO_NAME).toml
-ECO_OWN         = OWN_RESULTS=$(ECO_RESULTS) OWN_SIGNOFF=build/signoff/$(ECO_NAME) OWN_DIR=build/own_eco1 \
-                  ANTENNA_DIR=build/antenna_eco1
-
+# The release's layout, its sign-off and the project's own checks on it
 signoff:
 	$(MAKE) --no-print-directory gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory eco-gds || exit 1; \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks own-checks-eco $(ECO_OWN) || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks own-checks-release || status=1; exit $$status
 
 # Capture-mode paths into the host output registers, which the test clock mux
 # and its delay chain clock late, read from a sign-off run's layout and
 # parasitics at each corner
-CAPTURE_SIGNOFF ?= build/signoff/$(ECO_NAME)
+CAPTURE_SIGNOFF ?= build/signoff/$(TOP)
 CAPTURE_DIR     ?= build/capture
 CAPTURE_CORNERS := slow_1p08V_125C:sg13g2_io_slow_1p08V_3p0V_125C:slow_1p08V_125C \
                    typ_1p20V_25C:sg13g2_io_typ_1p2V_3p3V_25C:typ_1p20V_25C \
@@ -173,8 +168,7 @@ VIEWS_DIR      ?= build/views
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift bist capture
 
-# From the supply strap ECO's layout
-VIEW_RESULTS   ?= $(ECO_RESULTS)
+VIEW_RESULTS   ?= $(BACKEND_RESULTS)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_RESULTS)/9_final.odb flow/views.tcl $(LAYOUT_SDC)
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)

@@ -2,8 +2,8 @@
 # dft.mk   Stuck-at scan patterns and their coverage report
 # ============================================================================
 
-ATPG_NETLIST   ?= build/eco1/results/final.v
-ATPG_DEF       ?= build/eco1/results/final.def
+ATPG_NETLIST   ?= build/be/results/final.v
+ATPG_DEF       ?= build/be/results/final.def
 ATPG_DIR       ?= build/atpg
 ATPG_KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ATPG_LIBERTY   ?= $(ATPG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -170,7 +170,7 @@ def main():
                                               else "parasitics estimated from placement (no sign-off SPEF)"))
     print("Worst transition of each clock tree, ns, from the pad's core side to the sinks; "
           "board-side pad pins are listed apart.")
-    print(f"{'mode':<6} {'corner':<16} {'tree':<8} {'worst':>6} {'limit':>6}  pin")
+    print(f"{'mode':<7} {'corner':<16} {'tree':<8} {'worst':>6} {'limit':>6}  pin")
 
     misses = []
     judged = 0
@@ -184,10 +184,10 @@ def main():
             trees, board, idle, count, found = judge(rows, mode_limits[mode], path)
             judged += count
             for tree, (slew, pin, limit) in sorted(trees.items()):
-                print(f"{mode:<6} {corner:<16} {tree:<8} {slew:>6.3f} {limit:>6.3f}  {pin}"
+                print(f"{mode:<7} {corner:<16} {tree:<8} {slew:>6.3f} {limit:>6.3f}  {pin}"
                       + ("  MISS" if slew > limit else ""))
             if idle:
-                print(f"{mode:<6} {corner:<16} {idle} tree pins carry no clock in this mode")
+                print(f"{mode:<7} {corner:<16} {idle} tree pins carry no clock in this mode")
             board_worst = max([board_worst] + board)
             misses += [(mode, corner) + miss for miss in found]
 

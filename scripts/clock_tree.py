@@ -29,7 +29,8 @@ CORNERS = {
                         "sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
                         f"sg13g2_sram/lib/{SRAM}_fast_1p32V_m55C.lib"],
 }
-MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc", "bist": "constraints/bist.sdc"}
+MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc", "bist": "constraints/bist.sdc",
+         "capture": "constraints/capture.sdc"}
 
 
 def fail(text):
@@ -128,7 +129,7 @@ def main():
     print(f"clock_tree: {source}")
     print("Late arrivals of the rising clk_core edge from the clk port, ns. Skew is judged over every core sink,")
     print("the registers and the SRAM clock pins; the register spread alone is the tree variation.")
-    print(f"{'mode':<6} {'corner':<16} {'regs':>5} {'reg min':>8} {'reg max':>8} {'spread':>6} {'srams':>5} "
+    print(f"{'mode':<7} {'corner':<16} {'regs':>5} {'reg min':>8} {'reg max':>8} {'spread':>6} {'srams':>5} "
           f"{'sram min':>8} {'sram max':>8} {'lead':>6} {'skew':>6} {'insert':>6}  result")
     misses = []
     for mode in args.modes:
@@ -146,7 +147,7 @@ def main():
                 missed.append(f"skew {skew:.3f} > {SKEW_NS}")
             if latest[0] > INSERTION_NS:
                 missed.append(f"insertion {latest[0]:.3f} > {INSERTION_NS}")
-            print(f"{mode:<6} {corner:<16} {register_count:>5} {registers[0][0]:>8.3f} {registers[1][0]:>8.3f} "
+            print(f"{mode:<7} {corner:<16} {register_count:>5} {registers[0][0]:>8.3f} {registers[1][0]:>8.3f} "
                   f"{registers[2]:>6.3f} {sram_count:>5} {srams[0][0]:>8.3f} {srams[1][0]:>8.3f} {lead:>6.3f} "
                   f"{skew:>6.3f} {latest[0]:>6.3f}  " + ("ok" if not missed else "MISS"))
             if missed:

@@ -118,21 +118,24 @@ equiv-final-strict:
 	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_REGISTERS=paired EQUIV_GOLDEN_X=free \
 	  EQUIV_DIR=$(OWN_DIR)/equiv_final_strict
 
-# The same proof on a copy of the final netlist with one gate of the EFM
-# decoder changed from NAND to NOR must fail
-EQUIV_CASE_DIR   ?= build/equiv_case
-EQUIV_CASE_GATE  := \\u_core/u_efm/_2023_
+# The same proof on a copy of the final netlist whose ho_valid pad is driven
+# through an added inverter must end with the checker's verdict that the
+# designs differ and a counterexample at ho_valid. A changed gate deep in the
+# EFM decoder ended without an answer (exit 2), which shows nothing, so the
+# change sits between an output register and its pad.
+EQUIV_CASE_DIR     ?= build/equiv_case
+EQUIV_CASE_PORT    ?= ho_valid
+EQUIV_CASE_NETLIST ?= $(EQUIV_CASE_DIR)/changed.v
 
 equiv-final-case:
 	@mkdir -p $(EQUIV_CASE_DIR)
-	sed 's|sg13g2_nand2_1 $(EQUIV_CASE_GATE) |sg13g2_nor2_1 $(EQUIV_CASE_GATE) |' $(OWN_NETLIST) > $(EQUIV_CASE_DIR)/changed.v
-	@test "$$(grep -c 'sg13g2_nor2_1 $(EQUIV_CASE_GATE) ' $(EQUIV_CASE_DIR)/changed.v)" = 1 || \
-	  { echo "FAIL  equiv-final-case: the gate to change is not in $(OWN_NETLIST)"; exit 1; }
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(EQUIV_CASE_DIR)/changed.v \
-	    EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=$(EQUIV_CASE_DIR)/run > $(EQUIV_CASE_DIR)/equiv.log 2>&1; then \
-	  echo "FAIL  equiv-final-case: the proof passed a netlist with a changed gate"; exit 1; fi
-	@tail -2 $(EQUIV_CASE_DIR)/equiv.log
-	@echo "PASS  equiv-final-case: the proof fails on the changed netlist"
+	$(OWN_PYTHON) tests/cases/checks/invert_pad.py $(OWN_NETLIST) --top $(TOP) --port $(EQUIV_CASE_PORT) \
+	  --out $(EQUIV_CASE_DIR)/changed.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv NETLIST=$(EQUIV_CASE_NETLIST) \
+	  EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' EQUIV_DIR=$(EQUIV_CASE_DIR)/run > $(EQUIV_CASE_DIR)/equiv.log 2>&1 || true
+	@$(OWN_PYTHON) $(EQUIV_REFUTED) $(EQUIV_CASE_DIR)/run --point $(EQUIV_CASE_PORT) || \
+	  { echo "FAIL  equiv-final-case: no counterexample at $(EQUIV_CASE_PORT) for $(EQUIV_CASE_NETLIST)"; exit 1; }
+	@echo "PASS  equiv-final-case: the proof refutes the netlist with $(EQUIV_CASE_PORT) inverted"
 
 # The spot table must fail where a rail's worst drop rose
 ir-spot-case:
@@ -150,56 +153,6 @@ pinout-check:
 # placement, and their list in the integration notes
 spares-check:
 	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS) --check
-
-# ----------------------------------------------------------------------------
-# ECO against the release
-# ----------------------------------------------------------------------------
-
-# The release's hot spots, found again on its sign-off map, must be those
-# that the ECO was given. Each is judged on the sign-off maps and on the
-# maps with the SRAM access power, before and after, and no rail's worst
-# drop may rise on either.
-RELEASE_RESULTS  ?= $(BACKEND_RESULTS)
-RELEASE_SIGNOFF  ?= build/signoff/$(TOP)
-IR_ECO_DIR       ?= $(OWN_DIR)/ir_eco
-
-ir-eco:
-	rm -rf $(IR_ECO_DIR) && mkdir -p $(IR_ECO_DIR)/release_sram
-	$(OWN_PYTHON) scripts/ir_hotspots.py --ir-dir $(RELEASE_SIGNOFF)/ir --power $(RELEASE_SIGNOFF)/power/instances.tsv \
-	  --def $(RELEASE_RESULTS)/final.def --lef $(OWN_LEFS) --json $(IR_ECO_DIR)/spots.json \
-	  --tsv $(IR_ECO_DIR)/spots.tsv > $(IR_ECO_DIR)/spots.txt
-	grep -v '^#' $(ECO_SPOTS) > $(IR_ECO_DIR)/spots_given.tsv
-	grep -v '^#' $(IR_ECO_DIR)/spots.tsv > $(IR_ECO_DIR)/spots_found.tsv
-	diff $(IR_ECO_DIR)/spots_given.tsv $(IR_ECO_DIR)/spots_found.tsv \
-	  || { echo "FAIL  ir-eco: the release's hot spots differ from $(ECO_SPOTS)"; exit 1; }
-	$(OWN_PYTHON) scripts/sram_power.py --activity $(RELEASE_SIGNOFF)/activity/activity.tcl \
-	  --power $(RELEASE_SIGNOFF)/power/instances.tsv --liberty $(OWN_SRAM_LIB) \
-	  --out $(IR_ECO_DIR)/release_sram/instances.tsv --table $(IR_ECO_DIR)/release_sram/srams.txt
-	IR_DATABASE=$(RELEASE_RESULTS)/9_final.odb IR_POWER=$(IR_ECO_DIR)/release_sram/instances.tsv \
-	  IR_OUT=$(IR_ECO_DIR)/release_sram $(OWN_RUN) $(call pnr_run,1) flow/ir_drop.tcl \
-	  > $(IR_ECO_DIR)/release_sram/ir_drop.log 2>&1 || (tail -20 $(IR_ECO_DIR)/release_sram/ir_drop.log; exit 1)
-	grep -q '^IR DONE' $(IR_ECO_DIR)/release_sram/ir_drop.log
-	$(OWN_PYTHON) scripts/ir_spot_table.py --spots $(IR_ECO_DIR)/spots.json \
-	  --map release $(RELEASE_SIGNOFF)/ir --map eco $(OWN_SIGNOFF)/ir \
-	  --map release_sram $(IR_ECO_DIR)/release_sram --map eco_sram $(OWN_IR_SRAM) \
-	  --judge release eco --judge release_sram eco_sram --state eco --rst $(IR_ECO_DIR)/spots.rst
-
-# The ECO must leave TopMetal2 as the release drew it. The sign-off's frozen
-# check cannot hold this layer, since it takes every new TopVia2 array for a
-# TopMetal2 shape, so the drawing, pins and fill (134/0, 134/2, 134/22) of
-# the two GDS files are compared by XOR instead.
-FROZEN_GDS_LAYERS ?= 134/0 134/2 134/22
-
-eco-top-metal:
-	$(OWN_RUN) $(OWN_PYTHON) scripts/layer_xor.py --before $(RELEASE_RESULTS)/final.gds \
-	  --after $(ECO_RESULTS)/final.gds $(addprefix --layer ,$(FROZEN_GDS_LAYERS))
-
-# TopMetal1 (126/0), which the ECO changes, must fail the same comparison
-eco-top-metal-case:
-	@if $(OWN_RUN) $(OWN_PYTHON) scripts/layer_xor.py --before $(RELEASE_RESULTS)/final.gds \
-	    --after $(ECO_RESULTS)/final.gds --layer 126/0; then \
-	  echo "FAIL  eco-top-metal-case: TopMetal1 of the release and the ECO compared equal"; exit 1; fi
-	@echo "PASS  eco-top-metal-case: the ECO's new TopMetal1 straps differ from the release"
 
 # ----------------------------------------------------------------------------
 # Scan patterns
@@ -223,19 +176,17 @@ own-pattern-cases:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory atpg-checks patterns-stil-cases \
 	  patterns-flip-case fault-branch-case fault-injection $(OWN_PATTERN_VARS)
 
-# Checks that only an ECO run adds: the spot table, TopMetal2 held to the
-# release, the scan patterns of the released netlist, and both antenna decks
-# on the ECO's GDS
-own-checks-eco:
+# Checks of a release that take too long for own-checks: every scan pattern
+# of the final netlist and both antenna decks on its GDS
+own-checks-release:
 	@failed=; \
-	for check in ir-eco eco-top-metal own-patterns own-pattern-cases antenna-decks; do \
+	for check in own-patterns own-pattern-cases antenna-decks; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks of the ECO FAIL:$$failed"; exit 1; fi; \
-	echo "own checks of the ECO PASS"
+	if [ -n "$$failed" ]; then echo "own checks of the release FAIL:$$failed"; exit 1; fi; \
+	echo "own checks of the release PASS"
 
-.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case ir-eco eco-top-metal eco-top-metal-case own-checks-eco \
-        own-patterns own-pattern-cases
+.PHONY: equiv-final equiv-final-strict equiv-final-case ir-spot-case own-checks-release own-patterns own-pattern-cases
 
 # ----------------------------------------------------------------------------
 # Antenna decks
