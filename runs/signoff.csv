@@ -17,21 +17,3 @@ efmd_chip,setup_slack_ns,0.435819
 efmd_chip,synth_cells,24541
 efmd_chip,timed_endpoints,46834
 efmd_chip,wire_length_um,2.84959e+06
-efmd_chip_eco1,bench_channel_mbps,418.85
-efmd_chip_eco1,bench_cycles,326622
-efmd_chip_eco1,bench_idle_percent,1.22
-efmd_chip_eco1,bench_power_from_ns,121719
-efmd_chip_eco1,bench_power_to_ns,3.07725e+06
-efmd_chip_eco1,cell_area_um2,566995
-efmd_chip_eco1,core_area_um2,8.1617e+06
-efmd_chip_eco1,die_area_um2,1.28164e+07
-efmd_chip_eco1,excepted_endpoints,9068
-efmd_chip_eco1,exceptions,19
-efmd_chip_eco1,hold_slack_ns,0.081279
-efmd_chip_eco1,max_delays_ns,49.433
-efmd_chip_eco1,period_ns,9.433
-efmd_chip_eco1,power_mw,23.465
-efmd_chip_eco1,setup_slack_ns,0.51336
-efmd_chip_eco1,synth_cells,24541
-efmd_chip_eco1,timed_endpoints,46834
-efmd_chip_eco1,wire_length_um,2.83279e+06

@@ -164,9 +164,9 @@ reason = "in test mode the reset bypass takes rst_n to every clear without a syn
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_core.u_clk.u_rst_fe.released", "u_core.u_cmd.u_receiver.packet[9]"]
+from   = ["u_core.u_clk.*", "u_core.u_fe.*", "u_core.u_cmd.*"]
 to     = ["ho_data"]
-reason = "in test mode ho_data[1] and ho_data[3] show the last flops of the clk_fe and clk_hc chains, which change only at a shift edge of their own clock; the tester strobes them 36 ns after it, and the capture cycle pulses one clock only"
+reason = "in test mode two ho_data bits show the last flops of the clk_fe and clk_hc chains, which the layout stitches by location, so the entry names their units; each changes only at a shift edge of its own clock, the tester strobes it 36 ns after that edge, and the capture cycle pulses one clock only"
 
 [[crossing]]
 scheme = "reset"
