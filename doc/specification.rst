@@ -929,12 +929,11 @@ Spare cells let a later revision change the logic in the metal layers alone. The
 the standard cells, which is about 350 of the 34,842 cells of the release layout. The spares stand in groups
 where such a change is most likely to be needed, which is among the core registers and at the SRAM pins.
 
-One group stands beside each tap of the core tree. The taps are planned at placement as the tree stage
-builds them (section 13): the clk_core registers on the root net are split into compact groups of about 160,
-and each group's spares go to its centre. The layout of commit 7fc3170 has 1,722 such registers, which gives
-11 taps. Four more groups stand along each of the three pin channels of the comb, at 1/8, 3/8, 5/8 and
-7/8 of the macro height, since the SRAM pin registers and capture flops fill those channels. With 23 groups,
-350 cells give about 15 cells a group. The mix of a group is given below.
+The clk_core registers, on the free clock or behind a clock gate, are split at placement into compact
+groups of about 350, and one spare group goes to the centre of each. The release 1.5 layout has 3,786 such
+registers, which gives 11 groups. Four more groups stand along each of the three pin channels of the comb,
+at 1/8, 3/8, 5/8 and 7/8 of the macro height, since the SRAM pin registers and capture flops fill those
+channels. The mix of a group is given below.
 
 ==============  ==============  =====  ===================================================
 Function        Cell            Count  Use
@@ -953,18 +952,18 @@ Every input is tied low to sg13g2_tielo, at most 8 inputs to a tie cell as the c
 so the 32 inputs of a group take 4 tie cells. Every output is left open. The spare flops are plain flops, not
 scan flops, and join no chain. With their clock, data and reset pins tied low they hold reset and carry no
 clock, and the timer reports their clock pins as unclocked, which the layout check accepts for them alone.
-The 23 groups hold 345 spare cells and 92 tie cells, 437 cells and 6,468 um2 in all (placement of commit
-7fc3170). Utilization counts them as standard cells, so they add 0.11 percentage points over the L.
+The 23 groups hold 345 spare cells and 92 tie cells, 437 cells and 6,468 um2 in all (placement of release
+1.5). Utilization counts them as standard cells, so they add 0.11 percentage points over the L.
 ``scripts/utilization.py`` prints their share beside the total, and the placement report gives them as
 ``spare_cells`` and ``spare_area_um2`` within its cell count and area.
 
-The groups are created once the placement is legal and are legalized, which moves a group by up to 148 um
-where its centre falls on a macro. The tap buffer of such a group is moved off the macro alike, and in the
-layout of commit 7fc3170 every tap group ends within 30 um of its tap. The groups are then locked, so that no later legalization moves them, and the
+The groups are created once the placement is legal and are legalized, which moves a group by up to 175 um
+where its centre falls on a macro (placement of release 1.5). The groups are then locked, so that no later
+legalization moves them, and the
 gates and tie cells are kept from repair. The flops are not, because the tree builder stops on a flop that
 repair may not touch; they have no timing path, so no repair changes them. Each cell is named
-``spare_<group>_<cell>_<n>`` (``spare_tap03_nand2_1``, ``spare_comb12_flop_0``), with the tap groups
-``tap00`` to ``tap10`` and the comb groups ``comb<channel><place>``.
+``spare_<group>_<cell>_<n>`` (``spare_core03_nand2_1``, ``spare_comb12_flop_0``), with the register groups
+``core00`` to ``core10`` and the comb groups ``comb<channel><place>``.
 
 12 Power grid
 =============
@@ -1015,8 +1014,11 @@ map are then listed with their causes.
 =============
 
 The core clock enters at the ``clk`` pad on the south edge. The targets are 0.6 ns of skew and 3.5 ns of
-insertion delay from the pad. The registers are grouped in compact taps of about 160 sinks, each clock gate
-with its registers forms a group of its own, and each SRAM forms a group. A trunk starts at a root buffer
+insertion delay from the pad. The registers on the free clock are grouped in compact taps of about 160
+sinks, each clock gate with its registers forms a group of its own, and each SRAM forms a group. Each tap is
+also a trunk node, and its branch buffer feeds the nearest gates and SRAM heads at a fanout of 8, so there
+are at least as many taps as these loads need at six a node. With the 59 gates of release 1.5 that rule
+sets the count: 690 free registers and 60 branch loads give 10 taps of about 69 registers. A trunk starts at a root buffer
 beside the pad and joins the tap centres by a tree that weighs wire length against the path from the root,
 so it runs along the L without long detours. Each trunk node drives the next nodes and a branch buffer that
 feeds its tap and the nearest gates and SRAMs, and hops longer than 350 um get repeaters that turn their
