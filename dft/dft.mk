@@ -58,3 +58,44 @@ atpg-bad-case: $(ATPG_BIN)
 	  --refused "unknown cell" --work $(ATPG_DIR)_bad_case $(ATPG_LIBS)
 
 atpg-checks: atpg-case atpg-bad-case
+
+# ----------------------------------------------------------------------------
+# Fault injection
+# ----------------------------------------------------------------------------
+
+# Undetected faults of the pattern bench's campaign come from the classes in
+# which a failure can show; a tied fault cannot change the netlist's values
+FAULT_CLASSES          ?= RE,AB,SR,BL,UD
+
+# Chain-test (DI) faults drawn for each rule, shift-only (SH) faults, and
+# the patterns replayed with each fault
+FAULT_CHAIN_PER_RULE   ?= 3
+FAULT_CHAIN_SHIFT_ONLY ?= 3
+FAULT_CHAIN_PATTERNS   ?= 20
+FAULT_CHAIN_DIR        ?= $(PATTERN_DIR)/chain_injection
+FAULT_CHAIN_CASE       ?= tests/cases/dft_bench/chain_miss.tsv
+
+FAULT_CHAIN_ARGS        = $(PATTERN_ARGS) --stil $(PATTERN_STIL) --patterns $(FAULT_CHAIN_PATTERNS) \
+                          --jobs $(PATTERN_JOBS) --seed $(FAULT_SEED)
+
+.PHONY: fault-chain-injection fault-chain-case
+
+fault-chain-injection:
+	$(PATTERN_RUN) $(PATTERN_PYTHON) scripts/pattern_run.py $(FAULT_CHAIN_ARGS) --chain-campaign $(PATTERN_FAULTS) \
+	  --per-rule $(FAULT_CHAIN_PER_RULE) --shift-only $(FAULT_CHAIN_SHIFT_ONLY) --work $(FAULT_CHAIN_DIR)
+	@test -s $(FAULT_CHAIN_DIR)/chain_injection.txt && test -s $(FAULT_CHAIN_DIR)/chain_injection.json || \
+	  { echo "FAIL  fault-chain-injection: no table in $(FAULT_CHAIN_DIR)"; exit 1; }
+
+# A listed fault that changes nothing must come out as a miss and fail the
+# campaign, beside a stuck scan input that the chain shift run catches
+fault-chain-case:
+	@rm -rf $(FAULT_CHAIN_DIR)_case && mkdir -p $(FAULT_CHAIN_DIR)_case
+	@if $(PATTERN_RUN) $(PATTERN_PYTHON) scripts/pattern_run.py $(FAULT_CHAIN_ARGS) --chain-list $(FAULT_CHAIN_CASE) \
+	    --work $(FAULT_CHAIN_DIR)_case > $(FAULT_CHAIN_DIR)_case/campaign.log 2>&1; then \
+	  cat $(FAULT_CHAIN_DIR)_case/campaign.log; \
+	  echo "FAIL  fault-chain-case: the campaign passed a fault that changes nothing"; exit 1; fi
+	@cat $(FAULT_CHAIN_DIR)_case/campaign.log
+	@grep -q '^FAIL  pattern_run: runs 00 missed; ' $(FAULT_CHAIN_DIR)_case/campaign.log && \
+	 grep -q '^01 .*caught by flush' $(FAULT_CHAIN_DIR)_case/chain_injection.txt || \
+	  { echo "FAIL  fault-chain-case: the campaign failed, but not on the one miss"; exit 1; }
+	@echo "PASS  fault-chain-case: the fault that changes nothing is reported as a miss and fails the campaign"

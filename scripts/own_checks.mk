@@ -174,7 +174,7 @@ own-patterns:
 
 own-pattern-cases:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory atpg-checks patterns-stil-cases \
-	  patterns-flip-case fault-branch-case fault-injection $(OWN_PATTERN_VARS)
+	  patterns-flip-case fault-branch-case fault-injection fault-chain-injection fault-chain-case $(OWN_PATTERN_VARS)
 
 # Checks of a release that take too long for own-checks: every scan pattern
 # of the final netlist and both antenna decks on its GDS

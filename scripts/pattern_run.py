@@ -426,6 +426,415 @@ def campaign(args):
 
 
 # ----------------------------------------------------------------------------
+# Chain test faults
+# ----------------------------------------------------------------------------
+
+# Rules by which the generator credits a fault to the chain test, in the
+# order in which it applies them
+CHAIN_RULES = ("scan path", "clock network", "scan enable low at a scan flop", "reset held at a scan flop",
+               "scan-out mux select")
+TEST_CONSTANTS = {"test_mode": 1, "rst_n": 1, "hc_rst_n": 1, "scan_en": 0}
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_[12]$")
+FLUSH_FAIL = re.compile(r"^FAIL  scan_shift: (\d+) of (\d+) scan-out bits wrong or unknown$", re.M)
+FLUSH_MISMATCH = re.compile(r"^MISMATCH chain (\d+) cycle (\d+): ho_data=(\S+) expected (\S+)$", re.M)
+
+
+class ChainRules:
+    # The generator's chain-test rules traced again on the netlist: the pins
+    # of the scan paths and of the clock paths of the scan flops, and the
+    # scan enable, reset and scan-out select trees with their parity
+
+    def __init__(self, netlist):
+        from scan_shift import read_netlist
+        cells, loads = read_netlist(netlist)
+        self.cells = {label.lstrip("\\"): value for label, value in cells.items()}
+        self.loads = {}
+        self.drivers = {}
+        for net, pins in loads.items():
+            for label, pin in pins:
+                label = label.lstrip("\\")
+                if self.is_output(label, pin):
+                    self.drivers[net] = (label, pin)
+                else:
+                    self.loads.setdefault(net, []).append((label, pin))
+        self.constants = self.test_constants()
+        flops = sorted(label for label, (cell, _) in self.cells.items() if SCAN_FLOP.match(cell))
+        selects = sorted((label, "S") for label, (cell, _) in self.cells.items()
+                         if cell.startswith("sg13g2_mux2") and "scan_mux" in label and not label.startswith("spare_"))
+        self.scan_pins = self.trace_chains()
+        self.clock_pins = self.trace_clocks(flops)
+        self.trees = [("scan enable low at a scan flop", self.trace_back([(flop, "SCE") for flop in flops])),
+                      ("reset held at a scan flop", self.trace_back([(flop, "RESET_B") for flop in flops])),
+                      ("scan-out mux select", self.trace_back(selects))]
+
+    def is_output(self, label, pin):
+        return pin in OUTPUT_PINS or (self.cells[label][0].startswith("sg13g2_IOPadOut") and pin == "pad")
+
+    def output(self, label):
+        return "Y" if self.cells[label][0].startswith("sg13g2_inv") else "X"
+
+    def test_constants(self):
+        values = {}
+        for cell, pins in self.cells.values():
+            if cell == "sg13g2_tiehi" and "L_HI" in pins:
+                values[pins["L_HI"]] = 1
+            elif cell == "sg13g2_tielo" and "L_LO" in pins:
+                values[pins["L_LO"]] = 0
+            elif cell == "sg13g2_IOPadIn" and pins.get("pad") in TEST_CONSTANTS and "p2c" in pins:
+                values[pins["p2c"]] = TEST_CONSTANTS[pins["pad"]]
+        frontier = list(values)
+        while frontier:
+            net = frontier.pop()
+            for label, pin in self.loads.get(net, []):
+                cell, pins = self.cells[label]
+                out = pins.get(self.output(label))
+                if PASS_CELL.match(cell) and pin == "A" and out and out not in values:
+                    values[out] = values[net] ^ cell.startswith("sg13g2_inv")
+                    frontier.append(out)
+        return values
+
+    # Mux selects are followed from the test pins and ties through buffers
+    # and inverters only. Where the generator's constants reach a select
+    # through other logic, the rule counts below disagree and stop the run.
+    def selected(self, label):
+        select = self.constants.get(self.cells[label][1].get("S"))
+        return None if select is None else "A1" if select else "A0"
+
+    def next_links(self, net, path, seen, found):
+        for label, pin in self.loads.get(net, []):
+            cell, pins = self.cells[label]
+            here = path + [(label, pin)]
+            if SCAN_FLOP.match(cell) and pin == "SCD":
+                found.append((label, False, here))
+            elif cell.startswith("sg13g2_mux2") and pin == "A1" and "scan_mux" in label:
+                found.append((label, True, here))
+            elif PASS_CELL.match(cell) and pin == "A" and label not in seen:
+                seen.add(label)
+                out = self.output(label)
+                if pins.get(out):
+                    self.next_links(pins[out], here + [(label, out)], seen, found)
+
+    def trace_chains(self):
+        pins = set()
+        for chain in range(16):
+            pad = f"u_pad_fe_bits_{chain}" if chain < 8 else f"u_pad_fe_wob_{chain - 8}"
+            if pad not in self.cells:
+                raise RunError(f"no pad {pad} in the netlist")
+            pins |= {(pad, "pad"), (pad, "p2c")}
+            net = self.cells[pad][1]["p2c"]
+            for _ in range(len(self.cells)):
+                links = []
+                self.next_links(net, [], set(), links)
+                if len(links) != 1:
+                    raise RunError(f"chain {chain} forks or stops ({len(links)} links)")
+                label, mux, path = links[0]
+                pins.update(path)
+                if mux:
+                    break
+                pins.add((label, "Q"))
+                net = self.cells[label][1]["Q"]
+            else:
+                raise RunError(f"chain {chain} loops")
+
+            pins.add((label, "X"))
+            net = self.cells[label][1]["X"]
+            while True:
+                loads = self.loads.get(net, [])
+                if len(loads) != 1:
+                    raise RunError(f"test mux of chain {chain} does not drive one pad")
+                label, pin = loads[0]
+                pins.add((label, pin))
+                cell, cell_pins = self.cells[label]
+                if cell.startswith("sg13g2_IOPadOut"):
+                    pins.add((label, "pad"))
+                    break
+                if not PASS_CELL.match(cell):
+                    raise RunError(f"test mux of chain {chain} reaches {label} before its pad")
+                pins.add((label, self.output(label)))
+                net = cell_pins[self.output(label)]
+        return pins
+
+    def trace_clocks(self, flops):
+        pins = set()
+        for flop in flops:
+            pins.add((flop, "CLK"))
+            net = self.cells[flop][1]["CLK"]
+            for _ in range(10000):
+                driver = self.drivers.get(net)
+                if driver is None:
+                    break
+                label = driver[0]
+                cell, cell_pins = self.cells[label]
+                pins.add(driver)
+                if PASS_CELL.match(cell):
+                    source = "A"
+                elif cell.startswith("sg13g2_slgcp"):
+                    source = "CLK"
+                elif cell.startswith("sg13g2_IOPadIn"):
+                    source = "pad"
+                elif cell.startswith("sg13g2_mux2") and self.selected(label):
+                    source = self.selected(label)
+                else:
+                    raise RunError(f"clock of {flop} passes {label} ({cell}), which the trace does not follow")
+                pins.add((label, source))
+                net = cell_pins[source]
+            else:
+                raise RunError(f"clock path of {flop} loops")
+        return pins
+
+    def trace_back(self, starts):
+        tree = {}
+        work = [(key, 0) for key in starts]
+        seen = set()
+        while work:
+            key, parity = work.pop()
+            if (key, parity) in seen:
+                continue
+            seen.add((key, parity))
+            tree[key] = tree.get(key, 0) | 1 << parity
+            driver = self.drivers.get(self.cells[key[0]][1].get(key[1]))
+            if driver is None or (driver, parity) in seen:
+                continue
+            seen.add((driver, parity))
+            tree[driver] = tree.get(driver, 0) | 1 << parity
+            label = driver[0]
+            cell = self.cells[label][0]
+            if PASS_CELL.match(cell):
+                work.append(((label, "A"), parity ^ cell.startswith("sg13g2_inv")))
+            elif cell.startswith("sg13g2_IOPadIn"):
+                work.append(((label, "pad"), parity))
+            elif cell.startswith("sg13g2_mux2") and self.selected(label):
+                work.append(((label, self.selected(label)), parity))
+        return tree
+
+    def rule(self, instance, pin, stuck):
+        instance = instance.lstrip("\\")
+        cell = self.cells.get(instance, ("", {}))[0]
+        if instance.startswith("spare_") or cell == "sg13g2_antennanp":
+            return None
+        key = (instance, pin)
+        if key in self.scan_pins:
+            return "scan path"
+        if key in self.clock_pins:
+            return "clock network"
+        for name, tree in self.trees:
+            if tree.get(key, 0) >> stuck & 1:
+                return name
+        return None
+
+
+def chain_rules_of(faults, rules, folder):
+    # A collapsed fault takes the rule of its first member that has one, as
+    # in the generator, so the members come from faults_uncollapsed.tsv
+    members = folder / "faults_uncollapsed.tsv"
+    summary = folder / "summary.json"
+    for path in (members, summary):
+        if not path.is_file():
+            raise RunError(f"no {path.name} beside the fault list in {folder}")
+    found = {}
+    rows = [row for row in csv.reader(members.read_text().splitlines(), delimiter="\t")
+            if row and not row[0].startswith("#")]
+    header = rows[0] if rows else []
+    try:
+        columns = [header.index(name) for name in ("instance", "pin", "stuck", "box", "class", "representative")]
+    except ValueError:
+        raise RunError(f"unexpected header in {members}: {header}")
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(header):
+            raise RunError(f"{members}:{number}: {len(row)} columns, the header has {len(header)}")
+        instance, pin, stuck, box, cls, representative = (row[column] for column in columns)
+        if stuck not in ("0", "1"):
+            raise RunError(f"{members}:{number}: stuck value {stuck!r}")
+        if box != "no" or cls != "DI" or representative in found:
+            continue
+        rule = rules.rule(instance, pin, int(stuck))
+        if rule:
+            found[representative] = rule
+    counts = {name: 0 for name in CHAIN_RULES}
+    for fault in faults:
+        if fault["class"] == "DI":
+            if fault["id"] not in found:
+                raise RunError(f"fault {fault['id']} ({fault['instance']}/{fault['pin']} SA{fault['value']}) is "
+                               f"credited to the chain test, but no member lies on a traced chain, clock or tree")
+            counts[found[fault["id"]]] += 1
+    listed = json.loads(summary.read_text()).get("rules", {}).get("DI", {})
+    if counts != {name: listed.get(name, 0) for name in CHAIN_RULES}:
+        raise RunError(f"chain-test rules traced here {counts} differ from the generator's {listed}")
+    return found, counts
+
+
+def draw_chain(faults, found, args):
+    generator = random.Random(args.seed)
+    drawn = []
+    for name in CHAIN_RULES:
+        pool = [fault for fault in faults if fault["class"] == "DI" and found[fault["id"]] == name]
+        if len(pool) < args.per_rule:
+            raise RunError(f"only {len(pool)} faults of the rule {name}, {args.per_rule} wanted")
+        drawn += [dict(fault, rule=name) for fault in generator.sample(pool, args.per_rule)]
+    pool = [fault for fault in faults if fault["class"] == "SH"]
+    drawn += [dict(fault, rule="shift only") for fault in generator.sample(pool, min(args.shift_only, len(pool)))]
+    return drawn
+
+
+def read_chain_list(path):
+    rows = [row for row in csv.reader(path.read_text().splitlines(), delimiter="\t")
+            if row and not row[0].startswith("#")]
+    if len(rows) < 2 or rows[0] != ["rule", "class", "instance", "pin", "stuck"]:
+        raise RunError(f"{path} must hold the columns rule, class, instance, pin, stuck and one fault or more")
+    faults = []
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != 5 or row[4] not in ("0", "1"):
+            raise RunError(f"{path}:{number}: unparsed line {row}")
+        faults.append({"id": "-", "unit": "-", "first": None, "rule": row[0], "class": row[1], "instance": row[2],
+                       "pin": row[3], "value": row[4]})
+    return faults
+
+
+def flush(args, work, fault_folder=None, netlist=None):
+    # The chain shift run of the own checks, with the fault forced where given
+    command = [sys.executable, str(SCRIPTS / "scan_shift.py"), "--netlist", str(args.netlist), "--models", *args.models,
+               "--simulator", args.simulator, f"--options={args.options}", "--work", str(work),
+               "--timeout", str(args.timeout or 600)]
+    if fault_folder:
+        command += ["--fault-folder", str(fault_folder)]
+    if netlist:
+        command += ["--sim-netlist", str(netlist)]
+    work.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+    run = subprocess.run(command, capture_output=True, text=True)
+    seconds = round(time.monotonic() - start, 1)
+    (work / "scan_shift.log").write_text(run.stdout + run.stderr)
+    mismatches = FLUSH_MISMATCH.findall(run.stdout)
+    failed = FLUSH_FAIL.search(run.stdout)
+    if run.returncode == 0 and "PASS  scan_shift:" in run.stdout:
+        errors = 0
+    elif run.returncode == 1 and failed and int(failed.group(1)) > 0 and mismatches:
+        errors = int(failed.group(1))
+    else:
+        last = (run.stdout + run.stderr).strip().splitlines()
+        raise RunError(f"chain shift run ended with code {run.returncode}: {last[-1] if last else 'no output'}")
+    if not (work / "simulation.log").is_file():
+        raise RunError(f"chain shift run left no {work}/simulation.log")
+    first = mismatches[0] if mismatches else None
+    return {"errors": errors, "seconds": seconds,
+            "first": {"chain": int(first[0]), "cycle": int(first[1]), "got": first[2], "expected": first[3]}
+            if first else None}
+
+
+def chain_inject(args, summary, fault, index):
+    folder = args.work / ("reference" if fault is None else f"faults/{index:02d}")
+    netlist = None
+    try:
+        if fault is None:
+            force_folder = None
+        else:
+            force_folder, netlist = write_force(folder, fault["instance"], fault["pin"], fault["value"],
+                                                args.netlist_text)
+        shift = flush(args, folder / "flush", force_folder, netlist)
+        replay = simulate(args, args.work / "vectors", summary, folder / "patterns", fault_folder=force_folder,
+                          netlist=netlist)
+        if not (folder / "patterns" / "simulation.log").is_file():
+            raise RunError(f"pattern run left no {folder}/patterns/simulation.log")
+    except RunError as error:
+        return fault, None, None, str(error)
+    finally:
+        if netlist and netlist.is_file():
+            netlist.unlink()
+    return fault, shift, replay, None
+
+
+def chain_verdict(shift, replay):
+    runs = [name for name, failed in (("flush", shift["errors"] > 0), ("patterns", replay["mismatches"] > 0))
+            if failed]
+    return " and ".join(runs) if runs else "none"
+
+
+def chain_campaign(args):
+    netlist = pathlib.Path(args.netlist)
+    args.netlist_text = netlist.read_text()
+    rules = ChainRules(netlist)
+    if args.chain_list:
+        chosen = read_chain_list(pathlib.Path(args.chain_list))
+        source = args.chain_list
+    else:
+        path = pathlib.Path(args.chain_campaign)
+        faults = read_faults(path)
+        found, counts = chain_rules_of(faults, rules, path.parent)
+        print("pattern_run: chain-test faults by rule, traced as the generator counts them: "
+              + ", ".join(f"{name} {count}" for name, count in counts.items()))
+        chosen = draw_chain(faults, found, args)
+        source = f"{args.chain_campaign}, seed {args.seed}"
+    for fault in chosen:
+        if fault["instance"].lstrip("\\") not in rules.cells:
+            raise RunError(f"fault instance {fault['instance']} is not in {netlist}")
+    summary = convert(args.stil, args.work / "vectors", args.patterns)
+
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(chain_inject, args, summary, fault, index)
+                   for index, fault in enumerate([None] + chosen, start=-1)]
+        results = [future.result() for future in futures]
+    wall = time.monotonic() - start
+
+    _, shift, replay, error = results[0]
+    if error:
+        raise RunError(f"run without a fault: {error}")
+    if shift["errors"] or replay["mismatches"]:
+        raise RunError(f"run without a fault fails ({shift['errors']} chain shift errors, {replay['mismatches']} "
+                       f"pattern mismatches), so no fault can be judged")
+    print(f"pattern_run: run without a fault passes the chain shift run and {summary['patterns']} patterns "
+          f"({replay['compares']} compares)")
+
+    rows = []
+    for index, (fault, shift, replay, error) in enumerate(results[1:]):
+        judged = fault["class"] == "DI"
+        if error:
+            flush_text, pattern_text, verdict, seconds = "-", "-", f"error: {error}", "-"
+        else:
+            first = shift["first"]
+            flush_text = (f"fail, {shift['errors']} bits, chain {first['chain']} cycle {first['cycle']} got "
+                          f"{first['got']}" if shift["errors"] else "pass")
+            if replay["mismatches"]:
+                first = replay["first"][0]
+                pattern_text = (f"fail, {replay['mismatches']} bits, {first['signal']} got {first['got']} in the "
+                                f"{describe(summary, first)}")
+            else:
+                pattern_text = "pass"
+            caught = chain_verdict(shift, replay)
+            if judged:
+                verdict = "miss" if caught == "none" else f"caught by {caught}"
+            else:
+                verdict = "recorded, passes both" if caught == "none" else f"recorded, fails in {caught}"
+            seconds = f"{shift['seconds'] + replay['seconds']:.0f}"
+        rows.append([f"{index:02d}", fault["rule"], fault["id"], f"{fault['instance']}/{fault['pin']}",
+                     f"SA{fault['value']}", fault["class"], flush_text, pattern_text, verdict, seconds])
+    header = ["run", "rule", "fault", "pin", "stuck", "class", "chain shift run (flush)",
+              f"pattern run ({summary['patterns']} patterns)", "verdict", "s"]
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    table = args.work / "chain_injection.txt"
+    table.write_text(f"# generated by scripts/pattern_run.py from {source} and {args.stil}\n" + "\n".join(lines) + "\n")
+    (args.work / "chain_injection.json").write_text(json.dumps(
+        [{"fault": fault, "flush": shift, "patterns": replay, "error": error}
+         for fault, shift, replay, error in results], indent=1) + "\n")
+    print("\n".join(lines))
+
+    judged = [row for row in rows if row[5] == "DI"]
+    errors = [row[0] for row in rows if row[8].startswith("error")]
+    missed = [row[0] for row in judged if row[8] == "miss"]
+    by_run = {name: sum(row[8] == f"caught by {name}" for row in judged)
+              for name in ("flush and patterns", "flush", "patterns")}
+    text = (f"{len(judged)} chain-test faults ({', '.join(f'{name} {by_run[name]}' for name in by_run)}, "
+            f"missed {len(missed)}) and {len(rows) - len(judged)} others forced, {wall:.0f} s on {args.jobs} jobs, "
+            f"table {table}")
+    if errors or missed:
+        problems = ([f"runs {' '.join(errors)} did not finish"] if errors else []) + \
+                   ([f"runs {' '.join(missed)} missed"] if missed else [])
+        raise RunError(f"{'; '.join(problems)}; {text}")
+    print(f"PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; {text}")
+
+
+# ----------------------------------------------------------------------------
 # Single runs
 # ----------------------------------------------------------------------------
 
@@ -507,11 +916,17 @@ def main():
     parser.add_argument("--fault", help="INSTANCE,PIN,VALUE: stuck-at fault forced in the netlist")
     parser.add_argument("--detected-by", help="first pattern detecting --fault, or - where none does")
     parser.add_argument("--campaign", help="faults.tsv of the generator: draw faults and inject each")
+    parser.add_argument("--chain-campaign", help="faults.tsv of the generator: draw chain-test and shift-only faults "
+                                                 "and run the chain shift and the patterns with each")
+    parser.add_argument("--chain-list", help="faults to force instead of a draw: columns rule, class, instance, "
+                                             "pin, stuck")
+    parser.add_argument("--per-rule", type=int, default=3, help="chain-test faults drawn for each rule")
+    parser.add_argument("--shift-only", type=int, default=3, help="SH faults drawn")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--detected", type=int, default=24, help="DT faults to draw")
     parser.add_argument("--units", type=int, default=6, help="least number of units the DT faults come from")
     parser.add_argument("--undetected", type=int, default=6, help="undetected faults to draw")
-    parser.add_argument("--undetected-classes", default="RE,AB,SR,BL,TI,UD",
+    parser.add_argument("--undetected-classes", default="RE,AB,SR,BL,UD",
                         type=lambda text: set(text.split(",")))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, help="simulator threads of a single run")
@@ -527,7 +942,9 @@ def main():
         print("FAIL  pattern_run: --patterns must be 1 or more")
         sys.exit(1)
     try:
-        if args.campaign:
+        if args.chain_campaign or args.chain_list:
+            chain_campaign(args)
+        elif args.campaign:
             campaign(args)
         else:
             single(args)

@@ -159,6 +159,10 @@ module scan_shift_tb;
     .hc_clk(hc_clk), .hc_rst_n(1'b1), .hc_valid(1'b0), .hc_data(4'h0),
     .ho_clk(ho_clk), .ho_valid(ho_valid), .ho_start(ho_start), .ho_data(ho_data));
 
+`ifdef FAULT_INJECTION
+  `include "fault_force.svh"
+`endif
+
   initial begin
     $readmemh("{work}/stimulus.hex", stimulus);
     $readmemh("{work}/expected.hex", expected);
@@ -196,6 +200,9 @@ endmodule
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a flat netlist.")
     parser.add_argument("--netlist", default="build/pnr/results/6_final.v")
+    parser.add_argument("--sim-netlist", help="netlist to simulate where it differs from the traced one "
+                                              "(a copy with a fault branch)")
+    parser.add_argument("--fault-folder", help="folder of fault_force.svh, whose force the bench includes")
     parser.add_argument("--chains-report", help="scan report of the layout, whose lengths must agree with the netlist")
     parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
     parser.add_argument("--simulator", required=True, help="simulator command")
@@ -208,6 +215,8 @@ def main():
     netlist = pathlib.Path(args.netlist)
     if not netlist.is_file():
         fail(f"no netlist {netlist}")
+    if args.sim_netlist and not pathlib.Path(args.sim_netlist).is_file():
+        fail(f"no netlist {args.sim_netlist}")
     cells, loads = read_netlist(netlist)
     lengths, parities = trace_chains(cells, loads)
     print("chain lengths " + " ".join(map(str, lengths)))
@@ -226,7 +235,10 @@ def main():
     bench = work / "scan_shift_tb.sv"
     bench.write_text(TESTBENCH.format(cycles=cycles, work=work, period=PERIOD_NS))
 
-    command = shlex.split(args.simulator) + shlex.split(args.options) + ["--top", "scan_shift_tb", str(bench), str(netlist)]
+    command = shlex.split(args.simulator) + shlex.split(args.options) + ["--top", "scan_shift_tb"]
+    if args.fault_folder:
+        command += ["-DFAULT_INJECTION", f"+incdir+{pathlib.Path(args.fault_folder).resolve()}"]
+    command += [str(bench), str(args.sim_netlist or netlist)]
     for model in args.models:
         command += ["-v", model]
     try:
