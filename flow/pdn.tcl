@@ -29,6 +29,8 @@ add_pdn_ring -grid core -layers $grid_layers -widths $ring_width -spacings $ring
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_offset + $half_pitch_shift}] -nets {VDD VSS} -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -393,6 +395,19 @@ foreach inst [$block getInsts] {
     lassign $span a b
     if {$b - $a < 10 * $dbu} {
       continue
+    }
+
+    # An end that stops short of a VSS strap by less than the layer's
+    # spacing would leave a notch, so it is drawn onto that strap.
+    foreach strap $own {
+      set strap_low  [expr {[lindex $strap 0] + $own_space}]
+      set strap_high [expr {[lindex $strap 1] - $own_space}]
+      if {$strap_high < $a && $strap_high + $own_space > $a} {
+        set a $strap_low
+      }
+      if {$strap_low > $b && $strap_low - $own_space < $b} {
+        set b $strap_high
+      }
     }
     lappend pieces {*}[link_pieces $a $b $own]
   }

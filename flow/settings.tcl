@@ -129,6 +129,19 @@ set signal_layers     Metal1-TopMetal1
 set top_signal_layer  TopMetal1
 set grid_layers       {TopMetal1 TopMetal2}
 
+# Share of each layer's tracks kept from the global router, in the balance
+# of the clock tree, the routing stage and the ECO. Metal1 holds the cells'
+# pins and rails and serves short hops only; Metal2 and Metal3 keep room for
+# pin access, which speeds the detailed router up.
+set layer_adjustments {
+  Metal1    0.80
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -179,6 +192,13 @@ set strap_width       4.0
 set tm2_strap_width   16.0
 set strap_pitch       75.6
 set strap_offset      20.0
+
+# Half-pitch TopMetal1 straps over the standard cells. Each stands 8 um east
+# of a mesh strap of the other net, so that the pair blocks one TopMetal1
+# channel instead of two. The grid tool drops a strap that comes closer than
+# twice the layer's spacing (3.28 um) to one of another net, which rules out
+# a tighter pair.
+set half_pitch_shift  8.0
 
 set sram_strap_width  3.0
 set sram_strap_pitch  30.0
