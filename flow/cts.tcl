@@ -630,8 +630,21 @@ puts [format "clock transition: %d buffers on hand-built clock nets" $sharpened]
 # Every group of a clock is brought to the latest one by delay cells in
 # front of its head pin, the SRAM groups to sram_lead ahead of it. The first
 # round closes most of each gap with coarse cells, later rounds add fine ones.
+# Latencies are read on global-route parasitics: with the half-pitch straps,
+# routes in the SRAM comb detour, and groups balanced on placement estimates
+# came out up to 0.16 ns late and 0.12 ns early once extracted.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc balance_parasitics {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+
 set added [dict create]
 set delay_cells {}
+balance_parasitics
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set latency [dict create]
   set target  [dict create]
@@ -680,7 +693,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  balance_parasitics
 }
 
 # ----------------------------------------------------------------------------

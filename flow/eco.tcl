@@ -59,15 +59,6 @@ define_process_corner -ext_model_index 0 nominal
 # Settings
 # ----------------------------------------------------------------------------
 
-# As in the routing stage
-set layer_adjustments {
-  Metal1    0.80
-  Metal2    0.65
-  Metal3    0.50
-  Metal4    0.15
-  Metal5    0.15
-  TopMetal1 0.15
-}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations  64
 

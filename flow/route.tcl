@@ -60,18 +60,6 @@ set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex 
 # Settings
 # ----------------------------------------------------------------------------
 
-# Share of each layer's tracks kept from the global router. Metal1 holds
-# the cells' pins and rails and serves short hops only; Metal2 and Metal3
-# keep room for pin access, which speeds the detailed router up.
-set layer_adjustments {
-  Metal1    0.80
-  Metal2    0.65
-  Metal3    0.50
-  Metal4    0.15
-  Metal5    0.15
-  TopMetal1 0.15
-}
-
 set cleanup_rounds    5
 set nudge_rows        3
 set setup_margin      0.10
