@@ -108,7 +108,8 @@ signoff-function:
 signoff:
 	$(MAKE) --no-print-directory gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks own-checks-release || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-release || status=1; exit $$status
 
 # Capture-mode paths into the host output registers, which the test clock mux
 # and its delay chain clock late, read from a sign-off run's layout and

@@ -18,7 +18,7 @@ MOVE_ROWS = 2
 BEGIN = ".. begin of the generated spare list"
 END = ".. end of the generated spare list"
 SWAPPED = {"E", "W", "FE", "FW"}
-SPARE = re.compile(r"spare_((?:tap|comb)\d+)_([a-z0-9]+)_(\d+)$")
+SPARE = re.compile(r"spare_((?:core|comb)\d+)_([a-z0-9]+)_(\d+)$")
 
 
 def fail(text):
@@ -146,8 +146,8 @@ def read_def(path, lef, with_nets=True):
 # ----------------------------------------------------------------------------
 
 def group_key(name):
-    kind, number = re.fullmatch(r"(tap|comb)(\d+)", name).groups()
-    return (kind != "tap", int(number))
+    kind, number = re.fullmatch(r"(core|comb)(\d+)", name).groups()
+    return (kind != "core", int(number))
 
 
 def expected_cells(settings, lef):
@@ -190,9 +190,9 @@ def check_groups(settings, lef, placed, nets):
                 problems.append(f"spare_{group}_{cell}: not placed")
 
     taps = sorted(name for name in placed if re.fullmatch(r"clk_tap_\d+", name))
-    tap_groups = [group for group in groups if group.startswith("tap")]
-    if len(tap_groups) != len(taps):
-        problems.append(f"{len(tap_groups)} tap groups for {len(taps)} taps of the core tree")
+    core_groups = sorted(int(group[4:]) for group in groups if group.startswith("core"))
+    if not core_groups or core_groups != list(range(len(core_groups))):
+        problems.append(f"register groups numbered {core_groups}, not core00 on without a gap")
     comb_groups = [group for group in groups if group.startswith("comb")]
     if not comb_groups or len(comb_groups) % settings["channel_groups"]:
         problems.append(f"{len(comb_groups)} comb groups, not {settings['channel_groups']} for each channel")
@@ -284,7 +284,7 @@ def section(settings, groups, taps, placed, source):
         xs = [member["centre"][0] for member in members]
         ys = [member["centre"][1] for member in members]
         centre = (sum(xs) / len(xs), sum(ys) / len(ys))
-        if group.startswith("tap") and tap_centres:
+        if group.startswith("core") and tap_centres:
             nearest = min(tap_centres, key=lambda name: math.dist(tap_centres[name], centre))
             beside = f"{nearest}, {math.dist(tap_centres[nearest], centre):.0f} um"
         else:
@@ -293,7 +293,7 @@ def section(settings, groups, taps, placed, source):
         rows.append([group, len(members), f"{centre[0]:.1f}", f"{centre[1]:.1f}",
                      f"{min(xs):.0f} to {max(xs):.0f}", f"{min(ys):.0f} to {max(ys):.0f}", beside])
     lines += paragraph(f"The {len(groups)} groups are listed below with the centre and spread of their cells and "
-                       "the tap buffer of the core tree nearest to each tap group.")
+                       "the tap buffer of the core tree nearest to each register group.")
     lines += table(["Group", "Cells", "X (um)", "Y (um)", "X span", "Y span", "Beside"], rows) + [""]
     rows = []
     for group in sorted(groups, key=group_key):
