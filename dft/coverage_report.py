@@ -57,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the stuck-at coverage report of a pattern generator run.")
     parser.add_argument("--dir", required=True, help="generator output folder")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--min-test-coverage", type=float, help="fail below this collapsed test coverage, in %%")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.dir)
@@ -198,6 +199,8 @@ def main():
     temp = folder / "coverage.rst.tmp"
     temp.write_text("\n".join(out))
     temp.replace(target)
+    if args.min_test_coverage is not None and faults["test_coverage"] < args.min_test_coverage:
+        fail(f"{target}, test coverage {faults['test_coverage']:.2f} % is below {args.min_test_coverage:.2f} %")
     print(f"PASS  coverage_report: {target}, test coverage {faults['test_coverage']:.2f} %, "
           f"fault coverage {faults['fault_coverage']:.2f} %, {patterns['total']} patterns")
 

@@ -12,6 +12,7 @@ ATPG_SRAM_LIB  ?= $(ATPG_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_t
 ATPG_CPUS      ?= 0-3
 ATPG_THREADS   ?= 4
 ATPG_SEED      ?= 1
+ATPG_MIN_TC    ?= 95
 ATPG_FLAGS     ?=
 ATPG_PYTHON    ?= python3
 ATPG_CXX       ?= g++
@@ -23,7 +24,7 @@ ATPG_BIN       := $(ATPG_DIR)/atpg
 ATPG_LIBS       = --liberty $(ATPG_LIBERTY) --io-liberty $(ATPG_IO_LIB) --sram-liberty $(ATPG_SRAM_LIB)
 ATPG_CASES     := tests/cases/dft
 
-.PHONY: patterns atpg-case atpg-bad-case atpg-checks
+.PHONY: patterns atpg-case atpg-bad-case atpg-coverage-case atpg-checks
 
 # ----------------------------------------------------------------------------
 # Generator
@@ -43,7 +44,7 @@ patterns: $(ATPG_BIN)
 	taskset -c $(ATPG_CPUS) $(ATPG_BIN) --netlist $(ATPG_NETLIST) --def $(ATPG_DEF) $(ATPG_LIBS) \
 	  --out $(ATPG_DIR) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(ATPG_FLAGS) > $(ATPG_DIR)/atpg.log 2>&1; \
 	  status=$$?; cat $(ATPG_DIR)/atpg.log; exit $$status
-	$(ATPG_PYTHON) dft/coverage_report.py --dir $(ATPG_DIR) --netlist $(ATPG_NETLIST)
+	$(ATPG_PYTHON) dft/coverage_report.py --dir $(ATPG_DIR) --netlist $(ATPG_NETLIST) --min-test-coverage $(ATPG_MIN_TC)
 
 # ----------------------------------------------------------------------------
 # Own cases: classes of a small netlist, and a netlist that must be refused
@@ -57,7 +58,16 @@ atpg-bad-case: $(ATPG_BIN)
 	$(ATPG_PYTHON) dft/check_case.py --atpg $(ATPG_BIN) --netlist $(ATPG_CASES)/small_chip_unknown_cell.v \
 	  --refused "unknown cell" --work $(ATPG_DIR)_bad_case $(ATPG_LIBS)
 
-atpg-checks: atpg-case atpg-bad-case
+# The report of the small case against an unreachable minimum must fail
+atpg-coverage-case: atpg-case
+	@if $(ATPG_PYTHON) dft/coverage_report.py --dir $(ATPG_DIR)_case --netlist $(ATPG_CASES)/small_chip.v \
+	    --min-test-coverage 100.01 > $(ATPG_DIR)_case/min_case.log 2>&1; then \
+	  echo "FAIL  atpg-coverage-case: a test coverage over 100 % passed"; exit 1; fi
+	@grep -q 'is below 100.01 %' $(ATPG_DIR)_case/min_case.log || \
+	  { cat $(ATPG_DIR)_case/min_case.log; echo "FAIL  atpg-coverage-case: the report failed for another reason"; exit 1; }
+	@echo "PASS  atpg-coverage-case: the coverage report fails below its minimum"
+
+atpg-checks: atpg-case atpg-bad-case atpg-coverage-case
 
 # ----------------------------------------------------------------------------
 # Fault injection

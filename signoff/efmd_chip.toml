@@ -164,9 +164,9 @@ reason = "in test mode the reset bypass takes rst_n to every clear without a syn
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_core.u_clk.*", "u_core.u_fe.*", "u_core.u_cmd.*"]
+from   = ["u_core.u_clk.*", "u_core.u_cmd.*"]
 to     = ["ho_data"]
-reason = "in test mode two ho_data bits show the last flops of the clk_fe and clk_hc chains, which the layout stitches by location, so the entry names their units; each changes only at a shift edge of its own clock, the tester strobes it 36 ns after that edge, and the capture cycle pulses one clock only"
+reason = "in test mode two ho_data bits show the last flops of the clk_fe and clk_hc chains, which the layout stitches by location (u_clk.u_rst_fe.released and u_cmd.u_receiver.nibbles[0] in release 1.5), so the entry names their units; each changes only at a shift edge of its own clock, the tester strobes it 36 ns after that edge, and the capture cycle pulses one clock only"
 
 [[crossing]]
 scheme = "reset"
@@ -204,3 +204,16 @@ scheme = "other"
 from   = ["fe_bits", "fe_wob"]
 to     = ["u_core.u_fe.captured"]
 reason = "synchronous to fe_clk with 0.8 to 8.6 ns of input delay; only their scan-data paths carry the 40 ns bound that makes them look asynchronous"
+
+# ----------------------------------------------------------------------------
+# Registers that the rtl check leaves unpaired
+# ----------------------------------------------------------------------------
+
+# With the wobble loop's step gates the check reads the RTL a second way and
+# pairs no register of the FIR's two-dimensional arrays, although synthesis
+# keeps their names (line[7][0] in the netlist against line[23] in the
+# reading). eqcheck proves the final netlist equal to the RTL with them
+# (make equiv-final); here the registers they feed rest on the random runs.
+[[retimed]]
+registers = ["u_core.u_wob.u_fir.line", "u_core.u_wob.u_fir.pair", "u_core.u_wob.u_fir.product", "u_core.u_wob.u_fir.group_sum"]
+reason    = "the check pairs none of the FIR's two-dimensional registers since release 1.5 although their names are kept; the final netlist's proof pairs them"
