@@ -133,6 +133,27 @@ capture-paths:
 	  test "$$(grep -c '^CAPTURE .* worst' $(CAPTURE_DIR)/$$1.log)" = 4 || { echo "capture-paths: no report at $$1"; exit 1; }; \
 	done
 
+# Setup and hold of the clock gates' enables in func and capture at slow and
+# fast, read from a sign-off run's layout and parasitics; the gates' clock
+# pins lead their registers by the tree behind them
+GATE_DIR        ?= build/gate_enables
+GATE_CORNERS    := $(filter slow% fast%,$(CAPTURE_CORNERS))
+
+gate-enables:
+	@mkdir -p $(GATE_DIR)
+	@for entry in $(GATE_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  for mode in func capture; do \
+	    GATE_CORNER=$$1 GATE_MODE=$$mode GATE_SIGNOFF=$(CAPTURE_SIGNOFF) GATE_OUT=$(GATE_DIR)/$$1_$$mode.rpt \
+	    GATE_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$1.lib $(KIT_DIR)/sg13g2_io/lib/$$2.lib \
+	      $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_$$3.lib views/bondpad_70x70.lib" \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/gate_enable_paths.tcl > $(GATE_DIR)/$$1_$$mode.log 2>&1 \
+	      || { tail -20 $(GATE_DIR)/$$1_$$mode.log; exit 1; }; \
+	    grep '^GATE' $(GATE_DIR)/$$1_$$mode.log; \
+	    test "$$(grep -c '^GATE .* worst' $(GATE_DIR)/$$1_$$mode.log)" = 2 || { echo "gate-enables: no report at $$1 $$mode"; exit 1; }; \
+	  done; \
+	done
+
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/5_place.def
@@ -159,7 +180,7 @@ ci:
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory ci-patterns
 
-.PHONY: equiv-placed signoff-function signoff-early signoff views ci ci-patterns capture-paths
+.PHONY: equiv-placed signoff-function signoff-early signoff views ci ci-patterns capture-paths gate-enables
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode
