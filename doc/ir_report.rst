@@ -591,3 +591,47 @@ By the rule of section 5 taken afresh on run 22's own sign-off map, tiles over 8
 on VDD, 1.18 mV on VSS) form a new, lower set: ``scripts/ir_hotspots.py`` on run 22 finds 42 on VDD and 29 on
 VSS, 29 of them at clock cells bunched by the tree and 4 broad areas, 0 to 0.53 mV over their surroundings
 (median 0.16 mV). At a worst of 1.59 mV, a fifteenth of the limit, no further round was made.
+
+13 Release 1.5
+==============
+
+Release 1.5 is a new layout with the clock gates of the power plan (``specification.rst`` section 15), so the
+virus power falls to 18.74 mW with the pads and 14.67 mW in the core, and the hot spots are found again on its
+own maps. Run 26 has the release 1.5 netlist on release 1.4's grid, and run 27, the release layout, adds the
+half-pitch TopMetal1 straps that the grid script now draws over the standard cells (``specification.rst``
+section 12, ``flow/pdn.tcl``) and the clock balance on global-route parasitics. The drop is
+given below at 1.25 times each run's own power, from the sign-off command's ir check.
+
+======================  ==========  ==========  =====================================================
+Figure                  Run 26      Run 27      Note
+======================  ==========  ==========  =====================================================
+Core power              14.52 mW    14.67 mW    Run 27's clock network draws 0.09 mW more
+Worst VDD               2.15 mV     1.41 mV     Run 26 at a buffer in the comb channel beside SRAM 4
+Worst VSS               1.93 mV     1.01 mV     Run 27 in the sync search, under the tap 1 branch
+Hot spots (80 % rule)   3 VDD,      1 VDD,
+                        1 VSS       12 VSS
+With SRAM accesses      not run     1.52 mV,    ``own-ir-sram``, 0.70 mW of accesses added
+                                    1.22 mV
+======================  ==========  ==========  =====================================================
+
+The four hot spots of run 26 lie in the SRAM comb's pin channel beside SRAM 4 (x 2310 to 2330 um, y 1300 to
+1490 um), where the tap 4 trunk node, its branch buffer and a sharpening buffer stand together (61 uW within
+20 um of the worst pin) in a channel that the mesh reaches only from its ends. Each is cleared on run 27's map
+(``scripts/ir_spot_table.py``), as listed below.
+
+=====  =========  ======  ======  =======
+Spot   Threshold  Run 26  Run 27  State
+=====  =========  ======  ======  =======
+VDD-1  1.72       1.80    0.95    cleared
+VDD-2  1.72       1.93    0.90    cleared
+VDD-3  1.72       2.15    0.73    cleared
+VSS-1  1.55       1.93    0.70    cleared
+=====  =========  ======  ======  =======
+
+The rule marks tiles on every map, so run 27 has hot spots of its own. VDD-1 (1.41 mV) lies in the same comb
+channel at a repair buffer of the frame buffer, 1,295 um from the nearest VDD pad. VSS-1 (1.01 mV, 133 tiles)
+covers the sync search around the tap 1 trunk node and branch buffer (98 uW within 20 um), and the other
+eleven VSS spots are groups of clock buffers and dense sync search logic within 0.2 mV of it. Both rails stay
+below a twentieth of the 24 mV limit and a quarter of the round rule's 6 mV, so the rounds end here; a further
+round would spread the tap 1 trunk cells. The maps are ``runs/ir/run26_*.png`` and ``runs/ir/run27_*.png`` on
+one colour scale of 2.5 mV.

@@ -977,7 +977,13 @@ which also carries signals, and 16 um wide on TopMetal2, which carries the suppl
 south and north edges joins the outer ring on TopMetal2 and each VSS pad the inner ring on TopMetal1, with
 straps of 16 um to 22 um, 6 um apart, since the kit asks for slits in TopMetal1 and TopMetal2 wider than 30
 um. No via lies under a bond pad: the bond pad and its pad cell join their own metal layers, and the grid
-takes the supply from the pad cell's rails.
+takes the supply from the pad cell's rails. Over the standard cells a second set of 4 um TopMetal1 straps
+stands 8 um east of each mesh strap of the other net, so each net has a strap, with its via stacks down to
+the rails and up to TopMetal2, every 29.8 um and 45.8 um in turn. The grid tool cuts these straps at the SRAM
+halos, the reserved corner and its band as it cuts the mesh. They carry the current of release 1.2's hot
+spots, which a metal-only change (release 1.3) had cleared with straps at the same places, and a shift of
+8 um is the least at which the grid tool keeps every strap clear of the other net's by twice the layer's
+spacing.
 Standard-cell rails are on Metal1 and reach TopMetal1 through via stacks. Signals route on Metal1 to
 TopMetal1.
 
@@ -1023,8 +1029,10 @@ beside the pad and joins the tap centres by a tree that weighs wire length again
 so it runs along the L without long detours. Each trunk node drives the next nodes and a branch buffer that
 feeds its tap and the nearest gates and SRAMs, and hops longer than 350 um get repeaters that turn their
 corner inside the L. The leaves have a fanout of 8. Every group is then brought to the latest one by delay
-cells in front of its head pin, within 0.04 ns. Clock buffers keep three free sites on either side, so
-that their switching current spreads over more rail.
+cells in front of its head pin, within 0.04 ns. The latencies of this balance are read on global-route
+parasitics, since routes in the SRAM comb detour around the grid's via stacks and placement estimates left
+groups up to 0.16 ns off once extracted. Clock buffers keep three free sites on either side, so that their
+switching current spreads over more rail.
 
 The clock pins ``A_CLK`` and ``A_BIST_CLK`` of each SRAM hang on a buffer of their own at its pin edge, fed
 from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of hold on
@@ -1144,7 +1152,7 @@ Kind               mW        Content
 Sequential         9.82      4,092 registers
 Clock network      6.89      Trunk, tree buffers, balance delay cells and 48 clock gates
 Combinational      2.68      Logic and repair buffers
-SRAM and leakage   0.04      The SRAM figure leaves the accesses out (doc/ir_report.rst, section 8)
+SRAM               0.02      Leaves the accesses out (doc/ir_report.rst, section 8)
 =================  ========  ==================================================================
 
 Of the registers, 1,722 bits on the free-running clk_core draw 7.68 mW, and 2,370 bits behind the 48 clock
@@ -1235,3 +1243,40 @@ its enable needed, together with that multiplexer's faults, so the stuck-at test
 computed again on each netlist and must stay at 95 % or more. Each change is judged by the power of the
 routed layout with the activity of the virus run, and the gain of each is recorded in the run record. The
 new layout gets its own IR rounds (section 12) at 1.25 times its virus power.
+
+15.4 Results
+------------
+
+The routed layout of release 1.5 (run 27) draws 14.67 mW in the core in the virus window, 4.74 mW or 24 %
+below release 1.4. The power by kind is given below, from sign-off's power of each layout.
+
+=================  ============  ============  ======
+Kind               Release 1.4   Release 1.5   Change
+=================  ============  ============  ======
+Sequential         9.82 mW       6.56 mW       -3.26
+Clock network      6.89 mW       5.33 mW       -1.55
+Combinational      2.68 mW       2.76 mW       +0.08
+SRAM               0.02 mW       0.02 mW
+Core               19.41 mW      14.67 mW      -4.74
+=================  ============  ============  ======
+
+The register power of each change is given below (``scripts/power_changes.py`` between the two runs). The
+clock network saves in addition: the tree and leaf buffers behind the new gates switch only while a gate is
+open, and the free clock keeps 690 registers in 10 taps instead of 1,722 in 11.
+
+==  =====  =========  ==========  =========
+No  Bits   Before mW  After mW    Gain mW
+==  =====  =========  ==========  =========
+P1  416    1.600      0.002       1.598
+P2  157    0.674      0.206       0.468
+P3  104    0.469      0.001       0.468
+P4  40     0.177      0.001       0.176
+P5  59     0.255      0.071       0.184
+P6  199    0.980      0.673       0.307
+P7  57     0.207      0.112       0.095
+==  =====  =========  ==========  =========
+
+The register power of the seven changes falls by 3.30 mW, as planned (3.33 mW). The clock network's tree
+and leaf buffers give 1.47 mW of the 1.55 mW that it saves. P8 was not made, since P1 to P7 met the goal
+with 1.83 mW to spare.
+
