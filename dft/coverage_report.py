@@ -15,7 +15,9 @@ MEANING = {
     "DI": "Detected by the chain test: the fault stops or corrupts every shift (rules in section 3.2).",
     "TI": "Tied: the site is held at the stuck value by tie cells, or its only paths are blocked by tied inputs.",
     "BL": "Blocked by the test constants test_mode = 1, scan_en = 0, rst_n = 1 and clocks low at the strobe.",
-    "SR": "SRAM shadow: the fault reaches only SRAM inputs, or every test needs a known SRAM output.",
+    "SR": "SRAM shadow: every test needs an SRAM output that no pattern knows, or the fault reaches only SRAM "
+          "inputs that the write at the last shift edge does not pass to the output (bit masks, address, delay, "
+          "data and enables the patterns did not set), or it also acts on the shift.",
     "SH": "Acts only in shift or on asynchronous pins (clock gate SCE, test-mode selects of the clock and "
           "reset muxes, reset and clock pins off the chain rules); not proven detected by the chain test.",
     "SP": "Pin of a spare cell (instances spare_*).",
@@ -89,8 +91,12 @@ def main():
         "in 272 shifts at 25 MHz. Each pattern loads every chain, applies one capture cycle with exactly one of the "
         "three test clocks, strobes the outputs before the clock edge and unloads the chains while the next pattern "
         "is loaded. The capture model holds test_mode = 1, scan_en = 0, rst_n = 1 and hc_rst_n = 1; fe_bits, fe_wob, "
-        "fe_lpp, hc_valid and hc_data are set by each pattern. SRAM outputs are unknown (X) in the model, so every "
-        "value they reach is X in the expected data.\n")
+        "fe_lpp, hc_valid and hc_data are set by each pattern. An SRAM output is known in the capture cycle only "
+        "where the last shift edge wrote with the read enable and the bit mask high, and it then equals the data "
+        "input at that edge. That input is evaluated with scan_en = 1 on the state one shift before the end of the "
+        "load, in which the last cell of a 272-cell chain is X. Every other SRAM output is X, and so is every value "
+        "it reaches in the expected data. A fault that can act on the shift leaves the SRAM outputs X in its "
+        "faulty machine.\n")
     out.append("The chains are listed below.\n")
     rows = [[c["chain"], c["length"], c["clock"]] for c in chains]
     out.append(table(["Chain", "Cells", "Capture clock"], rows))

@@ -24,7 +24,7 @@ ATPG_BIN       := $(ATPG_DIR)/atpg
 ATPG_LIBS       = --liberty $(ATPG_LIBERTY) --io-liberty $(ATPG_IO_LIB) --sram-liberty $(ATPG_SRAM_LIB)
 ATPG_CASES     := tests/cases/dft
 
-.PHONY: patterns atpg-case atpg-bad-case atpg-coverage-case atpg-checks
+.PHONY: patterns atpg-case atpg-sram-case atpg-bad-case atpg-coverage-case atpg-checks
 
 # ----------------------------------------------------------------------------
 # Generator
@@ -47,12 +47,16 @@ patterns: $(ATPG_BIN)
 	$(ATPG_PYTHON) dft/coverage_report.py --dir $(ATPG_DIR) --netlist $(ATPG_NETLIST) --min-test-coverage $(ATPG_MIN_TC)
 
 # ----------------------------------------------------------------------------
-# Own cases: classes of a small netlist, and a netlist that must be refused
+# Own cases: classes of two small netlists, and a netlist that must be refused
 # ----------------------------------------------------------------------------
 
 atpg-case: $(ATPG_BIN)
 	$(ATPG_PYTHON) dft/check_case.py --atpg $(ATPG_BIN) --netlist $(ATPG_CASES)/small_chip.v \
 	  --expected $(ATPG_CASES)/small_chip.expected.tsv --work $(ATPG_DIR)_case $(ATPG_LIBS)
+
+atpg-sram-case: $(ATPG_BIN)
+	$(ATPG_PYTHON) dft/check_case.py --atpg $(ATPG_BIN) --netlist $(ATPG_CASES)/small_chip_sram.v \
+	  --expected $(ATPG_CASES)/small_chip_sram.expected.tsv --work $(ATPG_DIR)_sram_case $(ATPG_LIBS)
 
 atpg-bad-case: $(ATPG_BIN)
 	$(ATPG_PYTHON) dft/check_case.py --atpg $(ATPG_BIN) --netlist $(ATPG_CASES)/small_chip_unknown_cell.v \
@@ -67,7 +71,7 @@ atpg-coverage-case: atpg-case
 	  { cat $(ATPG_DIR)_case/min_case.log; echo "FAIL  atpg-coverage-case: the report failed for another reason"; exit 1; }
 	@echo "PASS  atpg-coverage-case: the coverage report fails below its minimum"
 
-atpg-checks: atpg-case atpg-bad-case atpg-coverage-case
+atpg-checks: atpg-case atpg-sram-case atpg-bad-case atpg-coverage-case
 
 # ----------------------------------------------------------------------------
 # Fault injection

@@ -178,6 +178,18 @@ struct State {
   int chain = -1, position = -1;
 };
 
+// SRAM pins of the write-through at the last shift edge; index 0 is the
+// functional port, 1 the BIST port, and bus nets are listed bit 0 first
+struct Sram {
+  int inst;
+  int bistEnable = -1;
+  int enable[2] = {-1, -1}, write[2] = {-1, -1}, read[2] = {-1, -1};
+  std::vector<int> data[2], mask[2], out;
+  std::vector<int> clockEnables;
+};
+
+enum Cone : uint8_t { CONE_SRAM = 1, CONE_SHIFT = 2, CONE_WRITE = 4, CONE_MASK = 8 };
+
 struct Model {
   Netlist *nl;
   std::vector<Function> functions;
@@ -201,6 +213,9 @@ struct Model {
   std::vector<int> enableGate;        // per instance of a clock gate
   std::vector<std::vector<int>> instGates;
   std::vector<int> xSources;
+  std::vector<Sram> srams;
+  int scanEnable = -1;
+  std::vector<uint8_t> cone;          // Cone bits per net
   int constOne = -1;
   int addNet(const std::string &name, Source src, int index);
   int addFunction(const std::string &text, const std::vector<std::string> &inputs);

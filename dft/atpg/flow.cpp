@@ -5,6 +5,7 @@
 #include "flow.h"
 #include "podem.h"
 #include "sim.h"
+#include "structure.h"
 
 #include <algorithm>
 #include <filesystem>
@@ -163,8 +164,13 @@ std::vector<int> classifyUndetected(const Model &m, FaultList &fl, const std::ve
       fl.setClass(rep, f.shiftOnly ? FC_SH : FC_BL, f.shiftOnly ? "acts in shift only" : "held at the stuck value by the test constants");
     else if (!a.observed && f.shiftOnly)
       fl.setClass(rep, FC_SH, "acts in shift only");
-    else if (!a.observed && a.sram)
-      fl.setClass(rep, FC_SR, "reaches SRAM inputs only");
+    else if (!a.observed && a.sram) {
+      uint8_t cone = siteCone(m, f.site);
+      fl.setClass(rep, FC_SR, (cone & CONE_SHIFT)   ? "reaches SRAM inputs and acts on the shift"
+                              : (cone & CONE_WRITE) ? "reaches SRAM data or enables, not seen"
+                              : (cone & CONE_MASK)  ? "reaches SRAM bit masks only"
+                                                    : "reaches SRAM address or delay inputs only");
+    }
     else if (!a.observed && reachesOutput)
       fl.setClass(rep, FC_BL, "blocked by the test constants");
     else if (!a.observed)
@@ -418,7 +424,10 @@ void Flow::finalSimulation(Model &m, FaultList &fl) {
   for (int rep : fl.classes) {
     Fault &f = fl.faults[rep];
     if (found[rep] >= 0) {
-      if (f.cls == FC_RE || f.cls == FC_BL || f.cls == FC_TI) ++surprise;
+      // A fault held off or redundant in capture may still act on the SRAM write at the
+      // last shift edge, which the structural classes do not see
+      bool shiftWrite = (f.cls == FC_BL || f.cls == FC_RE) && (siteCone(m, f.site) & CONE_SRAM);
+      if ((f.cls == FC_RE || f.cls == FC_BL || f.cls == FC_TI) && !shiftWrite) ++surprise;
       if (f.cls != FC_DT) counters["detected_after_" + std::string(className[f.cls])]++;
       f.cls = FC_DT;
       f.rule.clear();

@@ -191,6 +191,7 @@ int main(int argc, char **argv) {
   auto constAll = constantNets(m, true);
   traceClocks(m, constAll, clockPins);
   traceChains(m, scanPins);
+  traceSrams(m);
   constAll = constantNets(m, true);
   auto constTie = constantNets(m, false);
   int perDomain[DOMAINS] = {0, 0, 0};

@@ -9,6 +9,8 @@
 struct Simulator {
   const Model &m;
   std::vector<Word> good;
+  std::vector<Word> shift;            // values before the last shift edge
+  bool sramKnown = false;             // some SRAM output bit is known
   int count = 0;
   uint64_t valid = 0;
   uint64_t domainMask[DOMAINS] = {0, 0, 0};
@@ -16,6 +18,12 @@ struct Simulator {
   void load(const std::vector<const Pattern *> &block);
   void run();
   uint64_t observeMask(int observe) const;
+
+ private:
+  std::vector<int> shiftFrom;         // per state: state it holds one edge early, -1 pad fill, -2 unknown
+  std::vector<uint8_t> shiftFlip;
+  std::vector<int> inputChain;        // per free input: chain it feeds, or -1
+  void loadShift(const std::vector<const Pattern *> &block);
 };
 
 struct Propagator;

@@ -325,3 +325,145 @@ void traceBack(const Model &m, const std::vector<uint8_t> &constant, const std::
     }
   }
 }
+
+// ----------------------------------------------------------------------------
+// SRAM write-through at the last shift edge
+// ----------------------------------------------------------------------------
+
+void traceSrams(Model &m) {
+  Netlist &nl = *m.nl;
+  for (auto &port : nl.ports)
+    if (port.input && port.name == "scan_en") m.scanEnable = port.net;
+  if (m.scanEnable < 0) fail("no scan_en port in the netlist");
+
+  // Constants of the shift cycle
+  std::vector<uint8_t> shift(m.nets, 2);
+  for (int n = 0; n < m.nets; ++n)
+    if (m.source[n] == SRC_CONST) shift[n] = n == m.scanEnable ? 1 : m.constValue[n];
+  for (int g : m.order) {
+    auto &gate = m.gates[g];
+    Word in[8];
+    for (size_t k = 0; k < gate.in.size(); ++k) {
+      uint8_t v = shift[gate.in[k]];
+      in[k] = v == 2 ? Word{0, 0} : v ? Word{1, 0} : Word{0, 1};
+    }
+    Word out = m.functions[gate.function].eval(in);
+    shift[gate.out] = (out.hi & 1) ? 1 : (out.lo & 1) ? 0 : 2;
+  }
+
+  std::vector<int> sramStarts, shiftStarts, writeStarts, maskStarts;
+  auto netOf = [&](const Instance &inst, const std::string &pin) {
+    int k = pinOf(inst, pin);
+    return inst.pins[k].net;
+  };
+  for (size_t i = 0; i < nl.instances.size(); ++i) {
+    const Instance &inst = nl.instances[i];
+    if (inst.kind == CELL_SCANFF) {
+      for (auto pin : {"SCD", "SCE", "RESET_B", "CLK"}) shiftStarts.push_back(netOf(inst, pin));
+    } else if (inst.kind == CELL_CLKGATE) {
+      shiftStarts.push_back(m.gates[m.enableGate[i]].out);
+      shiftStarts.push_back(netOf(inst, "CLK"));
+      shiftStarts.push_back(netOf(inst, "GCLK"));
+    }
+    if (inst.kind != CELL_SRAM) continue;
+
+    Sram s;
+    s.inst = (int)i;
+    s.bistEnable = netOf(inst, "A_BIST_EN");
+    const char *prefix[2] = {"A_", "A_BIST_"};
+    for (int p = 0; p < 2; ++p) {
+      std::string pre = prefix[p];
+      s.enable[p] = netOf(inst, pre + "MEN");
+      s.write[p] = netOf(inst, pre + "WEN");
+      s.read[p] = netOf(inst, pre + "REN");
+      for (int b = 0;; ++b) {
+        int k = inst.pinIndex(pre + "DIN[" + std::to_string(b) + "]");
+        if (k < 0) break;
+        s.data[p].push_back(inst.pins[k].net);
+        s.mask[p].push_back(netOf(inst, pre + "BM[" + std::to_string(b) + "]"));
+      }
+    }
+    for (int b = 0; b < (int)s.data[0].size(); ++b) s.out.push_back(netOf(inst, "A_DOUT[" + std::to_string(b) + "]"));
+    if (s.out.empty() || s.data[1].size() != s.out.size()) fail("SRAM " + inst.name + " has no matching data buses");
+    writeStarts.push_back(s.bistEnable);
+    for (int p = 0; p < 2; ++p) {
+      for (int n : {s.enable[p], s.write[p], s.read[p]}) writeStarts.push_back(n);
+      writeStarts.insert(writeStarts.end(), s.data[p].begin(), s.data[p].end());
+      maskStarts.insert(maskStarts.end(), s.mask[p].begin(), s.mask[p].end());
+    }
+    for (auto &p : inst.pins) {
+      if (p.direction != DIR_IN || p.net < 0) continue;
+      bool clock = p.name == "A_CLK" || p.name == "A_BIST_CLK";
+      (clock ? shiftStarts : sramStarts).push_back(p.net);
+    }
+
+    // Both clock pins must reach a test clock pad through buffers, clock
+    // gates and test-mode muxes, or the shift edge is not known to arrive
+    for (auto pin : {"A_CLK", "A_BIST_CLK"}) {
+      int net = netOf(inst, pin);
+      for (int steps = 0;; ++steps) {
+        if (net < 0 || steps > 10000) fail("clock " + std::string(pin) + " of SRAM " + inst.name + " is not traced");
+        auto drv = nl.driver[net];
+        if (drv.first == -1) {
+          const std::string &name = nl.ports[drv.second].name;
+          if (name != "clk" && name != "fe_clk" && name != "hc_clk")
+            fail("clock " + std::string(pin) + " of SRAM " + inst.name + " comes from port " + name);
+          break;
+        }
+        if (drv.first < 0) fail("clock net " + nl.netNames[net] + " of SRAM " + inst.name + " has no driver");
+        const Instance &cell = nl.instances[drv.first];
+        int next;
+        if (isPassCell(cell) && !isInverter(cell)) {
+          next = pinOf(cell, "A");
+        } else if (cell.kind == CELL_CLKGATE) {
+          next = pinOf(cell, "CLK");
+          s.clockEnables.push_back(m.gates[m.enableGate[drv.first]].out);
+        } else if (cell.kind == CELL_PADIN) {
+          next = pinOf(cell, "pad");
+        } else if (isMux2(cell) && shift[cell.pins[pinOf(cell, "S")].net] != 2) {
+          next = pinOf(cell, shift[cell.pins[pinOf(cell, "S")].net] ? "A1" : "A0");
+        } else {
+          fail("clock " + std::string(pin) + " of SRAM " + inst.name + " passes " + cell.name + " (" + cell.cell + ")");
+        }
+        net = cell.pins[next].net;
+      }
+    }
+    m.srams.push_back(s);
+  }
+
+  // Fan-in cones of the SRAM inputs and of everything the shift depends on
+  m.cone.assign(m.nets, 0);
+  auto close = [&](const std::vector<int> &starts, uint8_t bit) {
+    std::vector<int> work;
+    for (int n : starts)
+      if (n >= 0 && !(m.cone[n] & bit)) {
+        m.cone[n] |= bit;
+        work.push_back(n);
+      }
+    while (!work.empty()) {
+      int n = work.back();
+      work.pop_back();
+      if (m.source[n] != SRC_GATE) continue;
+      for (int in : m.gates[m.sourceIndex[n]].in)
+        if (!(m.cone[in] & bit)) {
+          m.cone[in] |= bit;
+          work.push_back(in);
+        }
+    }
+  };
+  close(sramStarts, CONE_SRAM);
+  close(shiftStarts, CONE_SHIFT);
+  close(writeStarts, CONE_WRITE);
+  close(maskStarts, CONE_MASK);
+}
+
+// A branch at a scan flop's SCD or SCE acts on the shift itself
+uint8_t siteCone(const Model &m, const Site &site) {
+  uint8_t c = site.net >= 0 ? m.cone[site.net] : 0;
+  for (auto &b : site.branches) {
+    const Gate &gate = m.gates[b.first];
+    c |= m.cone[gate.out];
+    if (gate.kind == GATE_CAPTURE && (b.second == 1 || b.second == 3)) c |= CONE_SHIFT;
+  }
+  return c;
+}
