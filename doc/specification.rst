@@ -766,9 +766,13 @@ stay low. A path between clk_core, clk_fe and clk_hc therefore never launches an
 mode, and the capture constraints keep only the crossings' setup bound of one 40 ns period. Within clk_core the
 host output registers sit behind the test clock mux and its delay chain, so their capture edge is late against
 the core registers (findings R31 and R35), and the capture mode times those paths in full. The flops of the
-pulsed domain load their D input, or hold where their clock gate is off; the other domains hold. The SRAM
-outputs are unknown during a pattern, since the SRAMs are clocked through the load, so every register and
-output that they reach is masked in that pattern.
+pulsed domain load their D input, or hold where their clock gate is off; the other domains hold. The SRAMs
+are clocked through the load, so their outputs in the capture cycle are those that the last shift edge left.
+Where that edge writes with the read enable high (the bit masks are tied high), an SRAM's output equals its
+data input at the edge, a function of the state one shift before the end of the load with ``scan_en`` high,
+and the generator uses that value; the SRAM clock leads the registers, so the macro samples the values from
+before the edge. Every other SRAM output is unknown, and every register and output that it reaches is masked
+in that pattern.
 
 9.3 Scan patterns
 -----------------
@@ -783,13 +787,14 @@ below.
 ==========================================  ===========================================
 Item                                        Value
 ==========================================  ===========================================
-Patterns                                    2,181 (clk 2,110, fe_clk 48, hc_clk 23)
-Test length                                 600,054 cycles, 24.0 ms at 25 MHz
-Stuck-at faults, uncollapsed / collapsed    232,354 / 141,925
-Fault coverage, collapsed                   89.32 %
-Test coverage, collapsed                    95.04 % (target at least 95 %)
-Lowest unit                                 frame_buffer, 85.2 %, held down by the SRAM
-                                            shadow
+Patterns                                    2,102 (clk 2,026, fe_clk 53, hc_clk 23)
+Test length                                 578,329 cycles, 23.1 ms at 25 MHz
+Stuck-at faults, uncollapsed / collapsed    226,408 / 139,603
+Fault coverage, collapsed                   92.10 %
+Test coverage, collapsed                    98.36 % (target at least 95 %)
+Lowest unit                                 frame_buffer, 95.3 %, held down by the SRAM
+                                            shadow (1,920 collapsed faults, mostly the
+                                            tied bit masks and address pins)
 ==========================================  ===========================================
 
 Test coverage counts the detected faults over all faults less those that are tied, blocked by the test
