@@ -507,3 +507,113 @@ the specification (or the reason for none) and the test or run that covers it.
      - The table lists every part (6.89 mW). The gains count the register clock pins
        alone, 3.33 mW for P1 to P7, which gives about 16.1 mW against the 16.5 mW goal.
      - Power of the release 1.5 layout in ``runs/18_release_1_5.rst``.
+   * - R50
+     - Power, P1: the 416 row-written flags of the two blocks sat on the free clock
+       and drew 1.600 mW in the virus window while no flag changed in 326,622 cycles.
+     - medium
+     - A gate for each block's flags, open on its clear or on a row written into it.
+     - Run 26: 0.002 mW (1.598 mW saved).
+   * - R51
+     - Power, P2: the row status registers and the PI syndromes (157 bits) loaded on
+       an accepted byte but were clocked every cycle, 0.674 mW.
+     - medium
+     - A byte gate; the syndrome unit takes the byte clock.
+     - Run 26: 0.205 mW (0.469 mW saved).
+   * - R52
+     - Power, P3: the address checker's word, check and result registers (104 bits)
+       change a few times per address word and drew 0.469 mW.
+     - medium
+     - A symbol gate for the word and check bits, a result gate at the end of a word.
+     - Run 26: under 0.001 mW (0.469 mW saved).
+   * - R53
+     - Power, P4: the Data ID registers (40 bits) load six bytes a sector and drew
+       0.177 mW.
+     - low
+     - A Data ID byte gate.
+     - Run 26: under 0.001 mW (0.176 mW saved).
+   * - R54
+     - Power, P5: the held codeword and the decoded byte (59 bits) load once in four
+       cycles at most and drew 0.255 mW.
+     - low
+     - A gate on the codeword valid and one on decode.
+     - Run 26: 0.071 mW (0.184 mW saved).
+   * - R55
+     - Power, P6: the wobble loop's registers (199 bits) load in every second cycle,
+       in step A or step B, and drew 0.980 mW on the free clock.
+     - medium
+     - One gate for each step.
+     - Run 26: 0.673 mW (0.306 mW saved).
+   * - R56
+     - Power, P7: the ADIP demodulator's registers (57 bits) load in step B alone and
+       drew 0.207 mW.
+     - low
+     - A gate on step B.
+     - Run 26: 0.112 mW (0.095 mW saved).
+   * - R57
+     - Clock tree: with 59 gates only 690 registers stay on the free clock, so taps of
+       160 gave five trunk nodes, whose branch buffers at a fanout of 8 could not take
+       the 60 gates, SRAM heads and other loads; the tree stage stopped.
+     - high
+     - The tap count is at least the branch loads over six (section 13): 10 taps.
+     - Run 26: tree built, skew and insertion within the targets.
+   * - R58
+     - Capture crossings: the entry for the chain ends on ``ho_data`` named the last
+       flop of the clk_hc chain, which the new placement stitched elsewhere
+       (``u_receiver.nibbles[0]``), so the crossing check failed.
+     - low
+     - The entry names the units of the clk_fe and clk_hc chains, which hold every
+       flop that can end those chains.
+     - Run 26 showed the miss; the crossing check passes on run 27's layout.
+   * - R59
+     - Clock tree: with the half-pitch straps the comb's routes detour, and groups
+       balanced on placement estimates came out up to 0.16 ns late (read capture 4)
+       and 0.12 ns early (SRAMs 0 and 1) once extracted, so the skew over registers and
+       SRAM clock pins reached 0.658 ns against 0.6 ns at slow.
+     - high
+     - The groups are balanced on global-route parasitics (section 13).
+     - Run 27: skew 0.523 ns, register spread 0.205 ns at slow.
+   * - R60
+     - Review of release 1.4, finding 1: ``equiv-final-case`` passed on any exit but 0,
+       and its changed gate deep in the EFM decoder ended with exit 2 (no answer), so
+       the case no longer showed that the proof fails on a changed netlist.
+     - medium
+     - The case inverts the ``ho_valid`` pad's input and passes only on the checker's
+       verdict that the designs differ, with its counterexample at ``ho_valid``; exit
+       2 fails it.
+     - Release 1.4's netlist: refuted in 33 s; the unchanged netlist (exit 0) and the
+       old gate change (exit 2) fail the case. Runs 28 and 29 on release 1.5.
+   * - R61
+     - Review of release 1.4, finding 2: 36,118 faults are credited to the chain test
+       by rule, and the injection campaign drew none of them, nor a shift-only fault;
+       two of its six undetected faults were tied, which cannot fail.
+     - medium
+     - ``make fault-chain-injection`` forces three faults of each chain-test rule and
+       three shift-only faults into the final netlist; each chain-test fault must fail
+       the chain flush or the pattern run. Undetected faults are drawn without the
+       tied class. A fault that changes nothing must show as a miss
+       (``fault-chain-case``).
+     - Release 1.4's netlist: 15 of 15 caught by both runs, two of three shift-only
+       faults fail. Runs 28 and 29 on release 1.5.
+   * - R62
+     - Review of release 1.4, finding 3: ``own-clocks`` and ``own-clock-slew`` read func,
+       shift and bist, not capture.
+     - low
+     - Both read capture too.
+     - Run 27: equal figures in the four modes, as capture builds shift's clocks.
+   * - R63
+     - Review of release 1.4, finding 4: test coverage was 0.04 points over the target,
+       and the power plan's gates remove detected faults (R45).
+     - high
+     - The coverage report fails below 95 %, and the generator models the SRAMs'
+       write-through at the last shift edge (section 9.3).
+     - Coverage of the release 1.5 netlist in ``runs/18_release_1_5.rst``.
+   * - R64
+     - The rtl check of the sign-off command paired none of the FIR's 414 registers of
+       two-dimensional arrays on the release 1.5 netlist, although synthesis keeps
+       their names, and failed on the 12 output registers that they feed.
+     - medium
+     - The four arrays are listed for the check with that reason; what they feed rests
+       on its random runs, and ``make equiv-final`` proves the final netlist equal to
+       the RTL with them.
+     - A partial sign-off run on the layout of run 26 passed rtl, 7 of 7; runs 28 and
+       29.
