@@ -29,7 +29,12 @@ configurations, and run 23 its release run; their figures are the ECO's
 layout's, and its development runs are described in the record. Run 24 is
 the recording run of version 1.4, which adds the capture mode and the scan
 patterns on release 1.3's unchanged layout, and run 25 its release run, made
-at the same time from the same commit. Area is the
+at the same time from the same commit. Run 26 is the first layout of release
+1.5, with the clock gates of the power plan on release 1.4's grid, run 27 its
+release layout with the half-pitch straps and the balance on global-route
+parasitics (both with a partial sign-off), run 28 its recording run, stopped,
+run 29 its release run, made at the same time from the same commit, and run 30
+the recording run again. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -347,6 +352,42 @@ standard-cell area. Each run that decided something has its own record.
      - 35,380
      - 566,995
      - ``17_release_1_4.rst``
+   * - 26
+     - 1981714
+     - 3.58 mm
+     - routing, partial sign-off
+     - +0.576
+     - 0.00
+     - +0.077
+     - 0
+     - 0
+     - 34,596
+     - 558,639
+     - ``18_release_1_5.rst``
+   * - 27
+     - 8547a91
+     - 3.58 mm
+     - routing, partial sign-off
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
+   * - 29
+     - ce38edd
+     - 3.58 mm
+     - release 1.5, SIGNOFF FAIL (record)
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
 
 RTL freeze
 ==========
