@@ -376,6 +376,18 @@ standard-cell area. Each run that decided something has its own record.
      - 34,574
      - 556,473
      - ``18_release_1_5.rst``
+   * - 28
+     - ce38edd
+     - 3.58 mm
+     - make signoff --record, stopped in DRC
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - n/a
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
    * - 29
      - ce38edd
      - 3.58 mm
