@@ -196,7 +196,25 @@ endpoints belongs to a check that it left out, so ``runs/signoff.csv`` kept rele
 run fails on that. Run 29 was then stopped during the pattern replay of ``own-checks-release``, and run 28,
 which ran in the same process group, was stopped with it while the kit's DRC deck with the extra rules was
 running; every check that run 28 had finished passed. Run 30 repeats the recording run in a clean clone of
-the same commit.
+the same commit: ``make gds``, then the sign-off command with ``--record`` and ``make own-checks-release`` side
+by side, and ``make own-checks`` once the sign-off had written its folder.
+
+.. code-block:: text
+
+   run 30, signoff run signoff/efmd_chip.toml --record at ce38edd
+   PASS  rtl          7 of 7 items passed, 1567 s
+   PASS  drc          3 of 3 items passed, 2394 s            (extra rules run)
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own checks PASS
+   PASS  coverage_report: build/own/atpg/coverage.rst, test coverage 98.36 %, fault coverage 92.10 %, 2102 patterns
+   PASS  pattern_run: 2102 patterns of build/own/atpg/efmd_chip.stil on build/be/results/final.v: 578329 cycles,
+         7678006 compares, 0 mismatches, 942 s (0.45 s per pattern)
+   PASS  pattern_run: the bench reports exactly the flipped bit, ho_data[5] in cycle 1107 (pattern 3)
+
+Run 30 rewrote ``runs/signoff.csv``, whose only changes are the two endpoint counts (46,880 timed and 9,072
+excepted); commit c46d5e0 carries it, and the open item of the stale row leaves ``tb/pending``.
+A release run of c46d5e0 had not finished when this record was written.
 
 
 7 What failed or went unchecked
@@ -209,8 +227,8 @@ the same commit.
   random runs, and ``make equiv-final`` proves the whole final netlist.
 - The worst clock transition is 0.289 ns against 0.30 ns, at the ``ho_clk`` pad's core-side input (clk_div,
   slow); the tree's own pins stay at 0.21 ns.
-- The kit's extra DRC rules, both antenna decks and the fault campaigns on release 1.5's patterns have not
-  finished in any run; run 30 runs them. The write-through model leaves the
+- Both antenna decks and the fault campaigns on release 1.5's patterns had not finished in run 30 when this
+  record was written. The write-through model leaves the
   SRAM outputs unknown for the 12 faults that act on the shift, rather than simulating them; the deterministic
   search still takes the SRAM outputs as unknown, so the faults it made known are found by random fill alone.
 - The pattern replay runs without delays; the clock gate latches and the test clock's delay chain act in zero

@@ -400,6 +400,18 @@ standard-cell area. Each run that decided something has its own record.
      - 34,574
      - 556,473
      - ``18_release_1_5.rst``
+   * - 30
+     - ce38edd
+     - 3.58 mm
+     - signoff --record, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
 
 RTL freeze
 ==========
