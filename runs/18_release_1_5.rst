@@ -31,10 +31,12 @@ dev B   working tree at 6dd353d     The half-pitch grid on the new netlist: skew
 29      ce38edd                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, at the
                                     same time as run 28; stopped during the pattern replay
 30      ce38edd                     Clean clone, ``make gds``, then ``signoff run --record`` and ``make
-                                    own-checks-release`` side by side
+                                    own-checks-release`` side by side, then ``make own-checks``
+31      c46d5e0                     Run 30's clone checked out at the commit that carries its
+                                    ``runs/signoff.csv``; ``signoff run --release``
 ======  ==========================  ===================================================================
 
-Runs 27 to 30 build the same final DEF (MD5 bb5b15a2...) and run 30 the same GDS as run 27's views (MD5
+Runs 27 to 31 use the same final DEF (MD5 bb5b15a2...) and run 30 the same GDS as run 27's views (MD5
 8c82d845...), since every stage runs at a fixed thread count.
 
 1 Power
@@ -214,7 +216,34 @@ by side, and ``make own-checks`` once the sign-off had written its folder.
 
 Run 30 rewrote ``runs/signoff.csv``, whose only changes are the two endpoint counts (46,880 timed and 9,072
 excepted); commit c46d5e0 carries it, and the open item of the stale row leaves ``tb/pending``.
-A release run of c46d5e0 had not finished when this record was written.
+Run 31 checked the same clone out at c46d5e0 and ran the sign-off command with the release bars, while
+``make own-checks-release`` of run 30 went on beside it:
+
+.. code-block:: text
+
+   run 31, signoff run signoff/efmd_chip.toml --release at c46d5e0 (26 minutes)
+   PASS  drc          3 of 3 items passed, 1309 s
+     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          7 of 7 items passed, 1556 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   run 30, make own-checks-release (58 minutes)
+   PASS  pattern_run: every fault injection agrees with the generator; 24 detected faults in 11 units and
+         6 undetected ones injected, 1733 s on 6 jobs
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; 15 chain-test
+         faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced, 59 s on 6 jobs
+   PASS  fault-chain-case: the fault that changes nothing is reported as a miss and fails the campaign
+   PASS  antenna decks: 0 markers unexplained
+   own checks of the release PASS
+
+On release 1.5's netlist the three shift-only faults drawn are clock gate SCE pins stuck at 0, and all three
+failed both the chain flush and the patterns, since the gated flops then load unknown values in shift. The six
+undetected faults came from BL (2), RE (2), AB and SR, and each passed every pattern. Release 1.5 is signed off
+by runs 30 and 31: they are the steps of ``make signoff`` in one clean clone, run side by side to finish in
+the time left after runs 28 and 29 were stopped, and not one ``make signoff SIGNOFF_FLAGS=--release`` call
+from an empty build folder.
 
 
 7 What failed or went unchecked
@@ -227,8 +256,8 @@ A release run of c46d5e0 had not finished when this record was written.
   random runs, and ``make equiv-final`` proves the whole final netlist.
 - The worst clock transition is 0.289 ns against 0.30 ns, at the ``ho_clk`` pad's core-side input (clk_div,
   slow); the tree's own pins stay at 0.21 ns.
-- Both antenna decks and the fault campaigns on release 1.5's patterns had not finished in run 30 when this
-  record was written. The write-through model leaves the
+- No single ``make signoff SIGNOFF_FLAGS=--release`` call from an empty build folder has run at c46d5e0;
+  runs 30 and 31 are its steps in one clean clone (section 6). The write-through model leaves the
   SRAM outputs unknown for the 12 faults that act on the shift, rather than simulating them; the deterministic
   search still takes the SRAM outputs as unknown, so the faults it made known are found by random fill alone.
 - The pattern replay runs without delays; the clock gate latches and the test clock's delay chain act in zero

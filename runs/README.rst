@@ -33,8 +33,9 @@ at the same time from the same commit. Run 26 is the first layout of release
 1.5, with the clock gates of the power plan on release 1.4's grid, run 27 its
 release layout with the half-pitch straps and the balance on global-route
 parasitics (both with a partial sign-off), run 28 its recording run, stopped,
-run 29 its release run, made at the same time from the same commit, and run 30
-the recording run again. Area is the
+run 29 its release run, made at the same time from the same commit, run 30
+the recording run again and run 31 the release sign-off of the commit that
+records it. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -404,6 +405,18 @@ standard-cell area. Each run that decided something has its own record.
      - ce38edd
      - 3.58 mm
      - signoff --record, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
+   * - 31
+     - c46d5e0
+     - 3.58 mm
+     - release 1.5, SIGNOFF PASS
      - +0.531
      - 0.00
      - +0.075
