@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Runs 26 to 29: release 1.5
+Runs 26 to 33: release 1.5
 =====================================
 
 Release 1.5 is a new layout of the chip that recovers power in the virus workload. Release 1.4's sign-off
@@ -34,10 +34,14 @@ dev B   working tree at 6dd353d     The half-pitch grid on the new netlist: skew
                                     own-checks-release`` side by side, then ``make own-checks``
 31      c46d5e0                     Run 30's clone checked out at the commit that carries its
                                     ``runs/signoff.csv``; ``signoff run --release``
+32      e384131                     ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside
+                                    the lock, empty build folder; ``runs/signoff.csv`` unchanged
+33      e384131                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, empty
+                                    build folder, at the same time as run 32
 ======  ==========================  ===================================================================
 
-Runs 27 to 31 use the same final DEF (MD5 bb5b15a2...) and run 30 the same GDS as run 27's views (MD5
-8c82d845...), since every stage runs at a fixed thread count.
+Runs 27 to 33 use the same final DEF (MD5 bb5b15a2...) and netlist (MD5 99bea7f1...), and runs 30, 32
+and 33 the same GDS as run 27's views (MD5 8c82d845...), since every stage runs at a fixed thread count.
 
 1 Power
 =======
@@ -245,6 +249,52 @@ by runs 30 and 31: they are the steps of ``make signoff`` in one clean clone, ru
 the time left after runs 28 and 29 were stopped, and not one ``make signoff SIGNOFF_FLAGS=--release`` call
 from an empty build folder.
 
+Runs 32 and 33 are those single calls. Each started from its own clean clone of e384131 (whose
+``runs/signoff.csv`` is c46d5e0's) with an empty build folder, at the same time, each in its own process
+group; run 33 pinned its stages to other cores (``BACKEND_CPUS=7-14 LAYOUT_CPUS=0-3 OWN_CPUS=4-6
+ATPG_CPUS=7-10 OWN_PATTERN_CPUS=7-14 GDS_CPUS=7-14``), which leaves the layout unchanged at the fixed thread
+counts. Run 32's ``--record`` left ``runs/signoff.csv`` as committed, so e384131 is a commit that records it.
+
+.. code-block:: text
+
+   run 32, make signoff SIGNOFF_FLAGS=--record at e384131 (2 h 16 min, 12.6 GB at most)
+   PASS  power        5 of 5 items passed, 736 s
+   PASS  ir           2 of 2 items passed, 802 s
+   PASS  mutants      2 of 2 items passed, 877 s
+   PASS  lvs          24 of 24 items passed, 1716 s
+   PASS  rtl          7 of 7 items passed, 1760 s
+   PASS  drc          3 of 3 items passed, 2557 s            (extra rules run)
+   PASS  goals        3 of 3 items passed, 0 s               (core_power_mw 14.674)
+   SIGNOFF PASS efmd_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own checks PASS
+   PASS  pattern_run: 2102 patterns of build/own/atpg/efmd_chip.stil on build/be/results/final.v: 578329 cycles,
+         7678006 compares, 0 mismatches, 1168 s (0.56 s per pattern)
+   PASS  pattern_run: every fault injection agrees with the generator; 24 detected faults in 11 units and
+         6 undetected ones injected, 2486 s on 6 jobs
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; 15 chain-test
+         faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced, 57 s on 6 jobs
+   PASS  antenna decks: 0 markers unexplained
+   own checks of the release PASS
+
+   run 33, make signoff SIGNOFF_FLAGS=--release at e384131 (2 h 1 min, 12.2 GB at most)
+   PASS  drc          3 of 3 items passed, 1537 s
+     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 1724 s
+   PASS  rtl          7 of 7 items passed, 1772 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks PASS
+   PASS  coverage_report: build/own/atpg/coverage.rst, test coverage 98.36 %, fault coverage 92.10 %, 2102 patterns
+   PASS  pattern_run: 2102 patterns ... 578329 cycles, 7678006 compares, 0 mismatches, 972 s (0.46 s per pattern)
+   PASS  pattern_run: every fault injection agrees with the generator; ... 2421 s on 6 jobs
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; ... 88 s on 6 jobs
+   PASS  antenna decks: 0 markers unexplained
+   own checks of the release PASS
+
+Both logs also hold one ``FAIL  pattern_run`` line: it is ``fault-chain-case``, the campaign run on a fault
+that changes nothing, which must fail, followed by its PASS. Run 33 is the release run of release 1.5.
+
 
 7 What failed or went unchecked
 ===============================
@@ -256,8 +306,8 @@ from an empty build folder.
   random runs, and ``make equiv-final`` proves the whole final netlist.
 - The worst clock transition is 0.289 ns against 0.30 ns, at the ``ho_clk`` pad's core-side input (clk_div,
   slow); the tree's own pins stay at 0.21 ns.
-- No single ``make signoff SIGNOFF_FLAGS=--release`` call from an empty build folder has run at c46d5e0;
-  runs 30 and 31 are its steps in one clean clone (section 6). The write-through model leaves the
+- Runs 28 and 29 were stopped or failed (section 6); runs 32 and 33 repeat them as single calls and pass.
+  The write-through model leaves the
   SRAM outputs unknown for the 12 faults that act on the shift, rather than simulating them; the deterministic
   search still takes the SRAM outputs as unknown, so the faults it made known are found by random fill alone.
 - The pattern replay runs without delays; the clock gate latches and the test clock's delay chain act in zero

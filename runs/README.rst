@@ -35,7 +35,9 @@ release layout with the half-pitch straps and the balance on global-route
 parasitics (both with a partial sign-off), run 28 its recording run, stopped,
 run 29 its release run, made at the same time from the same commit, run 30
 the recording run again and run 31 the release sign-off of the commit that
-records it. Area is the
+records it, both as steps in one clone. Runs 32 and 33 are the single
+``make signoff`` calls with ``--record`` and ``--release`` from clean clones
+of e384131, made at the same time. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -415,6 +417,30 @@ standard-cell area. Each run that decided something has its own record.
      - ``18_release_1_5.rst``
    * - 31
      - c46d5e0
+     - 3.58 mm
+     - release 1.5, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
+   * - 32
+     - e384131
+     - 3.58 mm
+     - record 1.5, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``18_release_1_5.rst``
+   * - 33
+     - e384131
      - 3.58 mm
      - release 1.5, SIGNOFF PASS
      - +0.531
