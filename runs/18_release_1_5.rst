@@ -38,6 +38,8 @@ dev B   working tree at 6dd353d     The half-pitch grid on the new netlist: skew
                                     the lock, empty build folder; ``runs/signoff.csv`` unchanged
 33      e384131                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, empty
                                     build folder, at the same time as run 32
+34      3a90ec9                     Release 1.4 rebuilt: ``make gds`` and ``make eco-gds`` from a clean
+                                    clone with an empty build folder (checksums only, section 6)
 ======  ==========================  ===================================================================
 
 Runs 27 to 33 use the same final DEF (MD5 bb5b15a2...) and netlist (MD5 99bea7f1...), and runs 30, 32
@@ -294,6 +296,12 @@ counts. Run 32's ``--record`` left ``runs/signoff.csv`` as committed, so e384131
 
 Both logs also hold one ``FAIL  pattern_run`` line: it is ``fault-chain-case``, the campaign run on a fault
 that changes nothing, which must fail, followed by its PASS. Run 33 is the release run of release 1.5.
+
+Release 1.4 stays buildable from its commit. Run 34 checked out 3a90ec9 in a clean clone with an empty build
+folder and ran ``make gds`` and ``make eco-gds`` (about 25 minutes): the seal ring, the release 1.2 layout's
+GDS and the ECO's GDS came out with the checksums of release 1.4's record (``6c5fd600...``,
+``2046c8ad...``, ``83cae5c1...``), and the final DEF and netlist of both layouts with its ``daa94e78...``,
+``1b921239...`` and ``51d8ab29...``. The sign-off of release 1.4 was not run again.
 
 
 7 What failed or went unchecked

@@ -37,7 +37,8 @@ run 29 its release run, made at the same time from the same commit, run 30
 the recording run again and run 31 the release sign-off of the commit that
 records it, both as steps in one clone. Runs 32 and 33 are the single
 ``make signoff`` calls with ``--record`` and ``--release`` from clean clones
-of e384131, made at the same time. Area is the
+of e384131, made at the same time. Run 34 rebuilt release 1.4's GDS from
+3a90ec9 and compared checksums only, so it has no row. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
