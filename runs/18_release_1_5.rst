@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Runs 26 to 33: release 1.5
+Runs 26 to 34: release 1.5
 =====================================
 
 Release 1.5 is a new layout of the chip that recovers power in the virus workload. Release 1.4's sign-off
