@@ -57,7 +57,9 @@ OWN_CHECKS       := own-scan \
                     own-ir-sram \
                     own-clock-slew \
                     pinout-check \
-                    spares-check
+                    spares-check \
+                    scan-enable \
+                    scan-enable-case
 
 .PHONY: own-checks pinout spares $(OWN_CHECKS)
 
@@ -153,6 +155,66 @@ pinout-check:
 # placement, and their list in the integration notes
 spares-check:
 	$(OWN_PYTHON) scripts/spare_list.py $(SPARES_INPUTS) --check
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en from its pad to every SCE pin at slow and fast, against the window
+# of the scan test procedure, on a sign-off run's layout and parasitics. The
+# SCE pins of the sign-off netlist are counted for the timer to match.
+SCAN_ENABLE_SIGNOFF  ?= $(OWN_SIGNOFF)
+SCAN_ENABLE_DIR      ?= $(OWN_DIR)/scan_enable
+SCAN_ENABLE_SDC      ?= constraints/checks/scan_enable.sdc
+SCAN_ENABLE_WINDOW   ?= 64
+SCAN_ENABLE_CORNERS  := slow_1p08V_125C:sg13g2_io_slow_1p08V_3p0V_125C:slow_1p08V_125C \
+                        fast_1p32V_m40C:sg13g2_io_fast_1p32V_3p6V_m40C:fast_1p32V_m55C
+
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@test -f $(SCAN_ENABLE_SIGNOFF)/layout/final.v || \
+	  { echo "FAIL  scan-enable: no sign-off netlist in $(SCAN_ENABLE_SIGNOFF)/layout"; exit 1; }
+	@pins=$$(grep -o '\.SCE(' $(SCAN_ENABLE_SIGNOFF)/layout/final.v | wc -l); \
+	status=0; \
+	for entry in $(SCAN_ENABLE_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  log=$(SCAN_ENABLE_DIR)/$$1.log; \
+	  SCAN_ENABLE_CORNER=$$1 SCAN_ENABLE_SIGNOFF=$(SCAN_ENABLE_SIGNOFF) SCAN_ENABLE_OUT=$(SCAN_ENABLE_DIR)/$$1.rpt \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_WINDOW=$(SCAN_ENABLE_WINDOW) SCAN_ENABLE_NETLIST_PINS=$$pins \
+	  SCAN_ENABLE_LIBS="$(OWN_PLATFORM)/lib/sg13g2_stdcell_$$1.lib $(KIT_DIR)/sg13g2_io/lib/$$2.lib \
+	    $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_$$3.lib views/bondpad_70x70.lib" \
+	  SCAN_ENABLE_LEFS="$(OWN_LEFS)" \
+	  $(OWN_RUN) $(call pnr_run,1) scripts/scan_enable.tcl > $$log 2>&1; code=$$?; \
+	  grep '^SCAN_ENABLE' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^SCAN_ENABLE [a-z]* PASS$$' $$log; then \
+	    grep -v '^SCAN_ENABLE' $$log | tail -5; echo "FAIL  scan-enable: $$1 (log $$log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "PASS  scan-enable: $$pins SCE pins timed at slow and fast in the $(SCAN_ENABLE_WINDOW) ns window"
+
+# The same check in a window of 1 ns, which the tree cannot meet, must fail
+# at both corners on setup slack alone, with every SCE pin still timed
+SCAN_ENABLE_CASE_DIR ?= build/scan_enable_case
+
+scan-enable-case:
+	@mkdir -p $(SCAN_ENABLE_CASE_DIR)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-enable SCAN_ENABLE_WINDOW=1 \
+	    SCAN_ENABLE_DIR=$(SCAN_ENABLE_CASE_DIR) > $(SCAN_ENABLE_CASE_DIR)/check.log 2>&1; then \
+	  echo "FAIL  scan-enable-case: the check passed a 1 ns window"; exit 1; fi
+	@log=$(SCAN_ENABLE_CASE_DIR)/check.log; \
+	pins=$$(grep -o '\.SCE(' $(SCAN_ENABLE_SIGNOFF)/layout/final.v | wc -l); \
+	for corner in slow fast; do \
+	  grep "^SCAN_ENABLE $$corner \(setup\|hold\) worst\|^SCAN_ENABLE $$corner FAIL" $$log; \
+	  test "$$(grep -c "^SCAN_ENABLE $$corner FAIL " $$log)" = 1 && \
+	  grep -q "^SCAN_ENABLE $$corner FAIL setup slack -" $$log && \
+	  grep -q "^SCAN_ENABLE $$corner setup worst -[0-9.]* ns at .* over $$pins pins$$" $$log && \
+	  grep -q "^SCAN_ENABLE $$corner hold worst +[0-9.]* ns at .* over $$pins pins$$" $$log || \
+	    { echo "FAIL  scan-enable-case: $$corner did not fail on setup slack alone (log $$log)"; exit 1; }; \
+	done
+	@echo "PASS  scan-enable-case: a 1 ns window fails on setup slack alone at slow and fast"
+
+.PHONY: scan-enable-case
 
 # ----------------------------------------------------------------------------
 # Scan patterns
