@@ -214,7 +214,13 @@ scan-enable-case:
 	done
 	@echo "PASS  scan-enable-case: a 1 ns window fails on setup slack alone at slow and fast"
 
-.PHONY: scan-enable-case
+# The pattern bench must stop where scan_en changes in a vector that pulses
+# a clock, and run tiny.stil to its end
+scan-enable-bench-case:
+	$(PATTERN_RUN) $(PATTERN_PYTHON) tests/cases/dft_bench/scan_en_case.py $(PATTERN_ARGS) \
+	  --work $(PATTERN_DIR)/scan_en_case
+
+.PHONY: scan-enable-case scan-enable-bench-case
 
 # ----------------------------------------------------------------------------
 # Scan patterns
@@ -236,7 +242,8 @@ own-patterns:
 
 own-pattern-cases:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory atpg-checks patterns-stil-cases \
-	  patterns-flip-case fault-branch-case fault-injection fault-chain-injection fault-chain-case $(OWN_PATTERN_VARS)
+	  patterns-flip-case scan-enable-bench-case fault-branch-case fault-injection fault-chain-injection \
+	  fault-chain-case $(OWN_PATTERN_VARS)
 
 # Checks of a release that take too long for own-checks: every scan pattern
 # of the final netlist and both antenna decks on its GDS
