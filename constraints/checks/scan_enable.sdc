@@ -57,11 +57,11 @@ set scan_en_delay [expr {2.0 * $core_period - $scan_en_window}]
 set_input_delay -clock clk_core -max $scan_en_delay [get_ports scan_en]
 set_input_delay -clock clk_core -min $scan_en_delay [get_ports scan_en]
 
-# Multicycle inside each test clock, by the scan test procedure (specification
-# section 9.1): scan_en changes only in load_unload's and capture's first
-# vector, which pulses no clock, so the edge that captures the change is the
-# second after the one that launches it, and hold is checked at the launching
-# edge. The scan-pattern testbench stops on any vector that changes scan_en
+# Multicycle on the tester's 40 ns clock, by the scan test procedure
+# (specification section 9.1): scan_en changes only in load_unload's and
+# capture's first vector, which pulses no clock, so the edge that captures the
+# change is the second after the one that launches it, and hold is checked at
+# the launching edge. The scan-pattern testbench stops on any vector that changes scan_en
 # while it pulses a clock, or on a clock edge less than 64 ns after a change.
 set sce_pins [get_pins -hierarchical */SCE]
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to $sce_pins
