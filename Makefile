@@ -154,6 +154,8 @@ gate-enables:
 	  done; \
 	done
 
+-include scripts/timed_sim.mk
+
 # Constraints and taps on the placed layout
 signoff-early: $(LAYOUT_RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/5_place.def
