@@ -55,6 +55,24 @@ SIM_RUN           = $(SIM_TOOL) sim
 SIM_NETLIST_OPTIONS ?= --timescale 1ns/1ps -nospecify
 SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps -DFUNCTIONAL
 
+# Timed netlist runs take the SDF's maximum field, its only value, and keep
+# negative limits. A run given a check report only reports its violations,
+# without unknowns on the notifiers, so that the first stages of the
+# synchronizers can be exempted; a run without one would inject them.
+SIM_TIMED_OPTIONS   ?= --timescale 1ns/1ps --threads 1 -sdf_mtm max +neg_tchk
+sim_check_report     = -tchk_report $(1)
+
+# How a run ended, written to a file: ran and finish for $finish, stopped and
+# timeout for the time-out
+sim_status           = --status $(1) --status-ended
+
+# Annotation summary: SCOPE=FILE, ended by the time-out at its first tick,
+# which gives exit status 1
+sim_sdf_summary      = -sdf $(1)=$(2) -timeout 1
+
+# Reads the summary and the check report of those runs
+SIM_TIMING          := tools/sim_timing.py
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
