@@ -37,3 +37,88 @@ $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl $(SDF_SIGNOFF)/layout/final.odb
 	mv $@.part $@
 
 .PHONY: sdf
+
+# ----------------------------------------------------------------------------
+# Timed BIST run
+# ----------------------------------------------------------------------------
+
+# The bench's BIST run on the final netlist with the SDF of each corner, at
+# the core period, with every timing check of the kit's models on
+TIMED_DIR        ?= build/timed
+TIMED_NETLIST    ?= $(BACKEND_RESULTS)/final.v
+TIMED_PERIOD     ?= $(BENCH_PERIOD)
+TIMED_TIMEOUT    ?= 1800
+TIMED_PYTHON     ?= python3
+TIMED_INCLUDE     = $(TIMED_DIR)/timed_bench.svh
+TIMED_EXEMPT      = $(TIMED_DIR)/exemptions.tsv
+TIMED_SOURCES     = $(KIT_PADS) $(KIT_MODELS) $(TIMED_NETLIST) $(TB_FILES)
+
+# Synchronizer first stages, the chain heads on the scan input pads and the
+# probed SRAM, found in the netlist
+$(TIMED_INCLUDE): $(TIMED_NETLIST) scripts/timed_bench.py $(RTL_FILES)
+	@mkdir -p $(TIMED_DIR)
+	$(TIMED_PYTHON) scripts/timed_bench.py --netlist $(TIMED_NETLIST) --rtl $(RTL_FILES) \
+	  --include $@ --exemptions $(TIMED_EXEMPT)
+
+# Annotation summary, timed run, its checks and the verdict of one corner:
+# label, SDF, core period, folder. The run's time-out counts as a failure.
+#
+# Three groups of checks are exempt, and every other violation fails the run.
+# Every check of the first flop of each synchronizer (sync_2ff, reset_sync)
+# is dropped, since it samples fe_clk, hc_clk or rst_n signals at any phase
+# by design; the second flop keeps its checks. The scan data pins of the 16
+# chain heads, which the fe_bits and fe_wob pads drive, are held low, so
+# their checks see no event; scan_en is low in the BIST run and the scan
+# constraints leave these paths to shift mode. Violations at clock edges
+# before the first release of rst_n are counted apart, because the bench
+# asserts it at 1 ns from an unknown state while the clocks run, so that the
+# clears reach data pins next to a clock edge while every flop is cleared.
+define timed_run
+@mkdir -p $(4)
+@rm -f $(4)/landing.status $(4)/run.status
+@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_sdf_summary,efmd_tb.dut,$(2)) \
+  $(call sim_status,$(4)/landing.status) --top $(TB_TOP) $(TIMED_SOURCES) +test=bist > $(4)/landing.log 2>&1; \
+  $(TIMED_PYTHON) $(SIM_TIMING) landing --log $(4)/landing.log --sdf $(2) --status $(4)/landing.status
+@start=$$(date +%s); \
+timeout $(TIMED_TIMEOUT) $(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_check_report,$(4)/checks.tsv) \
+  $(call sim_status,$(4)/run.status) \
+  -DTIMED_FUNCTIONAL +incdir+$(TIMED_DIR) --top $(TB_TOP) --top sdf_annotate $(TIMED_SOURCES) tb/sdf_annotate.sv \
+  +test=bist +period_ns=$(3) +sdf=$(2) > $(4)/run.log 2>&1; \
+status=$$?; \
+echo "TIMED $(1) BIST run at $(3) ns: $$(( $$(date +%s) - start )) s, exit status $$status"; \
+$(TIMED_PYTHON) $(SIM_TIMING) violations --log $(4)/run.log --report $(4)/checks.tsv --out $(4)/violations.tsv \
+  --status $(4)/run.status \
+  || status=1; \
+grep -h '^SDF \|^\[.* us\] BIST\|^BENCH' $(4)/run.log; \
+$(TIMED_PYTHON) scripts/timed_verdict.py --label $(1) --status $$status --log $(4)/run.log \
+  --violations $(4)/violations.tsv --exemptions $(TIMED_EXEMPT) --include $(TIMED_INCLUDE) --sdf $(2)
+endef
+
+timed-bist:
+	$(MAKE) --no-print-directory -j2 timed-bist-slow timed-bist-fast
+
+timed-bist-slow timed-bist-fast: timed-bist-%: $(SDF_DIR)/$(TOP)_%.sdf $(TIMED_INCLUDE)
+	$(call timed_run,$*,$<,$(TIMED_PERIOD),$(TIMED_DIR)/$*)
+
+# The same run at slow with a core period below the SRAM's access time alone
+# (7.27 ns at least in its slow Liberty) must fail with a BIST miscompare and
+# timing check violations outside the exemptions, after an annotation that
+# passed
+TIMED_CASE_PERIOD ?= 7.0
+TIMED_CASE_DIR    ?= build/timed_case
+
+timed-bist-case:
+	@mkdir -p $(TIMED_CASE_DIR)
+	@$(MAKE) --no-print-directory timed-bist-slow TIMED_PERIOD=$(TIMED_CASE_PERIOD) TIMED_DIR=$(TIMED_CASE_DIR) \
+	  > $(TIMED_CASE_DIR)/case.log 2>&1; status=$$?; \
+	grep -h '^SDF LANDING\|^TIMED slow BIST run\|^TIMED slow checks' $(TIMED_CASE_DIR)/case.log; \
+	grep -h 'after BIST: fail map' $(TIMED_CASE_DIR)/slow/run.log; \
+	echo "flops with violations outside the exemptions: $$(grep -c '^TIMED VIOLATION slow ' $(TIMED_CASE_DIR)/case.log)"; \
+	if [ $$status -eq 0 ]; then echo "FAIL  timed-bist-case: the run at $(TIMED_CASE_PERIOD) ns passed"; exit 1; fi; \
+	grep -q '^SDF LANDING' $(TIMED_CASE_DIR)/case.log && grep -q '^TIMED slow probe' $(TIMED_CASE_DIR)/case.log \
+	  && grep -qE '^BENCH FAIL .*after BIST: fail map [0-9a-f]*[1-9a-f]' $(TIMED_CASE_DIR)/slow/run.log \
+	  && grep -q '^TIMED VIOLATION slow ' $(TIMED_CASE_DIR)/case.log \
+	  || { echo "FAIL  timed-bist-case: the run failed, but not with a BIST miscompare and timing violations"; exit 1; }
+	@echo "PASS  timed-bist-case: the run at $(TIMED_CASE_PERIOD) ns fails with a BIST miscompare and timing violations"
+
+.PHONY: timed-bist timed-bist-slow timed-bist-fast timed-bist-case
