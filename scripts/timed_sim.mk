@@ -36,7 +36,27 @@ $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl $(SDF_SIGNOFF)/layout/final.odb
 	if grep -E '^(\[ERROR|Error)' $(SDF_DIR)/$(TOP)_$*.log; then exit 1; fi; \
 	mv $@.part $@
 
-.PHONY: sdf
+# The writer on a copy of the slow parasitics without the net of one buffer
+# must stop on that net
+SDF_CASE_DIR     ?= build/sdf_case
+SDF_CASE_NET     ?= net1316
+
+sdf-case:
+	@rm -rf $(SDF_CASE_DIR) && mkdir -p $(SDF_CASE_DIR)/layout $(SDF_CASE_DIR)/parasitics
+	@ln -s $(abspath $(SDF_SIGNOFF)/layout/final.odb) $(SDF_CASE_DIR)/layout/final.odb
+	@spef=$(SDF_SIGNOFF)/parasitics/slow_1p08V_125C.spef; \
+	index=$$(grep -m1 -E '^\*[0-9]+ $(SDF_CASE_NET)$$' $$spef | cut -d' ' -f1); \
+	test -n "$$index" || { echo "FAIL  sdf-case: no net $(SDF_CASE_NET) in $$spef"; exit 1; }; \
+	awk -v net="*D_NET $$index " 'index($$0, net) == 1 { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $$spef \
+	  > $(SDF_CASE_DIR)/parasitics/slow_1p08V_125C.spef
+	@$(MAKE) --no-print-directory $(SDF_CASE_DIR)/$(TOP)_slow.sdf SDF_SIGNOFF=$(SDF_CASE_DIR) SDF_DIR=$(SDF_CASE_DIR) \
+	  > $(SDF_CASE_DIR)/case.log 2>&1 && { echo "FAIL  sdf-case: an SDF was written without $(SDF_CASE_NET)"; exit 1; }; \
+	grep -h 'no parasitics on the net of' $(SDF_CASE_DIR)/case.log | tail -1; \
+	grep -q 'no parasitics on the net of u_core/rebuffer1316/X' $(SDF_CASE_DIR)/case.log && test ! -f $(SDF_CASE_DIR)/$(TOP)_slow.sdf \
+	  || { echo "FAIL  sdf-case: the writer failed for another reason"; tail -5 $(SDF_CASE_DIR)/case.log; exit 1; }
+	@echo "PASS  sdf-case: the writer stops on a net without parasitics"
+
+.PHONY: sdf sdf-case
 
 # ----------------------------------------------------------------------------
 # Timed BIST run
@@ -121,4 +141,22 @@ timed-bist-case:
 	  || { echo "FAIL  timed-bist-case: the run failed, but not with a BIST miscompare and timing violations"; exit 1; }
 	@echo "PASS  timed-bist-case: the run at $(TIMED_CASE_PERIOD) ns fails with a BIST miscompare and timing violations"
 
-.PHONY: timed-bist timed-bist-slow timed-bist-fast timed-bist-case
+# The annotation summary of a copy of the slow SDF with one instance renamed
+# must fail
+TIMED_LANDING_CASE ?= build/timed_landing_case
+
+timed-landing-case: $(SDF_DIR)/$(TOP)_slow.sdf
+	@rm -rf $(TIMED_LANDING_CASE) && mkdir -p $(TIMED_LANDING_CASE)
+	@sed 's/(INSTANCE u_core\\\/rebuffer1316)/(INSTANCE u_core\\\/rebuffer1316_missing)/' $< > $(TIMED_LANDING_CASE)/renamed.sdf
+	@grep -q 'rebuffer1316_missing' $(TIMED_LANDING_CASE)/renamed.sdf || { echo "FAIL  timed-landing-case: no instance renamed"; exit 1; }
+	@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_sdf_summary,efmd_tb.dut,$(TIMED_LANDING_CASE)/renamed.sdf) \
+	  $(call sim_status,$(TIMED_LANDING_CASE)/landing.status) --top $(TB_TOP) $(TIMED_SOURCES) +test=bist \
+	  > $(TIMED_LANDING_CASE)/landing.log 2>&1; \
+	$(TIMED_PYTHON) $(SIM_TIMING) landing --log $(TIMED_LANDING_CASE)/landing.log --sdf $(TIMED_LANDING_CASE)/renamed.sdf \
+	  --status $(TIMED_LANDING_CASE)/landing.status > $(TIMED_LANDING_CASE)/judge.log 2>&1 \
+	  && { echo "FAIL  timed-landing-case: the summary passed an SDF with an unknown instance"; exit 1; }; \
+	cat $(TIMED_LANDING_CASE)/judge.log; grep -q 'cells not matched' $(TIMED_LANDING_CASE)/judge.log \
+	  || { echo "FAIL  timed-landing-case: the summary failed for another reason"; exit 1; }
+	@echo "PASS  timed-landing-case: the summary fails on an SDF instance that the netlist lacks"
+
+.PHONY: timed-bist timed-bist-slow timed-bist-fast timed-bist-case timed-landing-case

@@ -25,13 +25,37 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SDF bond pads removed $bond_pads"
+
 # The SPEF's hierarchy divider differs from the netlist's, whose names keep
 # their slashes, so it is set from the file before reading and reset after
 set spef $signoff/parasitics/$corner.spef
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
-report_parasitic_annotation
+
+# Drivers without parasitics may only be ports, the output pads' board side
+# and open outputs (the spare cells and two buffers that repair left without
+# loads)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated 0
+foreach line [split $annotation \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Found* $pin]} {
+    continue
+  }
+  incr unannotated
+  if {[llength [get_ports -quiet $pin]] == 1 || [string match u_pad_*/pad $pin]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] == 1} {
+    continue
+  }
+  error "write_sdf.tcl: no parasitics on the net of $pin"
+}
+puts "SDF drivers without parasitics $unannotated, all ports, pad sides or open outputs"
 
 # Board edges and loads of the port constraints
 set_input_transition 1.0 [all_inputs]
