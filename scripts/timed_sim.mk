@@ -19,8 +19,8 @@ sdf_entry         = $(subst :, ,$(filter $(1)_%,$(SDF_CORNERS)))
 
 sdf: $(SDF_DIR)/$(TOP)_slow.sdf $(SDF_DIR)/$(TOP)_fast.sdf
 
-# The layout tool stands in for no step here: it cannot read the sign-off
-# database and leaves the reset tree without slews (tools/README.rst).
+# OpenROAD writes the SDF, since the layout tool cannot read the sign-off
+# database and left the reset tree without slews (tools/README.rst).
 $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl $(SDF_SIGNOFF)/layout/final.odb
 	@mkdir -p $(SDF_DIR)
 	@set -- $(call sdf_entry,$*); \
