@@ -55,6 +55,16 @@ SIM_RUN           = $(SIM_TOOL) sim
 SIM_NETLIST_OPTIONS ?= --timescale 1ns/1ps -nospecify
 SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps -DFUNCTIONAL
 
+# Netlists with the layout's SDF: every path delay and timing check of the
+# kit models on, negative limits kept. poppy reports a violation without
+# driving the notifier, and sim_timed_log.py reads its report for the run's
+# verdict.
+SIM_TIMED_OPTIONS   ?= --timescale 1ns/1ps +neg_tchk
+# $(call sim_sdf,min|max,INSTANCE,SDF,REPORT): one SDF file on the instance
+# of the chip, and the file of timing check violations
+sim_sdf              = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+SIM_TIMED_LOG       := tools/sim_timed_log.py
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
