@@ -36,13 +36,15 @@ class RunError(Exception):
 # Conversion and simulation
 # ----------------------------------------------------------------------------
 
-def convert(stil, folder, patterns=None, flip=None):
+def convert(stil, folder, patterns=None, flip=None, per_clock=None, select=None):
     # A folder converted from the same STIL with the same options is reused
     stil = pathlib.Path(stil)
     if not stil.is_file():
         raise RunError(f"no STIL file {stil}")
     digest = hashlib.sha1(stil.read_bytes()).hexdigest()
     stamp = {"sha1": digest, "patterns": patterns, "flip": flip}
+    if per_clock is not None or select is not None:
+        stamp.update({"per_clock": per_clock, "select": select})
     stamp_file = folder / "source.json"
     if stamp_file.is_file() and (folder / "vectors.json").is_file() \
             and json.loads(stamp_file.read_text()) == stamp:
@@ -54,6 +56,10 @@ def convert(stil, folder, patterns=None, flip=None):
         command += ["--patterns", str(patterns)]
     if flip:
         command += ["--flip", flip]
+    if per_clock is not None:
+        command += ["--per-clock", str(per_clock)]
+    if select is not None:
+        command += ["--select", select]
     start = time.monotonic()
     run = subprocess.run(command, capture_output=True, text=True)
     if run.returncode != 0:
@@ -843,9 +849,13 @@ def single(args):
         folder = args.work / "vectors_flip"
     elif args.patterns:
         folder = args.work / f"vectors_first{args.patterns}"
+    elif args.per_clock:
+        folder = args.work / f"vectors_per_clock{args.per_clock}"
+    elif args.select:
+        folder = args.work / "vectors_selected"
     else:
         folder = args.work / "vectors"
-    summary = convert(args.stil, folder, None if args.fault else args.patterns, args.flip)
+    summary = convert(args.stil, folder, None if args.fault else args.patterns, args.flip, args.per_clock, args.select)
     label = f"{summary['patterns']} patterns of {args.stil}"
     fault_folder = None
     fault_netlist = None
@@ -911,6 +921,8 @@ def main():
     parser.add_argument("--options", default="", help="simulator options for a netlist without timing")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--patterns", type=int, help="run the first N patterns only")
+    parser.add_argument("--per-clock", type=int, help="run the first N patterns of each capture clock only")
+    parser.add_argument("--select", help="run the listed patterns only (comma-separated indices)")
     parser.add_argument("--flip", help="PATTERN,SIGNAL,STROBE: one flipped expected bit, which must be the only "
                                        "mismatch (STROBE a shift number, first or capture)")
     parser.add_argument("--fault", help="INSTANCE,PIN,VALUE: stuck-at fault forced in the netlist")
@@ -940,6 +952,15 @@ def main():
         sys.exit(1)
     if args.patterns is not None and args.patterns < 1:
         print("FAIL  pattern_run: --patterns must be 1 or more")
+        sys.exit(1)
+    if args.per_clock is not None and args.per_clock < 1:
+        print("FAIL  pattern_run: --per-clock must be 1 or more")
+        sys.exit(1)
+    if sum(option is not None for option in (args.patterns, args.per_clock, args.select)) > 1:
+        print("FAIL  pattern_run: --patterns, --per-clock and --select exclude each other")
+        sys.exit(1)
+    if (args.per_clock or args.select) and (args.campaign or args.chain_campaign or args.chain_list):
+        print("FAIL  pattern_run: --per-clock and --select serve single runs only")
         sys.exit(1)
     try:
         if args.chain_campaign or args.chain_list:

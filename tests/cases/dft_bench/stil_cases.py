@@ -56,6 +56,24 @@ def main():
     if run.returncode != 0 or len(changed) != 1 or not changed[0][1].startswith("    23    1 "):
         failed.append(f"tiny flip: {run.stdout.strip()} {changed}")
 
+    # A chosen subset: both patterns in order give the same vectors, and
+    # pattern 1 alone keeps its capture and unload cycles
+    run = convert(HERE / "tiny.stil", args.work / "tiny_both", ["--select", "0,1", "--dump",
+                                                                 str(args.work / "tiny_both.txt")])
+    if run.returncode != 0 or (args.work / "tiny_both.txt").read_text() != dump.read_text():
+        failed.append(f"tiny select 0,1: {run.stdout.strip()}, listing differs from the full one")
+    run = convert(HERE / "tiny.stil", args.work / "tiny_second", ["--select", "1", "--dump",
+                                                                   str(args.work / "tiny_second.txt")])
+
+    def rows_of(path, pattern):
+        return [line.split(None, 1)[1] for line in path.read_text().splitlines()
+                if not line.startswith("#") and line.split()[1] == str(pattern)]
+    if run.returncode != 0 or rows_of(args.work / "tiny_second.txt", 1) != rows_of(dump, 1):
+        failed.append(f"tiny select 1: {run.stdout.strip()}, pattern 1 differs from the full listing")
+    run = convert(HERE / "tiny.stil", args.work / "tiny_twice", ["--select", "1,1"])
+    if run.returncode == 0 or "chosen twice" not in run.stdout:
+        failed.append(f"tiny select 1,1: {run.stdout.strip() or 'taken'}")
+
     text = (HERE / "tiny.stil").read_text()
     for label, old, new, message in CASES:
         if text.count(old) != 1:
@@ -74,8 +92,8 @@ def main():
     if failed:
         print("\n".join(f"FAIL  stil_cases: {line}" for line in failed))
         sys.exit(1)
-    print(f"PASS  stil_cases: tiny.stil expands as listed, a flipped bit alone changes, "
-          f"{len(CASES)} faulty copies stop the converter")
+    print(f"PASS  stil_cases: tiny.stil expands as listed, a flipped bit alone changes, a chosen subset keeps "
+          f"its patterns' cycles, {len(CASES)} faulty copies stop the converter")
 
 
 if __name__ == "__main__":
