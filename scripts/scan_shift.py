@@ -13,6 +13,10 @@ import sys
 
 CHAINS = 16
 PERIOD_NS = 40
+# Tester timing of the scan procedure: inputs at 0 ns, strobe, clock pulse
+STROBE_NS = 20
+RISE_NS = 24
+FALL_NS = 34
 FLUSH = [0, 0, 1, 1]
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -113,9 +117,10 @@ def report_lengths(path):
 # Patterns and testbench
 # ----------------------------------------------------------------------------
 
-def patterns(lengths, parities, seed):
+def patterns(lengths, parities, seed, strobe_first=False):
     # Each chain gets 0011 repeating for its length plus eight, then random
     # bits for as long again; its output repeats the input after its length.
+    # A strobe ahead of the clock sees one shift fewer.
     generator = random.Random(seed)
     cycles = 2 * (max(lengths) + 8)
     streams = []
@@ -125,11 +130,50 @@ def patterns(lengths, parities, seed):
     stimulus, expected, mask = [], [], []
     for cycle in range(cycles):
         stimulus.append(sum(streams[c][cycle] << c for c in range(CHAINS)))
-        after = cycle + 1
+        after = cycle if strobe_first else cycle + 1
         expected.append(sum((streams[c][after - lengths[c]] ^ parities[c]) << c for c in range(CHAINS) if after >= lengths[c]))
         mask.append(sum(1 << c for c in range(CHAINS) if after >= lengths[c]))
     return cycles, stimulus, expected, mask
 
+
+COMPARE = """\
+      for (int chain = 0; chain < 16; chain++) begin
+        if (mask[cycle][chain]) begin
+          compared++;
+          if (ho_data[chain] !== expected[cycle][chain]) begin
+            errors++;
+            if (errors <= 20)
+              $display("MISMATCH chain %0d cycle %0d: ho_data=%b expected %b", chain, cycle + 1, ho_data[chain], expected[cycle][chain]);
+          end
+        end
+      end"""
+
+# Own check: clock rise at half the period, strobe 1 ns before the fall
+CYCLE = f"""\
+      #({PERIOD_NS} / 2);
+      clk = 1;
+      fe_clk = 1;
+      hc_clk = 1;
+      #({PERIOD_NS} / 2 - 1);
+{COMPARE}
+      #1;
+      clk = 0;
+      fe_clk = 0;
+      hc_clk = 0;"""
+
+# Scan procedure of the tester
+PROCEDURE_CYCLE = f"""\
+      #{STROBE_NS};
+{COMPARE}
+      #{RISE_NS - STROBE_NS};
+      clk = 1;
+      fe_clk = 1;
+      hc_clk = 1;
+      #{FALL_NS - RISE_NS};
+      clk = 0;
+      fe_clk = 0;
+      hc_clk = 0;
+      #{PERIOD_NS - FALL_NS};"""
 
 TESTBENCH = """\
 `timescale 1ns/1ps
@@ -169,25 +213,7 @@ module scan_shift_tb;
     $readmemh("{work}/mask.hex", mask);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       {{fe_wob, fe_bits}} = stimulus[cycle];
-      #({period} / 2);
-      clk = 1;
-      fe_clk = 1;
-      hc_clk = 1;
-      #({period} / 2 - 1);
-      for (int chain = 0; chain < 16; chain++) begin
-        if (mask[cycle][chain]) begin
-          compared++;
-          if (ho_data[chain] !== expected[cycle][chain]) begin
-            errors++;
-            if (errors <= 20)
-              $display("MISMATCH chain %0d cycle %0d: ho_data=%b expected %b", chain, cycle + 1, ho_data[chain], expected[cycle][chain]);
-          end
-        end
-      end
-      #1;
-      clk = 0;
-      fe_clk = 0;
-      hc_clk = 0;
+{cycle}
     end
     $display("SCAN RESULT %0d compared %0d errors", compared, errors);
     $finish;
@@ -207,6 +233,9 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
     parser.add_argument("--simulator", required=True, help="simulator command")
     parser.add_argument("--options", default="", help="simulator options for a netlist without timing")
+    parser.add_argument("--procedure", action="store_true",
+                        help="tester timing of the scan procedure: strobe at 20 ns, clock pulse from 24 to 34 ns")
+    parser.add_argument("--sources", nargs="*", default=[], help="more sources of the run, such as a second top")
     parser.add_argument("--work", default="build/own/scan")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -229,16 +258,17 @@ def main():
 
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    cycles, stimulus, expected, mask = patterns(lengths, parities, args.seed)
+    cycles, stimulus, expected, mask = patterns(lengths, parities, args.seed, args.procedure)
     for name, values in (("stimulus", stimulus), ("expected", expected), ("mask", mask)):
         (work / f"{name}.hex").write_text("".join(f"{v:04x}\n" for v in values))
     bench = work / "scan_shift_tb.sv"
-    bench.write_text(TESTBENCH.format(cycles=cycles, work=work, period=PERIOD_NS))
+    cycle = PROCEDURE_CYCLE if args.procedure else CYCLE
+    bench.write_text(TESTBENCH.format(cycles=cycles, work=work, cycle=cycle))
 
     command = shlex.split(args.simulator) + shlex.split(args.options) + ["--top", "scan_shift_tb"]
     if args.fault_folder:
         command += ["-DFAULT_INJECTION", f"+incdir+{pathlib.Path(args.fault_folder).resolve()}"]
-    command += [str(bench), str(args.sim_netlist or netlist)]
+    command += [str(bench), *args.sources, str(args.sim_netlist or netlist)]
     for model in args.models:
         command += ["-v", model]
     try:
@@ -256,8 +286,9 @@ def main():
     expected_count = sum(bin(m).count("1") for m in mask)
     if errors or compared != expected_count:
         fail(f"{errors} of {compared} scan-out bits wrong or unknown")
-    print(f"PASS  scan_shift: {CHAINS} chains, {sum(lengths)} flip-flops, {cycles} shift cycles at {PERIOD_NS} ns, "
-          f"{compared} bits out as shifted in")
+    timing = f" (strobe at {STROBE_NS} ns, clock {RISE_NS} to {FALL_NS} ns)" if args.procedure else ""
+    print(f"PASS  scan_shift: {CHAINS} chains, {sum(lengths)} flip-flops, {cycles} shift cycles at {PERIOD_NS} ns"
+          f"{timing}, {compared} bits out as shifted in")
 
 
 if __name__ == "__main__":
