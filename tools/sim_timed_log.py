@@ -58,6 +58,9 @@ def main():
             entry[name] = values if len(values) > 1 else values[0]
         annotations.append(entry)
     not_applied = {path: int(count) for path, count in NOT_APPLIED.findall(log)}
+    # Any other warning or error of poppy is passed on for the verdict
+    messages = [line for line in log.splitlines()
+                if re.match(r"^poppy: (warning|error)", line) and not NOT_APPLIED.match(line)]
     for entry in annotations:
         entry["not_applied"] = not_applied.get(entry["file"], 0)
     checks = CHECK_LINE.findall(log)
@@ -80,7 +83,7 @@ def main():
     if len(rows) != int(violations):
         fail(f"{report_path} lists {len(rows)} violations, the log counts {violations}")
 
-    result = {"annotations": annotations, "check_mode": mode, "violations": int(violations),
+    result = {"annotations": annotations, "messages": messages, "check_mode": mode, "violations": int(violations),
               "instances": int(instances), "rows": rows}
     pathlib.Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
     print(f"sim_timed_log: {len(annotations)} SDF annotations, {violations} timing check violations "
