@@ -52,6 +52,11 @@ def main():
         entry = {"file": match.group("file"), "mtm": match.group("mtm").lower(), "scope": match.group("scope")}
         for name, pattern in SDF_FIELDS.items():
             found = re.search(pattern, match.group("body"))
+            # poppy prints the coverage only where an instance is not fully
+            # annotated, so its absence stands for full coverage
+            if not found and name == "coverage" and not re.search(r"coverage", match.group("body")):
+                entry[name] = None
+                continue
             if not found:
                 fail(f"no '{name}' figure in the SDF summary of {log_path}: {match.group(0)[:200]}")
             values = [int(value) for value in found.groups()]
