@@ -120,16 +120,22 @@ def judge_annotation(entry, interconnects, macros, netlist):
 
     # Macro paths that the SDF does not give keep the model's delay
     without = [name for name, sources in macros.items() if not {"A_BIST_CLK", "(posedge A_BIST_CLK)"} & sources]
-    fully, annotatable, partial, none = entry["coverage"]
-    if none or partial != len(without) or fully + partial != annotatable:
-        problems.append(f"coverage {fully} of {annotatable} instances fully annotated, {partial} partly, {none} not; "
-                        f"{len(without)} macros lack a BIST clock path")
+    if entry["coverage"] is None:
+        # Every instance fully annotated
+        partial = 0
+        if without:
+            problems.append(f"full coverage reported, although {len(without)} macros lack a BIST clock path")
+    else:
+        fully, annotatable, partial, none = entry["coverage"]
+        if none or partial != len(without) or fully + partial != annotatable:
+            problems.append(f"coverage {fully} of {annotatable} instances fully annotated, {partial} partly, {none} "
+                            f"not; {len(without)} macros lack a BIST clock path")
     if entry["infeasible"] > len(macros):
         problems.append(f"{entry['infeasible']} negative check windows infeasible, more than the {len(macros)} macros")
     notes = (f"{matched} cells, {entry['iopath'][1]} IOPATH, {applied} INTERCONNECT and {entry['timingcheck'][1]} "
              f"TIMINGCHECK entries applied; {unresolved} wires to {len(cells)} bond pads outside the netlist "
              f"unresolved and {len(to_ports)} to chip ports left, all at 0 ns; "
-             f"{partial} macros without a BIST clock path in the SDF; "
+             f"{len(without)} macros without a BIST clock path in the SDF and {partial} partly annotated; "
              f"{entry['infeasible']} infeasible negative check windows")
     return problems, notes
 
