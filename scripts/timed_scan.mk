@@ -64,7 +64,7 @@ endef
 
 # The corner targets (timed-scan-slow and so on) stay off .PHONY, which
 # would keep make from matching them to their pattern rules
-.PHONY: timed-scan timed-patterns timed-scan-case
+.PHONY: timed-scan timed-patterns timed-scan-case timed-check-case
 
 # ----------------------------------------------------------------------------
 # Chain flush
@@ -131,3 +131,30 @@ timed-scan-case: $(TIMED_SCAN_DIR)/sdf/$(TOP)_slow.sdf $(TIMED_SCAN_DIR)/exempt.
 	@grep -h '^FAIL  scan_shift' $(TIMED_SCAN_CASE_DIR)/scan_shift.log
 	@grep -h '^case: outputs\|^case: ho_data' $(TIMED_SCAN_CASE_DIR)/verdict.log
 	@echo "PASS  timed-scan-case: delays times $(TIMED_SCAN_CASE_FACTOR) fail the timed flush, with ho_data past the strobe"
+
+# The fast corner's hold limits raised by TIMED_SCAN_HOLD_RAISE ns make the
+# shift paths miss hold, which the simulation itself does not show since the
+# notifiers stay quiet. The case passes only when the verdict fails on hold
+# violations at registers outside the exempt list.
+TIMED_SCAN_HOLD_DIR        ?= $(TIMED_SCAN_DIR)/hold_case
+TIMED_SCAN_HOLD_RAISE      ?= 0.2
+
+timed-check-case: $(TIMED_SCAN_DIR)/sdf/$(TOP)_fast.sdf $(TIMED_SCAN_DIR)/exempt.tsv
+	@mkdir -p $(TIMED_SCAN_HOLD_DIR)
+	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) tests/cases/timing/scale_sdf.py $< --hold $(TIMED_SCAN_HOLD_RAISE) \
+	  --out $(TIMED_SCAN_HOLD_DIR)/raised.sdf
+	-@$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/scan_shift.py --procedure --netlist $(TIMED_SCAN_NETLIST) \
+	  --models $(TIMED_SCAN_MODELS) --simulator '$(SIM_RUN)' \
+	  --options '$(SIM_TIMED_OPTIONS) $(call sim_sdf,min,scan_shift_tb.dut,$(TIMED_SCAN_HOLD_DIR)/raised.sdf,$(abspath $(TIMED_SCAN_HOLD_DIR)/checks.tsv)) $(call timed_scan_tops,scan_shift_tb,$(TIMED_SCAN_HOLD_DIR))' \
+	  --sources $(TIMED_SCAN_SOURCES) --timeout $(TIMED_SCAN_FLUSH_TIMEOUT) --work $(TIMED_SCAN_HOLD_DIR) \
+	  > $(TIMED_SCAN_HOLD_DIR)/scan_shift.log
+	-@{ $(call timed_scan_verdict,hold,$(TIMED_SCAN_HOLD_DIR),$(TIMED_SCAN_HOLD_DIR)/simulation.log,$(TIMED_SCAN_HOLD_DIR)/raised.sdf,min,scan_shift_tb.dut); } \
+	  > $(TIMED_SCAN_HOLD_DIR)/verdict.log
+	@grep -q '^hold: timing check violation: hold at ' $(TIMED_SCAN_HOLD_DIR)/verdict.log && \
+	 grep -q '^FAIL  timed_check hold:' $(TIMED_SCAN_HOLD_DIR)/verdict.log || \
+	  { echo "FAIL  timed-check-case: hold limits raised by $(TIMED_SCAN_HOLD_RAISE) ns give no failing hold violation"; \
+	    tail -5 $(TIMED_SCAN_HOLD_DIR)/verdict.log; exit 1; }
+	@grep -h '^PASS\|^FAIL' $(TIMED_SCAN_HOLD_DIR)/scan_shift.log
+	@grep -h '^hold: timing checks' $(TIMED_SCAN_HOLD_DIR)/verdict.log
+	@grep -m 2 '^hold: timing check violation' $(TIMED_SCAN_HOLD_DIR)/verdict.log
+	@echo "PASS  timed-check-case: hold limits raised by $(TIMED_SCAN_HOLD_RAISE) ns fail the verdict of the timed flush"
