@@ -73,6 +73,14 @@ sim_sdf_summary      = -sdf $(1)=$(2) -timeout 1
 # Reads the summary and the check report of those runs
 SIM_TIMING          := tools/sim_timing.py
 
+# Scan runs with the layout's SDF: poppy reports a violation without
+# driving the notifier, and sim_timed_log.py reads its report for the run's
+# verdict.
+# $(call sim_sdf,min|max,INSTANCE,SDF,REPORT): one SDF file on the instance
+# of the chip, and the file of timing check violations
+sim_sdf              = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+SIM_TIMED_LOG       := tools/sim_timed_log.py
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
