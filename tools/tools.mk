@@ -55,30 +55,26 @@ SIM_RUN           = $(SIM_TOOL) sim
 SIM_NETLIST_OPTIONS ?= --timescale 1ns/1ps -nospecify
 SIM_RTL_OPTIONS     ?= --timescale 1ns/1ps -DFUNCTIONAL
 
-# Timed netlist runs take the SDF's maximum field, its only value, and keep
-# negative limits. A run given a check report only reports its violations,
-# without unknowns on the notifiers, so that the first stages of the
-# synchronizers can be exempted; a run without one would inject them.
-SIM_TIMED_OPTIONS   ?= --timescale 1ns/1ps --threads 1 -sdf_mtm max +neg_tchk
+# Netlists with the layout's SDF keep every path delay and timing check of
+# the kit models, with negative limits. A run given a check report only
+# reports its violations, without unknowns on the notifiers, so that single
+# flops can be exempted; a run without one would inject them.
+SIM_TIMED_OPTIONS   ?= --timescale 1ns/1ps +neg_tchk
+sim_threads          = --threads $(1)
+
+# $(call sim_sdf,min|max,SCOPE,FILE): one SDF file on the chip's instance,
+# with its summary line in the log
+sim_sdf              = -sdf $(1):$(2)=$(3)
 sim_check_report     = -tchk_report $(1)
 
 # How a run ended, written to a file: ran and finish for $finish, stopped and
 # timeout for the time-out
 sim_status           = --status $(1) --status-ended
 
-# Annotation summary: SCOPE=FILE, ended by the time-out at its first tick,
-# which gives exit status 1
-sim_sdf_summary      = -sdf $(1)=$(2) -timeout 1
+# Annotation alone, ended by the time-out at its first tick (exit status 1)
+SIM_ANNOTATE_ONLY   := -timeout 1
 
-# Reads the summary and the check report of those runs
-SIM_TIMING          := tools/sim_timing.py
-
-# Scan runs with the layout's SDF: poppy reports a violation without
-# driving the notifier, and sim_timed_log.py reads its report for the run's
-# verdict.
-# $(call sim_sdf,min|max,INSTANCE,SDF,REPORT): one SDF file on the instance
-# of the chip, and the file of timing check violations
-sim_sdf              = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+# Reads and judges the SDF summary and the check report of those runs
 SIM_TIMED_LOG       := tools/sim_timed_log.py
 
 # ----------------------------------------------------------------------------
