@@ -43,7 +43,6 @@ include tools/tools.mk
 # Pattern runs read the release's routed netlist
 PATTERN_NETLIST ?= $(BACKEND_RESULTS)/final.v
 -include tb/patterns.mk
--include scripts/timed_scan.mk
 
 .PHONY: synth cells equiv
 

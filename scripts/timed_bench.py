@@ -8,12 +8,10 @@ import pathlib
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\)\s*;", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from timed_netlist import read_graph, source_of  # noqa: E402
+
 SYNCHRONIZER = re.compile(r"^\s*(sync_2ff|reset_sync)\b[^;]*?\b(u_\w+)\s*\(", re.M | re.S)
-# Repair may put pairs of inverters between a pad and its scan data pin
-PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate|inv)")
-OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c"}
 SCAN_INPUT_PADS = re.compile(r"^u_pad_fe_(bits|wob)_\d+$")
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -21,42 +19,6 @@ SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 def fail(text):
     print(f"FAIL  timed_bench: {text}")
     sys.exit(1)
-
-
-def read_netlist(path):
-    text = re.sub(r"//.*", "", path.read_text())
-    if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
-        fail(f"{path} is not a flat netlist of one module")
-    cells = {}
-    drivers = {}
-    loads = {}
-    for cell, name, body in INSTANCE.findall(text):
-        if cell in ("module", "input", "output", "wire", "assign"):
-            continue
-        name = name.strip()
-        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        cells[name] = (cell, pins)
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                drivers[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append((name, pin))
-    if not cells:
-        fail(f"no cell instances read from {path}")
-    return cells, drivers, loads
-
-
-def source_of(net, cells, drivers):
-    # Driver of a net behind buffers, inverters and delay cells
-    seen = set()
-    while net in drivers and net not in seen:
-        seen.add(net)
-        name, pin = drivers[net]
-        cell, pins = cells[name]
-        if not PASS_CELLS.match(cell):
-            return name, pin
-        net = pins.get("A")
-    return None, None
 
 
 def hierarchical(name):
@@ -72,7 +34,7 @@ def main():
     parser.add_argument("--exemptions", required=True, type=pathlib.Path, help="generated list of exempt flops")
     args = parser.parse_args()
 
-    cells, drivers, loads = read_netlist(args.netlist)
+    cells, drivers, loads = read_graph(args.netlist)
 
     # First stages of the synchronizers, by their instance names in the RTL
     synchronizers = set()

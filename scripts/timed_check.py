@@ -13,18 +13,6 @@ STROBE_NS = 20
 RISE_NS = 24
 OUTPUT_TIMING = re.compile(r"^OUTPUT TIMING (\d+) strobes settled (-?[\d.]+) ns at least \(strobe at ([\d.]+) ns\) "
                            r"ho_data (-?[\d.]+) to (-?[\d.]+) ns after a rising clock$", re.M)
-INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name.strip())
-
-
-def endpoint_cell(raw):
-    # Instance of PORT or INSTANCE.PIN, where escaped dots belong to the name
-    divider = [match.start() for match in re.finditer(r"(?<!\\)\.", raw)]
-    return unescape(raw[:divider[-1]]) if divider else None
 
 
 class Failure(Exception):
@@ -32,37 +20,8 @@ class Failure(Exception):
 
 
 # ----------------------------------------------------------------------------
-# SDF and netlist
+# Exempt list and pin events
 # ----------------------------------------------------------------------------
-
-def read_sdf(path, macro_cells):
-    # Interconnects by endpoint, and macro instances with their paths
-    interconnects = []
-    macros = {}
-    cell = instance = None
-    for line in path.read_text().splitlines():
-        stripped = line.strip()
-        if stripped.startswith("(CELLTYPE"):
-            cell = stripped.split('"')[1]
-            continue
-        if stripped.startswith("(INSTANCE"):
-            instance = unescape(stripped[len("(INSTANCE"):-1])
-            if cell in macro_cells:
-                macros[instance] = set()
-            continue
-        match = INTERCONNECT.match(line)
-        if match:
-            interconnects.append((endpoint_cell(match.group(1)), endpoint_cell(match.group(2)), match.group(3)))
-            continue
-        if cell in macro_cells and stripped.startswith("(IOPATH"):
-            macros[instance].add(stripped.split()[1])
-    return interconnects, macros
-
-
-def netlist_instances(path):
-    return {unescape(name) for cell, name in INSTANCE.findall(path.read_text())
-            if cell not in ("module", "input", "output", "wire", "assign")}
-
 
 def read_exempt(path):
     rows = [line.split("\t") for line in path.read_text().splitlines() if line and not line.startswith("#")]
@@ -86,59 +45,6 @@ def read_pins(path, exempt):
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-
-def judge_annotation(entry, interconnects, macros, netlist):
-    problems = []
-    total, matched, not_found, mismatch = entry["cells"]
-    if matched != total or not_found or mismatch:
-        problems.append(f"{total - matched} SDF cells unmatched ({not_found} not found, {mismatch} of another type)")
-    if entry["iopath"][0] != entry["iopath"][1]:
-        problems.append(f"{entry['iopath'][0] - entry['iopath'][1]} IOPATH entries not applied")
-    if entry["timingcheck"][0] != entry["timingcheck"][1]:
-        problems.append(f"{entry['timingcheck'][0] - entry['timingcheck'][1]} TIMINGCHECK entries not applied")
-    for name in ("parse_errors", "skipped", "clamped"):
-        if entry[name]:
-            problems.append(f"{entry[name]} {name.replace('_', ' ')}")
-
-    # Wires to cells that the netlist lacks (the bond pads of the layout)
-    outside = [item for item in interconnects
-               if any(cell is not None and cell not in netlist for cell in item[:2])]
-    delayed = [item for item in outside if re.search(r"[1-9]", item[2])]
-    cells = sorted({cell for item in outside for cell in item[:2] if cell is not None and cell not in netlist})
-    # Wires from the output pads to the chip's ports, which the simulator
-    # counts neither as applied nor as unresolved
-    to_ports = [item for item in interconnects if item[1] is None]
-    delayed += [item for item in to_ports if re.search(r"[1-9]", item[2])]
-    total, applied, unresolved = entry["interconnect"]
-    if unresolved != len(outside) or applied + unresolved + len(to_ports) != total:
-        problems.append(f"{unresolved} of {total} INTERCONNECT entries unresolved and {applied} applied; "
-                        f"{len(outside)} lead to cells outside the netlist and {len(to_ports)} to chip ports")
-    if delayed:
-        problems.append(f"{len(delayed)} delays to cells outside the netlist or to ports, such as {delayed[0][1]}")
-    if entry["not_applied"] != unresolved:
-        problems.append(f"{entry['not_applied']} entries not applied, {unresolved} unresolved wires")
-
-    # Macro paths that the SDF does not give keep the model's delay
-    without = [name for name, sources in macros.items() if not {"A_BIST_CLK", "(posedge A_BIST_CLK)"} & sources]
-    if entry["coverage"] is None:
-        # Every instance fully annotated
-        partial = 0
-        if without:
-            problems.append(f"full coverage reported, although {len(without)} macros lack a BIST clock path")
-    else:
-        fully, annotatable, partial, none = entry["coverage"]
-        if none or partial != len(without) or fully + partial != annotatable:
-            problems.append(f"coverage {fully} of {annotatable} instances fully annotated, {partial} partly, {none} "
-                            f"not; {len(without)} macros lack a BIST clock path")
-    if entry["infeasible"] > len(macros):
-        problems.append(f"{entry['infeasible']} negative check windows infeasible, more than the {len(macros)} macros")
-    notes = (f"{matched} cells, {entry['iopath'][1]} IOPATH, {applied} INTERCONNECT and {entry['timingcheck'][1]} "
-             f"TIMINGCHECK entries applied; {unresolved} wires to {len(cells)} bond pads outside the netlist "
-             f"unresolved and {len(to_ports)} to chip ports left, all at 0 ns; "
-             f"{len(without)} macros without a BIST clock path in the SDF and {partial} partly annotated; "
-             f"{entry['infeasible']} infeasible negative check windows")
-    return problems, notes
-
 
 def shift_cycles(vectors):
     cycles = set()
@@ -172,13 +78,9 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the SDF annotation and timing checks of a timed scan run.")
     parser.add_argument("--timing", required=True, help="JSON of the simulator's summary and check report")
     parser.add_argument("--log", required=True, help="simulation log with the output timing line")
-    parser.add_argument("--sdf", required=True)
-    parser.add_argument("--mtm", choices=("min", "max"), required=True)
     parser.add_argument("--scope", required=True, help="instance of the chip in the bench")
-    parser.add_argument("--netlist", required=True)
     parser.add_argument("--exempt", required=True, help="registers whose D checks are exempt at shift edges")
     parser.add_argument("--pins", required=True, help="changes of D, SCD and SCE of those registers in the run")
-    parser.add_argument("--macro-cell", action="append", default=[])
     parser.add_argument("--vectors", help="vectors.json of a pattern run; without it every cycle shifts")
     parser.add_argument("--period", type=int, default=40)
     parser.add_argument("--label", required=True)
@@ -186,26 +88,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        for path in (args.timing, args.log, args.sdf, args.netlist, args.exempt, args.pins) \
+        for path in (args.timing, args.log, args.exempt, args.pins) \
                 + ((args.vectors,) if args.vectors else ()):
             if not pathlib.Path(path).is_file():
                 raise Failure(f"no file {path}")
         timing = json.loads(pathlib.Path(args.timing).read_text())
         exempt = read_exempt(pathlib.Path(args.exempt))
         events = read_pins(pathlib.Path(args.pins), exempt)
-        interconnects, macros = read_sdf(pathlib.Path(args.sdf), set(args.macro_cell))
-        netlist = netlist_instances(pathlib.Path(args.netlist))
         shifts = shift_cycles(json.loads(pathlib.Path(args.vectors).read_text())) if args.vectors else None
 
-        if len(timing["annotations"]) != 1:
-            raise Failure(f"{len(timing['annotations'])} SDF annotations, one expected")
-        entry = timing["annotations"][0]
-        if pathlib.Path(entry["file"]).resolve() != pathlib.Path(args.sdf).resolve() or entry["mtm"] != args.mtm \
-                or entry["scope"] != args.scope:
-            raise Failure(f"annotated {entry['file']} ({entry['mtm']}) on {entry['scope']}, expected {args.sdf} "
-                          f"({args.mtm}) on {args.scope}")
-        problems, notes = judge_annotation(entry, interconnects, macros, netlist)
-        problems += [f"simulator message: {line}" for line in timing["messages"]]
+        # The annotation was judged as the summary and report were read
+        if "rows" not in timing:
+            raise Failure(f"no check report read into {args.timing}: {'; '.join(timing.get('problems', []))}")
+        problems = list(timing["problems"])
 
         log = pathlib.Path(args.log).read_text()
         output = OUTPUT_TIMING.findall(log)
@@ -229,7 +124,9 @@ def main():
         print(f"FAIL  timed_check {args.label}: {error}")
         sys.exit(1)
 
-    lines = [f"SDF {args.sdf} ({args.mtm}) on {args.scope}: {notes}",
+    annotation = timing["annotation"]
+    lines = [f"SDF {annotation['file']} ({annotation['mtm']}) on {annotation['scope']}: "
+             f"{len(timing['problems'])} problems of the annotation or the run",
              f"outputs: {strobes} strobes, settled {float(margin):.3f} ns at least before a strobe; ho_data "
              f"{float(earliest):.3f} to {float(latest):.3f} ns after a rising clock",
              f"timing checks: {timing['violations']} violations; {sum(exempted.values())} exempt on the D pins of "
@@ -241,7 +138,7 @@ def main():
     if problems:
         print(f"FAIL  timed_check {args.label}: {len(problems)} problems, {args.out}")
         sys.exit(1)
-    print(f"PASS  timed_check {args.label}: SDF applied in full, outputs settled by every strobe, "
+    print(f"PASS  timed_check {args.label}: SDF landed in full, outputs settled by every strobe, "
           f"no timing check violation outside the exempt list")
 
 

@@ -9,10 +9,9 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from scan_shift import read_netlist  # noqa: E402
+from timed_netlist import is_output, read_graph  # noqa: E402
 
 CLOCK_PORTS = ("clk", "fe_clk", "hc_clk")
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "A_DOUT"}
 REGISTER = re.compile(r"^sg13g2_s?df")
 MACRO = re.compile(r"^RM_")
 # Pins through which a clock reaches a register: buffers, inverters, delay
@@ -55,16 +54,8 @@ def main():
     netlist = pathlib.Path(args.netlist)
     if not netlist.is_file():
         fail(f"no netlist {netlist}")
-    cells, _ = read_netlist(netlist)
-    cells = {name.lstrip("\\"): value for name, value in cells.items()}
-    drivers = {}
-    ports = {}
-    for name, (cell, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS or (pin.startswith("A_DOUT")):
-                drivers[net] = name
-        if cell.startswith("sg13g2_IOPadIn"):
-            ports[pins.get("p2c")] = pins.get("pad")
+    cells, drivers, _ = read_graph(netlist)
+    ports = {pins.get("p2c"): pins.get("pad") for cell, pins in cells.values() if cell.startswith("sg13g2_IOPadIn")}
 
     # Pad clocks that reach a clock pin
     clock_memo = {}
@@ -77,7 +68,7 @@ def main():
         elif net not in drivers or net in trail:
             found = set()
         else:
-            cell, pins = cells[drivers[net]]
+            cell, pins = cells[drivers[net][0]]
             if REGISTER.match(cell):
                 inputs = ["CLK"]
             elif cell.startswith("sg13g2_slgcp"):
@@ -103,7 +94,7 @@ def main():
         if net in source_memo:
             return source_memo[net]
         source_memo[net] = {}
-        name = drivers.get(net)
+        name = drivers.get(net, (None,))[0]
         found = {}
         if name is not None:
             cell, pins = cells[name]
@@ -111,7 +102,7 @@ def main():
                 found = {domain(name): name}
             elif not cell.startswith("sg13g2_IOPad"):
                 for pin, input_net in pins.items():
-                    if pin not in OUTPUT_PINS:
+                    if not is_output(pin):
                         for key, value in sources(input_net).items():
                             found.setdefault(key, value)
         source_memo[net] = found
@@ -121,12 +112,12 @@ def main():
     rows = []
     registers = 0
     unclocked = []
-    for name, (cell, pins) in sorted(cells.items()):
+    for name, (cell, pins) in sorted(cells.items(), key=lambda item: item[0].lstrip("\\")):
         if not REGISTER.match(cell) or "D" not in pins:
             continue
         own = domain(name)
         if own == "none":
-            unclocked.append(name)
+            unclocked.append(name.lstrip("\\"))
             continue
         if "," in own:
             fail(f"register {name} has the clocks {own}")
@@ -134,7 +125,7 @@ def main():
         foreign = {key: value for key, value in sources(pins["D"]).items() if key != own}
         if foreign:
             launch = sorted(foreign)
-            rows.append([name, cell, "D", own, " ".join(launch), foreign[launch[0]]])
+            rows.append([name.lstrip("\\"), cell, "D", own, " ".join(launch), foreign[launch[0]].lstrip("\\")])
 
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)

@@ -3,63 +3,46 @@
 # ============================================================================
 
 TIMED_SCAN_DIR             ?= build/timed_scan
-TIMED_SCAN_CPUS            ?= 11-14
-TIMED_SCAN_RUN             := taskset -c $(TIMED_SCAN_CPUS)
-TIMED_SCAN_PYTHON          ?= python3
 TIMED_SCAN_THREADS         ?= 4
-
-# ----------------------------------------------------------------------------
-# Inputs
-# ----------------------------------------------------------------------------
-
-TIMED_SCAN_NETLIST         ?= build/be/results/final.v
 TIMED_SCAN_STIL            ?= build/own/atpg/efmd_chip.stil
 TIMED_SCAN_CHAINS          ?= $(wildcard build/pnr/reports/scan_chains.rpt)
-TIMED_SCAN_SDF_DIR         ?= build/sdf
-TIMED_SCAN_MODELS          ?= $(KIT_PADS) $(KIT_MODELS)
-TIMED_SCAN_MACRO_MODEL     := $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_MASTER).v
 TIMED_SCAN_PER_CLOCK       ?= 20
-
-# Each corner's SDF holds min::max triples of that corner. The slow corner
-# runs on the maximum and the fast corner on the minimum.
-TIMED_SCAN_MTM_slow        := max
-TIMED_SCAN_MTM_fast        := min
-
 TIMED_SCAN_FLUSH_TIMEOUT   ?= 1800
 TIMED_SCAN_PATTERN_TIMEOUT ?= 7200
 
 # ----------------------------------------------------------------------------
-# Run-time inputs
+# Exempt list and monitors
 # ----------------------------------------------------------------------------
-
-# The SRAM model conditions its checks on the clock event alone, so the SDF's
-# checks with a condition on the data pin would not land and the model's own
-# 1 ns limits would stay. A copy with the checks in the model's form is used.
-$(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf: $(TIMED_SCAN_SDF_DIR)/$(TOP)_%.sdf scripts/sdf_for_models.py
-	@mkdir -p $(dir $@)
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/sdf_for_models.py $< --model $(TIMED_SCAN_MACRO_MODEL) --out $@
-
-.PRECIOUS: $(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf
 
 # Registers on one pad clock whose D is launched from another. All three
 # clocks pulse together in shift, where SCE deselects D, so only their D
 # checks at shift edges are exempt.
-$(TIMED_SCAN_DIR)/exempt.tsv $(TIMED_SCAN_DIR)/timed_pins.sv: $(TIMED_SCAN_NETLIST) scripts/timed_exempt.py
+$(TIMED_SCAN_DIR)/exempt.tsv $(TIMED_SCAN_DIR)/timed_pins.sv: $(TIMED_NETLIST) scripts/timed_exempt.py scripts/timed_netlist.py
 	@mkdir -p $(TIMED_SCAN_DIR)
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/timed_exempt.py --netlist $(TIMED_SCAN_NETLIST) --out $(TIMED_SCAN_DIR)/exempt.tsv \
+	$(TIMED_RUN) $(TIMED_PYTHON) scripts/timed_exempt.py --netlist $(TIMED_NETLIST) --out $(TIMED_SCAN_DIR)/exempt.tsv \
 	  --monitor $(TIMED_SCAN_DIR)/timed_pins.sv
 
-# Second tops and their options for a bench and its run folder
-timed_scan_tops            = --top timed_outputs --top timed_pins +define+TIMED_BENCH=$(1) +timed_pins=$(abspath $(2))/pins.txt
+# Simulator options of a run: corner, SDF, bench, run folder. The second
+# tops check output settling and record the pins of the listed registers.
+timed_scan_options         = $(SIM_TIMED_OPTIONS) $(call sim_sdf,$(TIMED_MTM_$(1)),$(3).dut,$(2)) \
+                             $(call sim_check_report,$(abspath $(4))/checks.tsv) $(call sim_status,$(abspath $(4))/run.status) \
+                             --top timed_outputs --top timed_pins +define+TIMED_BENCH=$(3) +timed_pins=$(abspath $(4))/pins.txt
 TIMED_SCAN_SOURCES         = $(abspath tb/timed_outputs.sv $(TIMED_SCAN_DIR)/timed_pins.sv)
 
-# Verdict on a run: SDF, output settling, timing checks
-# $(call timed_scan_verdict,LABEL,WORK,LOG,SDF,MTM,SCOPE,VECTORS)
+# Timed chain flush at the tester timing of the scan procedure: corner, SDF,
+# run folder
+timed_flush                = $(TIMED_RUN) $(TIMED_PYTHON) scripts/scan_shift.py --procedure --netlist $(TIMED_NETLIST) \
+                             $(if $(TIMED_SCAN_CHAINS),--chains-report $(TIMED_SCAN_CHAINS)) --models $(TIMED_MODELS) \
+                             --simulator '$(SIM_RUN)' \
+                             --options '$(call timed_scan_options,$(1),$(2),scan_shift_tb,$(3)) $(call sim_threads,1)' \
+                             --sources $(TIMED_SCAN_SOURCES) --timeout $(TIMED_SCAN_FLUSH_TIMEOUT) --work $(3)
+
+# Verdict on a run: annotation, output settling, timing checks
+# $(call timed_scan_verdict,LABEL,CORNER,SDF,WORK,LOG,BENCH,VECTORS)
 define timed_scan_verdict
-$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) $(SIM_TIMED_LOG) --log $(3) --report $(2)/checks.tsv --out $(2)/timing.json && \
-$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/timed_check.py --label $(1) --timing $(2)/timing.json --log $(3) --sdf $(4) --mtm $(5) \
-  --scope $(6) --netlist $(TIMED_SCAN_NETLIST) --exempt $(TIMED_SCAN_DIR)/exempt.tsv --pins $(2)/pins.txt \
-  --macro-cell $(SRAM_MASTER) $(if $(7),--vectors $(7)) --out $(2)/verdict.txt
+$(TIMED_RUN) $(call timed_read,$(5),$(4)/run.status,finish,$(3),$(TIMED_MTM_$(2)),$(6).dut,$(4)/timing.json,$(4)/checks.tsv); \
+$(TIMED_RUN) $(TIMED_PYTHON) scripts/timed_check.py --label $(1) --timing $(4)/timing.json --log $(5) --scope $(6).dut \
+  --exempt $(TIMED_SCAN_DIR)/exempt.tsv --pins $(4)/pins.txt $(if $(7),--vectors $(7)) --out $(4)/verdict.txt
 endef
 
 # The corner targets (timed-scan-slow and so on) stay off .PHONY, which
@@ -72,16 +55,14 @@ endef
 
 timed-scan: timed-scan-slow timed-scan-fast
 
-timed-scan-%: $(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.tsv
+timed-scan-%: $(SDF_DIR)/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.tsv
 	@mkdir -p $(TIMED_SCAN_DIR)/scan_$*
+	@rm -f $(TIMED_SCAN_DIR)/scan_$*/run.status $(TIMED_SCAN_DIR)/scan_$*/checks.tsv
 	@start=$$(date +%s); status=0; \
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/scan_shift.py --procedure --netlist $(TIMED_SCAN_NETLIST) \
-	  $(if $(TIMED_SCAN_CHAINS),--chains-report $(TIMED_SCAN_CHAINS)) --models $(TIMED_SCAN_MODELS) --simulator '$(SIM_RUN)' \
-	  --options '$(SIM_TIMED_OPTIONS) $(call sim_sdf,$(TIMED_SCAN_MTM_$*),scan_shift_tb.dut,$<,$(abspath $(TIMED_SCAN_DIR)/scan_$*/checks.tsv)) $(call timed_scan_tops,scan_shift_tb,$(TIMED_SCAN_DIR)/scan_$*)' \
-	  --sources $(TIMED_SCAN_SOURCES) --timeout $(TIMED_SCAN_FLUSH_TIMEOUT) --work $(TIMED_SCAN_DIR)/scan_$* || status=1; \
-	$(call timed_scan_verdict,scan-$*,$(TIMED_SCAN_DIR)/scan_$*,$(TIMED_SCAN_DIR)/scan_$*/simulation.log,$<,$(TIMED_SCAN_MTM_$*),scan_shift_tb.dut) \
+	$(call timed_flush,$*,$<,$(TIMED_SCAN_DIR)/scan_$*) || status=1; \
+	$(call timed_scan_verdict,scan-$*,$*,$<,$(TIMED_SCAN_DIR)/scan_$*,$(TIMED_SCAN_DIR)/scan_$*/simulation.log,scan_shift_tb) \
 	  || status=1; \
-	echo "timed-scan-$*: $$(( $$(date +%s) - start )) s on CPUs $(TIMED_SCAN_CPUS)"; exit $$status
+	echo "timed-scan-$*: $$(( $$(date +%s) - start )) s on CPUs $(TIMED_CPUS)"; exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan patterns
@@ -90,21 +71,33 @@ timed-scan-%: $(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.tsv
 # The first TIMED_SCAN_PER_CLOCK patterns of each capture clock
 timed-patterns: timed-patterns-slow timed-patterns-fast
 
-timed-patterns-%: $(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.tsv
+timed-patterns-%: $(SDF_DIR)/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.tsv
 	@mkdir -p $(TIMED_SCAN_DIR)/patterns_$*
+	@rm -f $(TIMED_SCAN_DIR)/patterns_$*/run.status $(TIMED_SCAN_DIR)/patterns_$*/checks.tsv
 	@start=$$(date +%s); status=0; \
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/pattern_run.py --netlist $(TIMED_SCAN_NETLIST) --models $(TIMED_SCAN_MODELS) \
+	$(TIMED_RUN) $(TIMED_PYTHON) scripts/pattern_run.py --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) \
 	  --simulator '$(SIM_RUN)' \
-	  --options '$(SIM_TIMED_OPTIONS) $(call sim_sdf,$(TIMED_SCAN_MTM_$*),scan_pattern_tb.dut,$<,$(abspath $(TIMED_SCAN_DIR)/patterns_$*/checks.tsv)) $(call timed_scan_tops,scan_pattern_tb,$(TIMED_SCAN_DIR)/patterns_$*) $(TIMED_SCAN_SOURCES)' \
+	  --options '$(call timed_scan_options,$*,$<,scan_pattern_tb,$(TIMED_SCAN_DIR)/patterns_$*) $(TIMED_SCAN_SOURCES)' \
 	  --stil $(TIMED_SCAN_STIL) --per-clock $(TIMED_SCAN_PER_CLOCK) --threads $(TIMED_SCAN_THREADS) \
 	  --timeout $(TIMED_SCAN_PATTERN_TIMEOUT) --work $(TIMED_SCAN_DIR)/patterns_$* || status=1; \
-	$(call timed_scan_verdict,patterns-$*,$(TIMED_SCAN_DIR)/patterns_$*,$(TIMED_SCAN_DIR)/patterns_$*/run/simulation.log,$<,$(TIMED_SCAN_MTM_$*),scan_pattern_tb.dut,$(TIMED_SCAN_DIR)/patterns_$*/vectors_per_clock$(TIMED_SCAN_PER_CLOCK)/vectors.json) \
+	$(call timed_scan_verdict,patterns-$*,$*,$<,$(TIMED_SCAN_DIR)/patterns_$*,$(TIMED_SCAN_DIR)/patterns_$*/run/simulation.log,scan_pattern_tb,$(TIMED_SCAN_DIR)/patterns_$*/vectors_per_clock$(TIMED_SCAN_PER_CLOCK)/vectors.json) \
 	  || status=1; \
-	echo "timed-patterns-$*: $$(( $$(date +%s) - start )) s on CPUs $(TIMED_SCAN_CPUS)"; exit $$status
+	echo "timed-patterns-$*: $$(( $$(date +%s) - start )) s on CPUs $(TIMED_CPUS)"; exit $$status
 
 # ----------------------------------------------------------------------------
-# Own case
+# Own cases
 # ----------------------------------------------------------------------------
+
+# Flush on a changed copy of a corner's SDF and its verdict, whose logs the
+# case then reads: label, corner, options of the change, folder. Both are
+# meant to fail, so their status is ignored.
+define timed_flush_case
+@mkdir -p $(4)
+@rm -f $(4)/run.status $(4)/checks.tsv $(4)/timing.json
+$(TIMED_RUN) $(TIMED_PYTHON) tests/cases/timing/scale_sdf.py $(SDF_DIR)/$(TOP)_$(2).sdf $(3) --out $(4)/changed.sdf
+-@$(call timed_flush,$(2),$(4)/changed.sdf,$(4)) > $(4)/scan_shift.log
+-@{ $(call timed_scan_verdict,$(1),$(2),$(4)/changed.sdf,$(4),$(4)/simulation.log,scan_shift_tb); } > $(4)/verdict.log
+endef
 
 # The slow corner's delays times TIMED_SCAN_CASE_FACTOR move ho_data past the
 # strobe. The case passes only when the flush reports wrong bits and the
@@ -112,15 +105,8 @@ timed-patterns-%: $(TIMED_SCAN_DIR)/sdf/$(TOP)_%.sdf $(TIMED_SCAN_DIR)/exempt.ts
 TIMED_SCAN_CASE_DIR        ?= $(TIMED_SCAN_DIR)/case
 TIMED_SCAN_CASE_FACTOR     ?= 4
 
-timed-scan-case: $(TIMED_SCAN_DIR)/sdf/$(TOP)_slow.sdf $(TIMED_SCAN_DIR)/exempt.tsv
-	@mkdir -p $(TIMED_SCAN_CASE_DIR)
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) tests/cases/timing/scale_sdf.py $< --factor $(TIMED_SCAN_CASE_FACTOR) --out $(TIMED_SCAN_CASE_DIR)/scaled.sdf
-	-@$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/scan_shift.py --procedure --netlist $(TIMED_SCAN_NETLIST) \
-	  --models $(TIMED_SCAN_MODELS) --simulator '$(SIM_RUN)' \
-	  --options '$(SIM_TIMED_OPTIONS) $(call sim_sdf,max,scan_shift_tb.dut,$(TIMED_SCAN_CASE_DIR)/scaled.sdf,$(abspath $(TIMED_SCAN_CASE_DIR)/checks.tsv)) $(call timed_scan_tops,scan_shift_tb,$(TIMED_SCAN_CASE_DIR))' \
-	  --sources $(TIMED_SCAN_SOURCES) --timeout $(TIMED_SCAN_FLUSH_TIMEOUT) --work $(TIMED_SCAN_CASE_DIR) > $(TIMED_SCAN_CASE_DIR)/scan_shift.log
-	-@{ $(call timed_scan_verdict,case,$(TIMED_SCAN_CASE_DIR),$(TIMED_SCAN_CASE_DIR)/simulation.log,$(TIMED_SCAN_CASE_DIR)/scaled.sdf,max,scan_shift_tb.dut); } \
-	  > $(TIMED_SCAN_CASE_DIR)/verdict.log
+timed-scan-case: $(SDF_DIR)/$(TOP)_slow.sdf $(TIMED_SCAN_DIR)/exempt.tsv
+	$(call timed_flush_case,case,slow,--factor $(TIMED_SCAN_CASE_FACTOR),$(TIMED_SCAN_CASE_DIR))
 	@grep -q '^FAIL  scan_shift: [1-9][0-9]* of [0-9]* scan-out bits wrong' $(TIMED_SCAN_CASE_DIR)/scan_shift.log || \
 	  { echo "FAIL  timed-scan-case: the flush with delays times $(TIMED_SCAN_CASE_FACTOR) reports no wrong bit"; \
 	    tail -3 $(TIMED_SCAN_CASE_DIR)/scan_shift.log; exit 1; }
@@ -139,17 +125,8 @@ timed-scan-case: $(TIMED_SCAN_DIR)/sdf/$(TOP)_slow.sdf $(TIMED_SCAN_DIR)/exempt.
 TIMED_SCAN_HOLD_DIR        ?= $(TIMED_SCAN_DIR)/hold_case
 TIMED_SCAN_HOLD_RAISE      ?= 0.2
 
-timed-check-case: $(TIMED_SCAN_DIR)/sdf/$(TOP)_fast.sdf $(TIMED_SCAN_DIR)/exempt.tsv
-	@mkdir -p $(TIMED_SCAN_HOLD_DIR)
-	$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) tests/cases/timing/scale_sdf.py $< --hold $(TIMED_SCAN_HOLD_RAISE) \
-	  --out $(TIMED_SCAN_HOLD_DIR)/raised.sdf
-	-@$(TIMED_SCAN_RUN) $(TIMED_SCAN_PYTHON) scripts/scan_shift.py --procedure --netlist $(TIMED_SCAN_NETLIST) \
-	  --models $(TIMED_SCAN_MODELS) --simulator '$(SIM_RUN)' \
-	  --options '$(SIM_TIMED_OPTIONS) $(call sim_sdf,min,scan_shift_tb.dut,$(TIMED_SCAN_HOLD_DIR)/raised.sdf,$(abspath $(TIMED_SCAN_HOLD_DIR)/checks.tsv)) $(call timed_scan_tops,scan_shift_tb,$(TIMED_SCAN_HOLD_DIR))' \
-	  --sources $(TIMED_SCAN_SOURCES) --timeout $(TIMED_SCAN_FLUSH_TIMEOUT) --work $(TIMED_SCAN_HOLD_DIR) \
-	  > $(TIMED_SCAN_HOLD_DIR)/scan_shift.log
-	-@{ $(call timed_scan_verdict,hold,$(TIMED_SCAN_HOLD_DIR),$(TIMED_SCAN_HOLD_DIR)/simulation.log,$(TIMED_SCAN_HOLD_DIR)/raised.sdf,min,scan_shift_tb.dut); } \
-	  > $(TIMED_SCAN_HOLD_DIR)/verdict.log
+timed-check-case: $(SDF_DIR)/$(TOP)_fast.sdf $(TIMED_SCAN_DIR)/exempt.tsv
+	$(call timed_flush_case,hold,fast,--hold $(TIMED_SCAN_HOLD_RAISE),$(TIMED_SCAN_HOLD_DIR))
 	@grep -q '^hold: timing check violation: hold at ' $(TIMED_SCAN_HOLD_DIR)/verdict.log && \
 	 grep -q '^FAIL  timed_check hold:' $(TIMED_SCAN_HOLD_DIR)/verdict.log || \
 	  { echo "FAIL  timed-check-case: hold limits raised by $(TIMED_SCAN_HOLD_RAISE) ns give no failing hold violation"; \

@@ -4,6 +4,14 @@
 
 TIMED_CPUS       ?= 7-10
 TIMED_RUN        := taskset -c $(TIMED_CPUS)
+TIMED_PYTHON     ?= python3
+TIMED_NETLIST    ?= $(BACKEND_RESULTS)/final.v
+TIMED_MODELS     ?= $(KIT_PADS) $(KIT_MODELS)
+
+# Each corner's SDF holds one value in its minimum and maximum fields. The
+# slow corner is run on the maximum and the fast corner on the minimum.
+TIMED_MTM_slow   := max
+TIMED_MTM_fast   := min
 
 # ----------------------------------------------------------------------------
 # SDF
@@ -36,6 +44,8 @@ $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl $(SDF_SIGNOFF)/layout/final.odb
 	if grep -E '^(\[ERROR|Error)' $(SDF_DIR)/$(TOP)_$*.log; then exit 1; fi; \
 	mv $@.part $@
 
+.PRECIOUS: $(SDF_DIR)/$(TOP)_%.sdf
+
 # The writer on a copy of the slow parasitics without the net of one buffer
 # must stop on that net
 SDF_CASE_DIR     ?= build/sdf_case
@@ -59,29 +69,39 @@ sdf-case:
 .PHONY: sdf sdf-case
 
 # ----------------------------------------------------------------------------
+# Annotation summary and check report
+# ----------------------------------------------------------------------------
+
+# Every run reads its SDF with the simulator's own option, whose summary line
+# must show each cell, path and check landed, the SRAM checks among them.
+# $(call timed_read,LOG,STATUS,ENDED,SDF,MTM,SCOPE,JSON,REPORT)
+timed_read        = $(TIMED_PYTHON) $(SIM_TIMED_LOG) --log $(1) --status $(2) --ended $(3) --sdf $(4) --mtm $(5) \
+                    --scope $(6) --macro-cell $(SRAM_MASTER) --out $(7) $(if $(8),--report $(8))
+
+# ----------------------------------------------------------------------------
 # Timed BIST run
 # ----------------------------------------------------------------------------
 
 # The bench's BIST run on the final netlist with the SDF of each corner, at
 # the core period, with every timing check of the kit's models on
 TIMED_DIR        ?= build/timed
-TIMED_NETLIST    ?= $(BACKEND_RESULTS)/final.v
 TIMED_PERIOD     ?= $(BENCH_PERIOD)
 TIMED_TIMEOUT    ?= 1800
-TIMED_PYTHON     ?= python3
+TIMED_SCOPE      := $(TB_TOP).dut
 TIMED_INCLUDE     = $(TIMED_DIR)/timed_bench.svh
 TIMED_EXEMPT      = $(TIMED_DIR)/exemptions.tsv
-TIMED_SOURCES     = $(KIT_PADS) $(KIT_MODELS) $(TIMED_NETLIST) $(TB_FILES)
+TIMED_SOURCES     = $(TIMED_MODELS) $(TIMED_NETLIST) $(TB_FILES)
 
 # Synchronizer first stages, the chain heads on the scan input pads and the
 # probed SRAM, found in the netlist
-$(TIMED_INCLUDE): $(TIMED_NETLIST) scripts/timed_bench.py $(RTL_FILES)
+$(TIMED_INCLUDE): $(TIMED_NETLIST) scripts/timed_bench.py scripts/timed_netlist.py $(RTL_FILES)
 	@mkdir -p $(TIMED_DIR)
 	$(TIMED_PYTHON) scripts/timed_bench.py --netlist $(TIMED_NETLIST) --rtl $(RTL_FILES) \
 	  --include $@ --exemptions $(TIMED_EXEMPT)
 
-# Annotation summary, timed run, its checks and the verdict of one corner:
-# label, SDF, core period, folder. The run's time-out counts as a failure.
+# Timed run, its annotation summary, its checks and the verdict of one
+# corner: corner, SDF, core period, folder. The run's time-out counts as a
+# failure.
 #
 # Three groups of checks are exempt, and every other violation fails the run.
 # Every check of the first flop of each synchronizer (sync_2ff, reset_sync)
@@ -95,23 +115,20 @@ $(TIMED_INCLUDE): $(TIMED_NETLIST) scripts/timed_bench.py $(RTL_FILES)
 # clears reach data pins next to a clock edge while every flop is cleared.
 define timed_run
 @mkdir -p $(4)
-@rm -f $(4)/landing.status $(4)/run.status
-@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_sdf_summary,efmd_tb.dut,$(2)) \
-  $(call sim_status,$(4)/landing.status) --top $(TB_TOP) $(TIMED_SOURCES) +test=bist > $(4)/landing.log 2>&1; \
-  $(TIMED_PYTHON) $(SIM_TIMING) landing --log $(4)/landing.log --sdf $(2) --status $(4)/landing.status
+@rm -f $(4)/run.status $(4)/checks.tsv $(4)/timing.json
 @start=$$(date +%s); \
-timeout $(TIMED_TIMEOUT) $(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_check_report,$(4)/checks.tsv) \
+timeout $(TIMED_TIMEOUT) $(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_threads,1) \
+  $(call sim_sdf,$(TIMED_MTM_$(1)),$(TIMED_SCOPE),$(2)) $(call sim_check_report,$(4)/checks.tsv) \
   $(call sim_status,$(4)/run.status) \
-  -DTIMED_FUNCTIONAL +incdir+$(TIMED_DIR) --top $(TB_TOP) --top sdf_annotate $(TIMED_SOURCES) tb/sdf_annotate.sv \
-  +test=bist +period_ns=$(3) +sdf=$(2) > $(4)/run.log 2>&1; \
+  +incdir+$(TIMED_DIR) --top $(TB_TOP) --top timed_bist $(TIMED_SOURCES) tb/timed_bist.sv \
+  +test=bist +period_ns=$(3) > $(4)/run.log 2>&1; \
 status=$$?; \
 echo "TIMED $(1) BIST run at $(3) ns: $$(( $$(date +%s) - start )) s, exit status $$status"; \
-$(TIMED_PYTHON) $(SIM_TIMING) violations --log $(4)/run.log --report $(4)/checks.tsv --out $(4)/violations.tsv \
-  --status $(4)/run.status \
+$(call timed_read,$(4)/run.log,$(4)/run.status,finish,$(2),$(TIMED_MTM_$(1)),$(TIMED_SCOPE),$(4)/timing.json,$(4)/checks.tsv) \
   || status=1; \
-grep -h '^SDF \|^\[.* us\] BIST\|^BENCH' $(4)/run.log; \
+grep -h '^\[.* us\] BIST\|^BENCH' $(4)/run.log; \
 $(TIMED_PYTHON) scripts/timed_verdict.py --label $(1) --status $$status --log $(4)/run.log \
-  --violations $(4)/violations.tsv --exemptions $(TIMED_EXEMPT) --include $(TIMED_INCLUDE) --sdf $(2)
+  --timing $(4)/timing.json --exemptions $(TIMED_EXEMPT) --include $(TIMED_INCLUDE) --sdf $(2)
 endef
 
 timed-bist:
@@ -135,7 +152,8 @@ timed-bist-case:
 	grep -h 'after BIST: fail map' $(TIMED_CASE_DIR)/slow/run.log; \
 	echo "flops with violations outside the exemptions: $$(grep -c '^TIMED VIOLATION slow ' $(TIMED_CASE_DIR)/case.log)"; \
 	if [ $$status -eq 0 ]; then echo "FAIL  timed-bist-case: the run at $(TIMED_CASE_PERIOD) ns passed"; exit 1; fi; \
-	grep -q '^SDF LANDING' $(TIMED_CASE_DIR)/case.log && grep -q '^TIMED slow probe' $(TIMED_CASE_DIR)/case.log \
+	grep -q '^SDF LANDING' $(TIMED_CASE_DIR)/case.log && ! grep -q '^FAIL  sim_timed_log' $(TIMED_CASE_DIR)/case.log \
+	  && grep -q '^TIMED slow probe' $(TIMED_CASE_DIR)/case.log \
 	  && grep -qE '^BENCH FAIL .*after BIST: fail map [0-9a-f]*[1-9a-f]' $(TIMED_CASE_DIR)/slow/run.log \
 	  && grep -q '^TIMED VIOLATION slow ' $(TIMED_CASE_DIR)/case.log \
 	  || { echo "FAIL  timed-bist-case: the run failed, but not with a BIST miscompare and timing violations"; exit 1; }
@@ -149,14 +167,18 @@ timed-landing-case: $(SDF_DIR)/$(TOP)_slow.sdf
 	@rm -rf $(TIMED_LANDING_CASE) && mkdir -p $(TIMED_LANDING_CASE)
 	@sed 's/(INSTANCE u_core\\\/rebuffer1316)/(INSTANCE u_core\\\/rebuffer1316_missing)/' $< > $(TIMED_LANDING_CASE)/renamed.sdf
 	@grep -q 'rebuffer1316_missing' $(TIMED_LANDING_CASE)/renamed.sdf || { echo "FAIL  timed-landing-case: no instance renamed"; exit 1; }
-	@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_sdf_summary,efmd_tb.dut,$(TIMED_LANDING_CASE)/renamed.sdf) \
+	@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_threads,1) $(SIM_ANNOTATE_ONLY) \
+	  $(call sim_sdf,max,$(TIMED_SCOPE),$(TIMED_LANDING_CASE)/renamed.sdf) \
 	  $(call sim_status,$(TIMED_LANDING_CASE)/landing.status) --top $(TB_TOP) $(TIMED_SOURCES) +test=bist \
 	  > $(TIMED_LANDING_CASE)/landing.log 2>&1; \
-	$(TIMED_PYTHON) $(SIM_TIMING) landing --log $(TIMED_LANDING_CASE)/landing.log --sdf $(TIMED_LANDING_CASE)/renamed.sdf \
-	  --status $(TIMED_LANDING_CASE)/landing.status > $(TIMED_LANDING_CASE)/judge.log 2>&1 \
+	$(call timed_read,$(TIMED_LANDING_CASE)/landing.log,$(TIMED_LANDING_CASE)/landing.status,timeout,$(TIMED_LANDING_CASE)/renamed.sdf,max,$(TIMED_SCOPE),$(TIMED_LANDING_CASE)/landing.json) \
+	  > $(TIMED_LANDING_CASE)/judge.log 2>&1 \
 	  && { echo "FAIL  timed-landing-case: the summary passed an SDF with an unknown instance"; exit 1; }; \
-	cat $(TIMED_LANDING_CASE)/judge.log; grep -q 'cells not matched' $(TIMED_LANDING_CASE)/judge.log \
+	cat $(TIMED_LANDING_CASE)/judge.log; \
+	grep -q '^FAIL .*cells not matched: 1 (1 not found' $(TIMED_LANDING_CASE)/judge.log \
 	  || { echo "FAIL  timed-landing-case: the summary failed for another reason"; exit 1; }
 	@echo "PASS  timed-landing-case: the summary fails on an SDF instance that the netlist lacks"
 
 .PHONY: timed-bist timed-bist-slow timed-bist-fast timed-bist-case timed-landing-case
+
+-include scripts/timed_scan.mk

@@ -6,6 +6,7 @@
 import argparse
 import collections
 import csv
+import json
 import pathlib
 import re
 import sys
@@ -28,7 +29,7 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--status", required=True, type=int, help="exit status of the simulator")
     parser.add_argument("--log", required=True, type=pathlib.Path)
-    parser.add_argument("--violations", required=True, type=pathlib.Path)
+    parser.add_argument("--timing", required=True, type=pathlib.Path, help="annotation and check report, as read")
     parser.add_argument("--exemptions", required=True, type=pathlib.Path)
     parser.add_argument("--include", required=True, type=pathlib.Path, help="generated bench include")
     parser.add_argument("--sdf", required=True, type=pathlib.Path)
@@ -49,8 +50,10 @@ def main():
     problems += failures[:10]
     if "BIST done" not in log:
         problems.append("no BIST done line")
-    if not re.search(r"^SDF annotated ", log, re.M):
-        problems.append("no SDF annotated line")
+    timing = json.loads(args.timing.read_text()) if args.timing.exists() else {}
+    if "rows" not in timing:
+        problems.append(f"no annotation summary and check report read into {args.timing}")
+    problems += timing.get("problems", [])
 
     # Read delay of the probed SRAM against its SDF row
     target = PROBE_TARGET.search(args.include.read_text())
@@ -89,18 +92,12 @@ def main():
     counts = collections.Counter()
     stages = set()
     others = collections.Counter()
-    rows = []
-    if args.violations.exists():
-        with args.violations.open() as source:
-            rows = list(csv.DictReader(source, delimiter="\t"))
-    else:
-        problems.append(f"no violation table {args.violations}")
-    for row in rows:
+    for row in timing.get("rows", []):
         instance = row["instance"].removeprefix("efmd_tb.dut.")
         if instance in exempt["first_stage"]:
             counts["first_stage"] += 1
             stages.add(instance)
-        elif float(row["reference_ns"]) < release_ns:
+        elif row["reference_ps"] / 1000 < release_ns:
             counts["power_on"] += 1
         else:
             counts["other"] += 1

@@ -1,30 +1,18 @@
 // ============================================================================
-// sdf_annotate.sv   SDF back-annotation of the chip in the testbench
+// timed_bist.sv   Probes beside the testbench in timed BIST runs
 // ============================================================================
 
 `timescale 1ns/1ps
 
-module sdf_annotate;
+module timed_bist;
 
-  string   sdf_file;
   realtime clock_time;
   int      probes;
 
-`ifdef TIMED_FUNCTIONAL
   `include "timed_bench.svh"
-`endif
 
-  // The SDF holds one value in its minimum and maximum fields, and the
-  // typical field is empty, so the maximum is taken.
-  initial begin
-    if (!$value$plusargs("sdf=%s", sdf_file))
-      $fatal(1, "SDF FAIL: no +sdf=FILE given");
-    $sdf_annotate(sdf_file, efmd_tb.dut, , , "MAXIMUM");
-    $display("SDF annotated %s on efmd_tb.dut", sdf_file);
-`ifdef TIMED_FUNCTIONAL
+  initial
     hold_scan_inputs();
-`endif
-  end
 
   // First release of the chip reset
   initial begin
@@ -33,7 +21,6 @@ module sdf_annotate;
     $display("SDF RESET released at %0.3f ns", $realtime);
   end
 
-`ifdef TIMED_FUNCTIONAL
   // The scan data pins of the chain heads are held low, which only a run
   // with scan_en low may do
   always @(efmd_tb.scan_en)
@@ -50,6 +37,5 @@ module sdf_annotate;
       $display("SDF PROBE A_DOUT[0] %b at %0.3f ns, %0.3f ns after A_CLK", `TIMED_SRAM_DOUT, $realtime,
                $realtime - clock_time);
     end
-`endif
 
 endmodule
