@@ -246,10 +246,11 @@ own-pattern-cases:
 	  fault-chain-case $(OWN_PATTERN_VARS)
 
 # Checks of a release that take too long for own-checks: every scan pattern
-# of the final netlist and both antenna decks on its GDS
+# of the final netlist, both antenna decks on its GDS, and the timed runs with
+# the SDF of the sign-off run's layout and their bad-input cases
 own-checks-release:
 	@failed=; \
-	for check in own-patterns own-pattern-cases antenna-decks; do \
+	for check in own-patterns own-pattern-cases antenna-decks timed-sims timed-cases; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the release FAIL:$$failed"; exit 1; fi; \

@@ -182,3 +182,24 @@ timed-landing-case: $(SDF_DIR)/$(TOP)_slow.sdf
 .PHONY: timed-bist timed-bist-slow timed-bist-fast timed-bist-case timed-landing-case
 
 -include scripts/timed_scan.mk
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+# Every part runs, with its wall time, and the summary fails if any did
+TIMED_SIMS       := timed-bist timed-scan-slow timed-scan-fast timed-patterns-slow timed-patterns-fast
+TIMED_CASES      := timed-bist-case sdf-case timed-landing-case timed-scan-case timed-check-case
+
+timed-sims timed-cases:
+	@failed=; times=; \
+	for part in $(if $(filter timed-sims,$@),$(TIMED_SIMS),$(TIMED_CASES)); do \
+	  start=$$(date +%s); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$part || failed="$$failed $$part"; \
+	  times="$$times $$part $$(( $$(date +%s) - start )) s,"; \
+	done; \
+	echo "$@ wall times:$${times%,} on CPUs $(TIMED_CPUS)"; \
+	if [ -n "$$failed" ]; then echo "$@ FAIL:$$failed"; exit 1; fi; \
+	echo "$@ PASS"
+
+.PHONY: timed-sims timed-cases
