@@ -189,7 +189,8 @@ timed-landing-case: $(SDF_DIR)/$(TOP)_slow.sdf
 
 # Every part runs, with its wall time, and the summary fails if any did
 TIMED_SIMS       := timed-bist timed-scan-slow timed-scan-fast timed-patterns-slow timed-patterns-fast
-TIMED_CASES      := timed-bist-case sdf-case timed-landing-case timed-scan-case timed-check-case
+TIMED_CASES      := timed-bist-case sdf-case timed-landing-case timed-scan-case timed-check-case \
+                    timed-summary-case
 
 timed-sims timed-cases:
 	@failed=; times=; \
@@ -202,4 +203,19 @@ timed-sims timed-cases:
 	if [ -n "$$failed" ]; then echo "$@ FAIL:$$failed"; exit 1; fi; \
 	echo "$@ PASS"
 
-.PHONY: timed-sims timed-cases
+# The summary over a part that fails, the flush on the slow delays times 4,
+# must fail and name that part
+TIMED_SUMMARY_CASE ?= build/timed_summary_case
+
+timed-summary-case: $(SDF_DIR)/$(TOP)_slow.sdf
+	@rm -rf $(TIMED_SUMMARY_CASE) && mkdir -p $(TIMED_SUMMARY_CASE)/sdf
+	@$(TIMED_RUN) $(TIMED_PYTHON) tests/cases/timing/scale_sdf.py $< --factor 4 --out $(TIMED_SUMMARY_CASE)/sdf/$(TOP)_slow.sdf
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory timed-sims TIMED_SIMS=timed-scan-slow \
+	  SDF_DIR=$(TIMED_SUMMARY_CASE)/sdf TIMED_SCAN_DIR=$(TIMED_SUMMARY_CASE)/scan > $(TIMED_SUMMARY_CASE)/case.log 2>&1 \
+	  && { echo "FAIL  timed-summary-case: timed-sims passed a part that failed"; exit 1; }; \
+	grep -h '^timed-sims' $(TIMED_SUMMARY_CASE)/case.log; \
+	grep -qx 'timed-sims FAIL: timed-scan-slow' $(TIMED_SUMMARY_CASE)/case.log \
+	  || { echo "FAIL  timed-summary-case: the summary does not name timed-scan-slow"; exit 1; }
+	@echo "PASS  timed-summary-case: timed-sims fails and names the part that failed"
+
+.PHONY: timed-sims timed-cases timed-summary-case
