@@ -86,6 +86,7 @@ timed_read        = $(TIMED_PYTHON) $(SIM_TIMED_LOG) --log $(1) --status $(2) --
 # the core period, with every timing check of the kit's models on
 TIMED_DIR        ?= build/timed
 TIMED_PERIOD     ?= $(BENCH_PERIOD)
+TIMED_BENCH_ARGS ?=
 TIMED_TIMEOUT    ?= 1800
 TIMED_SCOPE      := $(TB_TOP).dut
 TIMED_INCLUDE     = $(TIMED_DIR)/timed_bench.svh
@@ -121,7 +122,7 @@ timeout $(TIMED_TIMEOUT) $(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim
   $(call sim_sdf,$(TIMED_MTM_$(1)),$(TIMED_SCOPE),$(2)) $(call sim_check_report,$(4)/checks.tsv) \
   $(call sim_status,$(4)/run.status) \
   +incdir+$(TIMED_DIR) --top $(TB_TOP) --top timed_bist $(TIMED_SOURCES) tb/timed_bist.sv \
-  +test=bist +period_ns=$(3) > $(4)/run.log 2>&1; \
+  +test=bist +period_ns=$(3) $(TIMED_BENCH_ARGS) > $(4)/run.log 2>&1; \
 status=$$?; \
 echo "TIMED $(1) BIST run at $(3) ns: $$(( $$(date +%s) - start )) s, exit status $$status"; \
 $(call timed_read,$(4)/run.log,$(4)/run.status,finish,$(2),$(TIMED_MTM_$(1)),$(TIMED_SCOPE),$(4)/timing.json,$(4)/checks.tsv) \
@@ -140,13 +141,15 @@ timed-bist-slow timed-bist-fast: timed-bist-%: $(SDF_DIR)/$(TOP)_%.sdf $(TIMED_I
 # The same run at slow with a core period below the SRAM's access time alone
 # (7.27 ns at least in its slow Liberty) must fail with a BIST miscompare and
 # timing check violations outside the exemptions, after an annotation that
-# passed
+# passed. The testbench's rates stay those of the design's period, since it
+# refuses rates derived for a core faster than 8.0 ns.
 TIMED_CASE_PERIOD ?= 7.0
 TIMED_CASE_DIR    ?= build/timed_case
 
 timed-bist-case:
 	@mkdir -p $(TIMED_CASE_DIR)
 	@$(MAKE) --no-print-directory timed-bist-slow TIMED_PERIOD=$(TIMED_CASE_PERIOD) TIMED_DIR=$(TIMED_CASE_DIR) \
+	  TIMED_BENCH_ARGS=+rates_period_ns=$(BENCH_PERIOD) \
 	  > $(TIMED_CASE_DIR)/case.log 2>&1; status=$$?; \
 	grep -h '^SDF LANDING\|^TIMED slow BIST run\|^TIMED slow checks' $(TIMED_CASE_DIR)/case.log; \
 	grep -h 'after BIST: fail map' $(TIMED_CASE_DIR)/slow/run.log; \
