@@ -176,6 +176,7 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory bench-rate-cases
+	$(MAKE) --no-print-directory bench-random bench-random-case
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory layout_check
