@@ -58,7 +58,7 @@ the specification (or the reason for none) and the test or run that covers it.
      - high
      - The virus run drives ``fe_clk`` at 19.1 ns (418.85 Mb/s), counts whole sync
        frames between two sync codes at least 1 ms apart, fails on FIFO overflow and
-       prints the idle share (at least 1 %).
+       prints the idle share (at least 1 % at 9.433 ns, section 16.1).
      - Goal ``bench_channel_mbps``; testbench run ``virus``.
    * - R4
      - Only an erasure count was kept, so a row with 7 invalid codewords reaches the
@@ -617,3 +617,70 @@ the specification (or the reason for none) and the test or run that covers it.
        the RTL with them.
      - A partial sign-off run on the layout of run 26 passed rtl, 7 of 7; runs 28 and
        29.
+   * - R65
+     - The testbench stated core rates in nanoseconds of the 9.433 ns core. Run
+       ``reset_all`` drives ``fe_clk`` at 18.6 ns and requires a FIFO overflow, above
+       the core's rate of one word in two cycles. At ``+period_ns=8.0`` that rate is
+       16 ns, so the run failed with ``fe_clk 18.6 ns: fifo_overflow not set`` on a
+       correct design (also at 8.5 and 9.0 ns). The overrun and burst period, the
+       wobble run's ``fe_clk``, the fast ``hc_clk``, the watchdogs' row time and the
+       virus run's idle floor were fixed the same way.
+     - medium
+     - Each of these figures is its value at 9.433 ns scaled by P / 9.433 for a core
+       period P, printed in every run's log and equal to the old constant at 9.433 ns
+       (section 16.1). No check was removed. ``make bench-rate-cases`` derives the
+       figures for another period than ``clk`` runs at and must see the FIFO bounds
+       and the idle floor fail.
+     - Run 35: every run passes at 8.0, 8.5, 9.0 and 9.433 ns in both simulators;
+       sign-off bench, coverage, mutants and gatesim at 9.433 ns; runs 37 and 38.
+   * - R66
+     - Review of release 1.5, finding 1: ``scan_en`` was timed nowhere in sign-off.
+       Every mode holds it by case analysis, so its path from the pad through its
+       buffer tree to the SCE pins of 4,046 scan flops and 59 clock gates was
+       unchecked. The layout flow gives it half a core period of input delay against
+       clk_core, and the crossing bound of one period then applies to its paths into
+       the clk_fe and clk_hc registers, so the flow's final report shows -0.808 ns and
+       -166.253 ns of TNS on them, a requirement that the test procedure does not make.
+     - medium
+     - ``make scan-enable`` times ``scan_en`` to every SCE pin at slow and fast on the
+       sign-off layout and parasitics in the procedure's window (section 9.4), with a
+       multicycle whose reason is the procedure and which the scan pattern testbench
+       asserts. ``make scan-enable-case`` must fail in a 1 ns window, and
+       ``scan-enable-bench-case`` on a pattern that changes ``scan_en`` in a clock
+       vector. The flow's constraint moves to the procedure's window with the next
+       layout; until then the flow's own figure without ``scan_en``
+       (``wns_no_scan_ns`` +0.504 ns) is the design's.
+     - Run 36: +60.747 ns setup (slow), +13.901 ns hold (slow) over 4,105 pins;
+       runs 37 and 38.
+   * - R67
+     - Review of release 1.5, finding 2: the BIST run, the chain flush and the pattern
+       replay on the final netlist ran in zero delay, so the clock gate latches, the
+       test clock's delay chain and the SRAM access acted in no time, and no timing
+       check of the cell models was ever evaluated.
+     - medium
+     - ``make sdf`` writes the SDF of the final layout at slow and fast from the
+       sign-off parasitics, and ``make timed-sims`` runs the BIST at 9.433 ns, the
+       chain flush and the first 20 patterns of each capture clock at the 40 ns tester
+       cycle with every timing check on (section 16.2). A violation outside the listed
+       exemptions, an unapplied SDF entry, an X or late output at a strobe or a wrong
+       compare fails it. ``make timed-cases`` must fail on the BIST at 7.0 ns, delays
+       times four, hold limits raised by 0.2 ns, a missing net and a renamed instance.
+     - Run 36 on release 1.5's layout; runs 37 and 38.
+   * - R68
+     - From random register and memory values the RTL failed 22 of 120 testbench runs
+       (seeds 1 to 10). In simulation an asynchronous reset acts on its falling edge,
+       and a domain or soft reset whose flop starts at 0 never falls, so registers
+       behind a clock gate that stays closed in reset kept their start values (seed 1:
+       the wobble channel locked one address word late; seed 4: a host transfer
+       without ``ho_start``). Run ``reset_all`` drives random inputs before its first
+       reset, and the SRAM port assertions judged random enables (seeds 3, 7 and 8).
+       The cells clear on the level, so the chip is not affected.
+     - low
+     - The testbench starts ``test_mode`` high, so that every derived reset follows
+       ``rst_n`` through its bypass and falls with it, and drops it before the first
+       clk edge; ``reset_all`` holds the assertions off until ``rst_n`` first falls.
+       ``make bench-random`` runs every run from seeds 1 to 4, and
+       ``bench-random-case`` must fail with the former start. A flag set by the first
+       reset in the assertions' disable condition would let the RTL's assertions
+       judge only a reset design; it is left for the next RTL change.
+     - Run 35: 120 of 120 runs from seeds 1 to 10; CI.

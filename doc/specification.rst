@@ -662,11 +662,12 @@ the longest share of drain while fill that the design allows. The first fill of 
 link idle, is never inside the window.
 
 The run fails if the channel rate measured over 283 frames from frame 20 is below 418.56 Mb/s, if the idle
-share is below 1 %, on a FIFO overflow, on any row packet that differs from the model, if fewer than three
-blocks complete or a sector is dropped or a block discarded, or if the window differs from two block periods
-by more than 1 % or does not hold the whole drain of block 2. It simulates 3.08 ms (326,622 core cycles).
-In the development run on the release 1.0 layout the window ran from 121.7 us to 3,077.2 us, and each SRAM
-took 1,008 writes and 1,050 reads in it (960 and 1,000 for SRAMs 4 and 9), 25 reads for each row.
+share is below its floor (1 % at 9.433 ns, section 16.1), on a FIFO overflow, on any row packet that differs
+from the model, if fewer than three blocks complete or a sector is dropped or a block discarded, or if the
+window differs from two block periods by more than 1 % or does not hold the whole drain of block 2. It
+simulates 3.08 ms (326,622 core cycles). In the development run on the release 1.0 layout the window ran from
+121.7 us to 3,077.2 us, and each SRAM took 1,008 writes and 1,050 reads in it (960 and 1,000 for SRAMs 4 and
+9), 25 reads for each row.
 
 8 Memory BIST
 =============
@@ -804,7 +805,38 @@ each unit and the box faults are in the generator's coverage report, and ``runs/
 these figures.
 
 The memories are tested by the BIST of section 8, started by a command packet. Scan shift through every
-chain, every scan pattern and a BIST run are simulated on the final netlist.
+chain, every scan pattern and a BIST run are simulated on the final netlist in zero delay, and the chain
+flush, the first patterns of each capture clock and the BIST run with the layout's delays (section 16.2).
+
+9.4 Scan enable timing
+----------------------
+
+``scan_en`` changes only in a vector that pulses no clock (section 9.1), so a change has 64 ns before the next
+rising edge of any clock and comes 16 ns after the last one. ``make scan-enable`` times it from its pad to each
+of the 4,105 SCE pins (3,743 sg13g2_sdfrbpq_1, 303 sg13g2_sdfrbpq_2 and 59 clock gates) at the slow and fast
+corners, on the layout and parasitics of the sign-off run. Its constraints (``constraints/checks/scan_enable.sdc``)
+build the test clocks of shift mode, give ``scan_en`` an input delay of 16 ns against clk_core, and place the
+setup check two periods after the launching edge and the hold check at it. That multicycle rests on the test
+procedure, and the scan pattern testbench stops on a vector that changes ``scan_en`` while it pulses a clock
+and on a clock edge less than 64 ns after a change. The check fails on an SCE pin that is not reached or not
+timed, on a pin count other than the netlist's, on a tree net without parasitics and on negative slack. Its
+results on the released layout are given below.
+
+======  ==================  =================  ==============================  ==============================
+Corner  Worst setup slack   Worst hold slack   Latest arrival at an SCE pin    Earliest arrival
+======  ==================  =================  ==============================  ==============================
+slow    +60.747 ns          +13.901 ns         3.007 ns                        0.562 ns
+fast    +61.464 ns          +15.109 ns         1.781 ns                        0.248 ns
+======  ==================  =================  ==============================  ==============================
+
+The layout flow constrains ``scan_en`` otherwise. ``constraints/flow.sdc`` leaves it free with half a core
+period (4.716 ns) of input delay against clk_core, so that the layout buffers it, and the crossing bound of
+one core period then applies to its paths into the clk_fe and clk_hc registers. The flow's final report
+therefore gives ``wns_slow_ns`` -0.808 ns and ``tns_ns`` -166.253 ns, all on the paths from ``scan_en`` to
+the SCE pins of clk_fe and clk_hc registers and clock gates (``tns_no_scan_ns`` is 0). The test procedure makes
+no such requirement.
+The design's own figure in that report is ``wns_no_scan_ns`` +0.504 ns (sign-off: +0.531 ns). The flow's
+constraint moves to the procedure's window with the next layout.
 
 10 Pinout
 =========
@@ -1183,22 +1215,22 @@ Clock gates         48     0.09
 The register groups below sit on the free clock, and their outputs change in few cycles of the virus run
 (toggles per clk_core cycle and bit). The enable is the condition under which the RTL assigns them.
 
-=====================================================  ====  =====  =======  ===================================
-Register group                                         Bits  mW     Toggles  Load condition
-=====================================================  ====  =====  =======  ===================================
-block_control ``written``                              416   1.600  0.000    Block opened, or a row of that block
-                                                                             written
-row_assembler ``positions``, ``erasure_count``,        157   0.70   0.002 to Byte accepted
+=====================================================  ====  =====  ========  ===================================
+Register group                                         Bits  mW     Toggles   Load condition
+=====================================================  ====  =====  ========  ===================================
+block_control ``written``                              416   1.600  0.000     Block opened, or a row of that block
+                                                                              written
+row_assembler ``positions``, ``erasure_count``,        157   0.70   0.002 to  Byte accepted
 ``ready_index`` and the PI syndromes                                0.058
-address_checker ``shift``, ``crc``                     64    0.29   0.000    Step A with a valid, locked symbol
-address_checker ``address``, ``aux`` and flags         36    0.17   0.000    Step B at the end of a word
-sector_control ``id_parity``, ``id_horner``,           40    0.18   0.000    Byte of a Data ID
+address_checker ``shift``, ``crc``                     64    0.29   0.000     Step A with a valid, locked symbol
+address_checker ``address``, ``aux`` and flags         36    0.17   0.000     Step B at the end of a word
+sector_control ``id_parity``, ``id_horner``,           40    0.18   0.000     Byte of a Data ID
 ``id_number``
-efm_decoder ``held_*`` and the decoded byte            60    0.26   0.004    Codeword valid, decode
-wobble_pll registers of steps A and B                  199   0.98   0.03 to  Step A or step B, each in every
-                                                                    0.25     second cycle
-adip_demodulator symbol registers                      57    0.21   0.002    Step B
-=====================================================  ====  =====  =======  ===================================
+efm_decoder ``held_*`` and the decoded byte            60    0.26   0.004     Codeword valid, decode
+wobble_pll registers of steps A and B                  199   0.98   0.03 to   Step A or step B, each in every
+                                                                    0.25      second cycle
+adip_demodulator symbol registers                      57    0.21   0.002     Step B
+=====================================================  ====  =====  ========  ===================================
 
 Registers that load in nearly every cycle stay on the free clock: the sync search window and compare bits
 (0.49 toggles a cycle, since a nibble arrives in 98.7 % of the cycles at the full channel rate), the
@@ -1285,3 +1317,95 @@ The register power of the seven changes falls by 3.30 mW, as planned (3.33 mW). 
 and leaf buffers give 1.47 mW of the 1.55 mW that it saves. P8 was not made, since P1 to P7 met the goal
 with 1.83 mW to spare.
 
+
+16 Verification
+===============
+
+16.1 Testbench and the core period
+----------------------------------
+
+The self-checking testbench (``tb/efmd_tb.sv``) holds the twelve runs of the design file and runs in
+Verilator and in the four-state simulator. It takes the core period P from ``+period_ns`` and derives from it
+every figure that stands for a rate of the core, so that each check tests the same property at any period
+from 8.0 ns to 9.433 ns. Each such figure is its value at 9.433 ns times P / 9.433, and clock periods are
+rounded to whole 2 ps. Every run prints the derived figures in its log, and a run fails if its figures are
+derived for a period outside 8.0 to 9.433 ns. The figures are listed below.
+
+=================================  ============  ==========  ==========  =================================================
+Figure                             Run           At 9.433    At 8.0      Property checked
+=================================  ============  ==========  ==========  =================================================
+``fe_clk`` overrun period          reset_all     12.000 ns   10.178 ns   Overflow flagged and cleared; bursts of 6 words
+                                                                         into an empty FIFO do not overflow
+``fe_clk`` below the word rate     reset_all     19.000 ns   16.114 ns   No overflow in 20 us (1.0071 word periods)
+``fe_clk`` above the word rate     reset_all     18.600 ns   15.774 ns   Overflow within 30 us (0.9859 word periods)
+``fe_clk`` of the wobble run       wobble        25.000 ns   21.202 ns   24.5 % of the core cycles idle
+Fast ``hc_clk``                    commands      8.000 ns    6.784 ns    A packet one idle cycle behind another is dropped
+Row time of the watchdogs          vector runs,  2,000 ns    1,696 ns    106 clk_div cycles for a row packet of 98
+                                   virus
+Least idle share                   virus         1.00 %      16.04 %     At most 2.0046 busy core cycles a 19.1 ns word
+=================================  ============  ==========  ==========  =================================================
+
+The word period is two core cycles (section 7). The board's clocks (``fe_clk`` at 19.1 ns, ``hc_clk`` at 40
+ns), the input delays, the reset lengths of section 6.2 and the time-outs that a faster core only shortens do
+not follow P. ``make bench-rate-cases`` derives the figures for another period than ``clk`` runs at
+(``+rates_period_ns``) and must see both FIFO bounds and the idle share fail. At 8.0, 8.5, 9.0 and 9.433 ns
+every run passes on the RTL in both simulators.
+
+The runs also start from random register and memory values (``make bench-random``, seeds 1 to 4). In
+simulation an asynchronous reset of the RTL acts on its falling edge, while the cells clear on the level, so a
+derived reset that starts at 0 would leave registers behind a closed clock gate at their start values. The
+testbench therefore starts ``test_mode`` high, so that every domain and soft reset follows ``rst_n`` through
+its bypass and falls with it, and drops ``test_mode`` 1 ns later, before the first clk edge. The release then
+runs through the synchronizers. Run ``reset_all`` drives random inputs before its first reset, and the
+design's assertions are held off until ``rst_n`` first falls.
+
+16.2 Netlist simulation
+-----------------------
+
+The sign-off command runs every testbench run on the synthesized and the final netlist in zero delay, and the
+project's scan shift, pattern replay and fault injection also run the final netlist with the kit's cell
+models in zero delay. ``make timed-sims`` runs the final netlist with the layout's delays. ``make sdf`` writes
+the SDF of each corner from the sign-off run's database and extracted parasitics, in a timer session that
+holds that corner's Liberty alone, and the simulator applies it with every timing check of the kit's cell and
+SRAM models on. The runs are listed below.
+
+=======================================  ================  ===========  ==============================================
+Run                                      Clock             Corners      Fails on
+=======================================  ================  ===========  ==============================================
+BIST run of the testbench                clk at 9.433 ns   slow, fast   BIST result or testbench compare, an X at a
+                                                                        host output
+Chain flush through every chain          40 ns tester      slow, fast   A wrong or unknown scan-out bit, an output not
+                                         cycle                          settled at its strobe
+First 20 patterns of each capture        40 ns tester      slow, fast   A wrong or unknown compare, an output not
+clock (60 patterns)                      cycle                          settled at its strobe
+=======================================  ================  ===========  ==============================================
+
+Every run also fails on a timing check violation outside the exemptions below, on an SDF entry that is not
+applied, on any other warning of the simulator, on a crash and on a time-out. The simulator reports
+violations without forcing unknowns, so the verdict reads its report rather than the simulated values. The
+exemptions, each found in the netlist by query, are listed below.
+
+=================================================  ===========  =================================================
+Exemption                                          Runs         Reason
+=================================================  ===========  =================================================
+Every check of the first flop of the 10            BIST         It samples an ``fe_clk``, ``hc_clk`` or ``rst_n``
+synchronizers (18 flops)                                        signal at any phase by design; the second flop
+                                                                keeps its checks
+Scan data pins of the 16 chain heads driven by     BIST         ``scan_en`` is low, so those pins are not
+the ``fe_bits`` and ``fe_wob`` pads, held low                   captured, and the scan constraints leave these
+                                                                paths to shift mode
+Violations at clock edges before the first         BIST         The testbench asserts ``rst_n`` from an unknown
+release of ``rst_n``, counted apart                             state while the clocks run
+Setup and hold on D of the 54 registers whose D    Flush,       In shift all three clocks pulse together, so the
+is launched from another pad clock, at shift       patterns     crossings race on D, which SCE leaves uncaptured;
+edges and only where D alone changed                            in capture one clock pulses and the checks hold
+=================================================  ===========  =================================================
+
+The timed runs leave out the typical corner, crosstalk (the coupling capacitance is grounded), on-chip
+variation derates, the other testbench runs, the patterns beyond the first 20 of each capture clock and the
+checks of the exempted pins. The pads are timed with 1 ns board edges and 5 pF loads while the testbench
+drives ideal edges. The BIST reads seldom change the SRAM outputs, since March C- writes all-zero and all-one
+backgrounds, so the access time acts on few captured reads. ``make timed-cases`` holds each verdict to a bad
+input that must fail: the BIST at a 7.0 ns core period (below the SRAM's 7.27 ns access time at slow), every
+slow delay times four in the flush, the fast hold limits raised by 0.2 ns, an SDF written without one net's
+parasitics and an SDF with one instance renamed.
