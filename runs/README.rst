@@ -38,7 +38,12 @@ the recording run again and run 31 the release sign-off of the commit that
 records it, both as steps in one clone. Runs 32 and 33 are the single
 ``make signoff`` calls with ``--record`` and ``--release`` from clean clones
 of e384131, made at the same time. Run 34 rebuilt release 1.4's GDS from
-3a90ec9 and compared checksums only, so it has no row. Area is the
+3a90ec9 and compared checksums only, so it has no row. Release 1.6 keeps
+release 1.5's layout: run 35 ran the testbench at other core periods and
+from random start states on the RTL, and run 36 the scan enable timing and
+the timed netlist runs on run 32's layout, so neither has a row. Runs 37
+and 38 are the single ``make signoff`` calls with ``--record`` and
+``--release`` from clean clones of 0ce8916, made at the same time. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -452,6 +457,30 @@ standard-cell area. Each run that decided something has its own record.
      - 34,574
      - 556,473
      - ``18_release_1_5.rst``
+   * - 37
+     - 0ce8916
+     - 3.58 mm
+     - record 1.6, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``19_release_1_6.rst``
+   * - 38
+     - 0ce8916
+     - 3.58 mm
+     - release 1.6, SIGNOFF PASS
+     - +0.531
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 34,574
+     - 556,473
+     - ``19_release_1_6.rst``
 
 RTL freeze
 ==========
