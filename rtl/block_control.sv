@@ -17,6 +17,7 @@ module block_control (
   input  logic        row_written_block,
   input  logic [7:0]  row_written_row,
   input  logic        block_done,
+  input  logic        block_started,
   input  logic        bist_clear,
   input  logic [7:0]  lookup_row,
   output logic        lookup_written,
@@ -43,6 +44,8 @@ module block_control (
   logic [1:0][3:0]    sequence_number;
   logic               older;
   logic [1:0][207:0]  written;
+  logic               reading;
+  logic               reading_block;
 
   // ==========================================================================
   // Block events
@@ -52,8 +55,8 @@ module block_control (
   logic [1:0] is_full;
   logic [1:0] is_draining;
   logic       complete;
-  logic       promote;
-  logic       promote_block;
+  logic       select;
+  logic       select_block;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -66,17 +69,19 @@ module block_control (
 
   assign filling       = |is_filling;
   assign filling_block = is_filling[1];
-  assign block_ready   = |is_draining;
-  assign block_id      = is_draining[1];
+  assign block_ready   = reading;
+  assign block_id      = reading_block;
   assign block_seq     = sequence_number[block_id];
 
   // The PO row of the sector at position 15 is row 207
   assign complete = filling && decode_rst_n && !discard_request &&
                     (close_request || (row_written && row_written_block == filling_block && row_written_row == 8'd207));
 
-  // Blocks drain in completion order, one at a time
-  assign promote       = !block_ready && |is_full && host_rst_n && !bist_clear;
-  assign promote_block = (is_full[0] && is_full[1]) ? older : is_full[1];
+  // Blocks are read in completion order, one at a time. A block taken for
+  // reading stays FULL until the link starts its row 0, so that a host soft
+  // reset before then keeps it for the release.
+  assign select       = !reading && |is_full && host_rst_n && !bist_clear;
+  assign select_block = (is_full[0] && is_full[1]) ? older : is_full[1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -86,11 +91,11 @@ module block_control (
       end else if (is_filling[b] && complete) begin
         state_next[b] = FULL;
       end
+      if (is_full[b] && reading && reading_block == b[0] && block_started && host_rst_n) begin
+        state_next[b] = DRAINING;
+      end
       if (is_draining[b] && (block_done || !host_rst_n)) begin
         state_next[b] = EMPTY;
-      end
-      if (promote && promote_block == b[0]) begin
-        state_next[b] = DRAINING;
       end
       if (open_request && open_block == b[0] && decode_rst_n) begin
         state_next[b] = FILLING;
@@ -106,8 +111,16 @@ module block_control (
       state           <= {EMPTY, EMPTY};
       sequence_number <= '0;
       older           <= 1'b0;
+      reading         <= 1'b0;
+      reading_block   <= 1'b0;
     end else begin
       state <= state_next;
+      if (select) begin
+        reading       <= 1'b1;
+        reading_block <= select_block;
+      end else if (block_done || !host_rst_n || bist_clear) begin
+        reading <= 1'b0;
+      end
       if (complete) begin
         sequence_number[filling_block] <= completed_blocks[3:0] + 4'd1;
         older                          <= is_full[!filling_block] ? !filling_block : filling_block;

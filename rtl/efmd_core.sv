@@ -216,6 +216,7 @@ module efmd_core (
   logic [7:0]        rd_row;
   logic [4:0]        rd_word;
   logic              block_done;
+  logic              block_started;
   logic              block_ready;
   logic              block_id;
   logic [3:0]        block_seq;
@@ -252,6 +253,7 @@ module efmd_core (
     .rd_row           (rd_row),
     .rd_word          (rd_word),
     .block_done       (block_done),
+    .block_started    (block_started),
     .block_ready      (block_ready),
     .block_id         (block_id),
     .block_seq        (block_seq),
@@ -337,34 +339,35 @@ module efmd_core (
   );
 
   host_link u_host (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .host_rst_n   (host_rst_n),
-    .div_phase    (div_phase),
-    .test_en      (scan_en),
-    .clk_div      (clk_div),
-    .rst_div_n    (rst_div_n),
-    .block_ready  (block_ready),
-    .block_id     (block_id),
-    .block_seq    (block_seq),
-    .rd_valid     (rd_valid),
-    .rd_data      (rd_data),
-    .rd_written   (rd_written),
-    .rd_req       (rd_req),
-    .rd_row       (rd_row),
-    .rd_word      (rd_word),
-    .block_done   (block_done),
-    .pause        (pause),
-    .addr_event   (addr_event),
-    .address      (address),
-    .aux          (aux),
-    .aflags       (aflags),
-    .status_req   (status_req),
-    .status_words (status_words),
-    .status_taken (status_taken),
-    .ho_data      (ho_data),
-    .ho_valid     (ho_valid),
-    .ho_start     (ho_start)
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .host_rst_n    (host_rst_n),
+    .div_phase     (div_phase),
+    .test_en       (scan_en),
+    .clk_div       (clk_div),
+    .rst_div_n     (rst_div_n),
+    .block_ready   (block_ready),
+    .block_id      (block_id),
+    .block_seq     (block_seq),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_written    (rd_written),
+    .rd_req        (rd_req),
+    .rd_row        (rd_row),
+    .rd_word       (rd_word),
+    .block_done    (block_done),
+    .block_started (block_started),
+    .pause         (pause),
+    .addr_event    (addr_event),
+    .address       (address),
+    .aux           (aux),
+    .aflags        (aflags),
+    .status_req    (status_req),
+    .status_words  (status_words),
+    .status_taken  (status_taken),
+    .ho_data       (ho_data),
+    .ho_valid      (ho_valid),
+    .ho_start      (ho_start)
   );
 
   // Scan chain ends are connected here once the chains are stitched

@@ -55,13 +55,17 @@ module fe_capture (
   // FIFO
   // ==========================================================================
 
+  // The decode reset also clears the write pointer at once, since a reset that
+  // no clk_fe edge falls into would leave the old pointer against a read
+  // pointer of zero. The flush then holds it at zero until decode_run_fe rises.
+
   logic        empty;
   logic        pop;
   logic [16:0] head;
 
   async_fifo u_fifo (
     .clk_write   (clk_fe),
-    .rst_write_n (rst_fe_n),
+    .rst_write_n (rst_fe_n & decode_rst_n),
     .flush       (~decode_run_fe),
     .push        (1'b1),
     .write_data  (captured),

@@ -17,6 +17,7 @@ module frame_buffer (
   input  logic [7:0]       rd_row,
   input  logic [4:0]       rd_word,
   input  logic             block_done,
+  input  logic             block_started,
   output logic             block_ready,
   output logic             block_id,
   output logic [3:0]       block_seq,
@@ -48,6 +49,7 @@ module frame_buffer (
   logic [3:0]  accepted_row;
   logic [7:0]  accepted_pos;
   logic [7:0]  accepted_data;
+  logic        accepted_erasure;
   logic [3:0]  assembly_row;
   logic        word_valid;
   logic [4:0]  word_index;
@@ -70,26 +72,27 @@ module frame_buffer (
   logic [1:0]  empty;
 
   row_assembler u_row_assembler (
-    .clk            (clk),
-    .rst_n          (decode_rst_n),
-    .test_en        (test_en),
-    .byte_valid     (byte_valid),
-    .data           (data),
-    .erasure        (erasure),
-    .byte_frame     (byte_frame),
-    .byte_index     (byte_index),
-    .ied_error      (ied_error),
-    .accepted_valid (accepted_valid),
-    .accepted_start (accepted_start),
-    .accepted_row   (accepted_row),
-    .accepted_pos   (accepted_pos),
-    .accepted_data  (accepted_data),
-    .row            (assembly_row),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_data      (word_data),
-    .row_done       (row_done),
-    .busy           (assembly_busy)
+    .clk              (clk),
+    .rst_n            (decode_rst_n),
+    .test_en          (test_en),
+    .byte_valid       (byte_valid),
+    .data             (data),
+    .erasure          (erasure),
+    .byte_frame       (byte_frame),
+    .byte_index       (byte_index),
+    .ied_error        (ied_error),
+    .accepted_valid   (accepted_valid),
+    .accepted_start   (accepted_start),
+    .accepted_row     (accepted_row),
+    .accepted_pos     (accepted_pos),
+    .accepted_data    (accepted_data),
+    .accepted_erasure (accepted_erasure),
+    .row              (assembly_row),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_data        (word_data),
+    .row_done         (row_done),
+    .busy             (assembly_busy)
   );
 
   sector_control u_sector_control (
@@ -101,6 +104,7 @@ module frame_buffer (
     .byte_row        (accepted_row),
     .byte_pos        (accepted_pos),
     .byte_data       (accepted_data),
+    .byte_erasure    (accepted_erasure),
     .row             (assembly_row),
     .filling         (filling),
     .filling_block   (filling_block),
@@ -140,6 +144,7 @@ module frame_buffer (
     .row_written_block (row_written_block),
     .row_written_row   (row_written_row),
     .block_done        (block_done),
+    .block_started     (block_started),
     .bist_clear        (bist_clear),
     .lookup_row        (rd_row),
     .lookup_written    (lookup_written),

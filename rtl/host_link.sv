@@ -20,6 +20,7 @@ module host_link (
   output logic [7:0]       rd_row,
   output logic [4:0]       rd_word,
   output logic             block_done,
+  output logic             block_started,
   input  logic             pause,
   input  logic             addr_event,
   input  logic [23:0]      address,
@@ -106,6 +107,7 @@ module host_link (
   assign start_address = running & slot & ~busy & (status_pending == 3'd0) & address_pending;
   assign start_row     = running & slot & ~busy & (status_pending == 3'd0) & ~address_pending & ~pause & head_valid;
   assign status_taken  = start_status;
+  assign block_started = start_row & (reader_row == 8'd0);
 
   // STATUS commands are counted on the chip reset, so one given during a host soft reset is answered after it
   always_ff @(posedge clk or negedge rst_n) begin

@@ -17,6 +17,7 @@ module row_assembler (
   output logic [3:0]  accepted_row,
   output logic [7:0]  accepted_pos,
   output logic [7:0]  accepted_data,
+  output logic        accepted_erasure,
   output logic [3:0]  row,
   output logic        word_valid,
   output logic [4:0]  word_index,
@@ -71,7 +72,6 @@ module row_assembler (
 
   // Accepted byte
   logic accepted_last;
-  logic accepted_erasure;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

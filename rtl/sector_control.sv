@@ -11,6 +11,7 @@ module sector_control (
   input  logic [3:0]  byte_row,
   input  logic [7:0]  byte_pos,
   input  logic [7:0]  byte_data,
+  input  logic        byte_erasure,
   input  logic [3:0]  row,
   input  logic        filling,
   input  logic        filling_block,
@@ -38,17 +39,21 @@ module sector_control (
   logic        id_last;
   logic [7:0]  id_parity;
   logic [7:0]  id_horner;
+  logic        id_erased;
   logic [7:0]  parity_next;
   logic [7:0]  horner_next;
+  logic        erased_next;
   logic [23:0] id_number;
   logic        id_event;
   logic        id_good;
 
-  // ID(1) as a running sum and ID(alpha) by Horner over bytes 0 to 5 of row 0
+  // ID(1) as a running sum and ID(alpha) by Horner over bytes 0 to 5 of row 0.
+  // An erased byte has no known value, so it fails the check whatever the sums.
   assign id_byte     = byte_valid && byte_row == 4'd0 && byte_pos < 8'd6;
   assign id_last     = byte_valid && byte_row == 4'd0 && byte_pos == 8'd5;
   assign parity_next = (byte_start ? 8'h00 : id_parity) ^ byte_data;
   assign horner_next = (byte_start ? 8'h00 : times_alpha(id_horner)) ^ byte_data;
+  assign erased_next = (byte_start ? 1'b0 : id_erased) | byte_erasure;
 
   logic id_clk;
 
@@ -62,6 +67,7 @@ module sector_control (
   always_ff @(posedge id_clk) begin
     id_parity <= parity_next;
     id_horner <= horner_next;
+    id_erased <= erased_next;
     if (byte_pos >= 8'd1 && byte_pos <= 8'd3) begin
       id_number <= {id_number[15:0], byte_data};
     end
@@ -74,7 +80,7 @@ module sector_control (
     end else begin
       id_event <= id_last;
       if (id_last) begin
-        id_good <= parity_next == 8'h00 && horner_next == 8'h00;
+        id_good <= parity_next == 8'h00 && horner_next == 8'h00 && !erased_next;
       end
     end
   end
