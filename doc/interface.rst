@@ -57,7 +57,8 @@ Ports                                     Reference               Budget
 ``fe_bits``, ``fe_wob``, ``fe_lpp``       ``fe_clk``, 19.1 ns     Input delay 8.6 ns maximum, 0.8 ns minimum
 ``hc_valid``, ``hc_data``                 ``hc_clk``, 40 ns       Input delay 18 ns maximum, 0 ns minimum
 ``ho_data``, ``ho_valid``, ``ho_start``   ``ho_clk``, 18.866 ns   Output delay 8.5 ns maximum, 0 ns minimum
-All scan inputs and outputs (shift)       ``clk``, 40 ns          16 ns maximum on either side, 0 ns minimum
+All scan inputs and outputs (shift)       ``clk``, 40 ns          16 ns maximum on either side, inputs 4 ns
+                                                                  minimum, outputs 0 ns minimum
 ========================================  ======================  ==========================================
 
 The output stage launches ``ho_data``, ``ho_valid`` and ``ho_start`` on the rising edge of clk_div, and
@@ -275,7 +276,7 @@ Bits     Field            Meaning
                           block after ``rst_n`` has 1)
 3        not_written      The row was never completely written
 2        block_id         0 for block A (SRAMs 0 to 4), 1 for block B (SRAMs 5 to 9)
-1        ied_error        Row 0 of a sector whose Data ID failed its IED and was counted on
+1        ied_error        Row 0 of a sector whose Data ID failed its check and was counted on
 0        pi_error         A PI syndrome of the row is nonzero
 =======  ===============  =========================================================================
 
@@ -420,6 +421,8 @@ free, the table says so, and the testbench must accept either order.
 |                                          | soft reset is released.                                        |
 +------------------------------------------+----------------------------------------------------------------+
 | STATUS command during a host soft reset  | Queued, up to 7 pending, and answered first after the release. |
+|                                          | An eighth request while 7 are pending counts as a good command |
+|                                          | and gives no packet.                                           |
 +------------------------------------------+----------------------------------------------------------------+
 | Block completes while the other block    | The completed block is FULL and held. When the draining block  |
 | drains                                   | is done, FULL blocks drain in completion order.                |
@@ -449,7 +452,8 @@ free, the table says so, and the testbench must accept either order.
 +------------------------------------------+----------------------------------------------------------------+
 | STATUS command while a status packet is  | Counted, up to 7 pending. Each gives its own packet with its   |
 | pending or being sent                    | own snapshot, and the sticky bits of a later packet show only  |
-|                                          | events after the earlier snapshot.                             |
+|                                          | events after the earlier snapshot. An eighth request while 7   |
+|                                          | are pending counts as a good command and gives no packet.      |
 +------------------------------------------+----------------------------------------------------------------+
 | Address word while an address packet is  | Replaces the pending word. A packet already started keeps its  |
 | pending                                  | snapshot, and the new word goes out after it.                  |
@@ -492,7 +496,12 @@ free, the table says so, and the testbench must accept either order.
 |                                          | discarded. FULL and draining blocks are kept.                  |
 +------------------------------------------+----------------------------------------------------------------+
 | Host soft reset while a block drains     | The draining block becomes EMPTY, and its remaining rows are   |
-|                                          | not sent. FULL blocks wait for the release.                    |
+|                                          | not sent. FULL blocks wait for the release. A block drains     |
+|                                          | from the slot in which its row 0 is decided, at most 2         |
+|                                          | transfers before its T0, and a reset between that slot and T0  |
+|                                          | suppresses the T0. A block held by pause or waiting behind     |
+|                                          | another block's row 207 is FULL and is sent from row 0 after   |
+|                                          | the release, in completion order.                              |
 +------------------------------------------+----------------------------------------------------------------+
 | Release of the decode and host soft      | The order is free. With the decode path released first,        |
 | resets                                   | completed blocks are held FULL until the host link is          |

@@ -192,8 +192,9 @@ core idles. Steps therefore come in pairs, exactly two per front-end word, and `
 bit in time.
 
 The write side is held flushed (every word dropped, pointers at 0) while the decode path is in reset or in
-soft reset, so no stale words are decoded after a release. A word that meets a full FIFO is dropped and
-sets the sticky ``fifo_overflow`` flag, which crosses into clk_core as a toggle.
+soft reset, and its pointer is cleared as the reset asserts, so no stale words are decoded after a release. A
+word that meets a full FIFO is dropped and sets the sticky ``fifo_overflow`` flag, which crosses into clk_core
+as a toggle.
 
 3.2 Sync search
 ---------------
@@ -220,7 +221,8 @@ frame at which the lock is lost.
 The window has no reset. After a decode reset an offset takes part in the compare only once all 32 of its
 bits have arrived, which is offset 0 at the 8th step and all four from the 9th. The state machine runs one
 step behind the compare, on registered per-offset results. After a SEARCH hit, and after the miss that
-returns to SEARCH, the other offsets of that step are not searched. A word leaves the sync search 3 cycles
+returns to SEARCH, the other offsets of that step are not searched. The compare registers all 4 offsets at
+every step, so the step after that miss is searched at all 4. A word leaves the sync search 3 cycles
 after the step that completes it, and its byte leaves the decoder 1 cycle after the next word.
 
 3.3 EFMPlus decoder
@@ -243,8 +245,8 @@ it.
 The Data ID is checked when byte 5 of row 0 of a sector arrives. The decision follows the rules below, in
 this order.
 
-1. The sector number n is the received one if the IED is good. With a bad IED, n is the expected number if
-   that is valid (counted on), and otherwise the sector is ignored.
+1. The sector number n is the received one if the ID check passes (section 4.1). Otherwise n is the expected
+   number if that is valid (counted on), and the sector is ignored if it is not.
 2. If a block is open and the last sector position was 15, the open block closes as complete. This covers a
    lost PO row of sector 15.
 3. If a block is still open and n differs from the expected number, the open block is discarded (EMPTY,
@@ -284,8 +286,8 @@ Bytes        Content
 184 to 191   Positions (0 to 181) of the first 8 erasures in order, 0xFF where unused
 ===========  ====================================================================================
 
-The IED error bit is set only on row 0 of a sector whose Data ID failed its IED and was counted on. An
-erased ID byte is checked as 0x00, as it is stored.
+The IED error bit is set only on row 0 of a sector whose Data ID failed its check and was counted on. The
+check fails on a bad IED and on an erasure in any of bytes 0 to 5, since an erased byte has no known value.
 
 4.2 Memory map
 --------------
@@ -354,13 +356,15 @@ Byte 5 of row 0 (Data ID)           IED result at the end of 1, decision at the 
 ``rd_req``                          Pins in 1, macro read at the end of 1, capture at the end of 2, mux
                                     register at the end of 3, ``rd_valid`` and data in cycle 4
                                     (RD_LATENCY = 4)
-``block_done``                      Block EMPTY at the end of 0, the other block, if FULL, drains from
-                                    cycle 2
+``block_done``                      Block EMPTY at the end of 0. The other block, if FULL, is taken for
+                                    reading at the end of 1 (``block_ready`` in cycle 2) and stays FULL
+``block_started``                   The block taken for reading is DRAINING at the end of 0 (its row 0
+                                    starts in this slot)
 ==================================  =======================================================================
 
 The row end sequence needs the next byte no earlier than 4 cycles after byte 181. The channel gives at
 least 12, three words of 4 steps each. The
-``block_ready`` signal of a completed block rises in cycle 9 after byte 181 when no block drains.
+``block_ready`` signal of a completed block rises in cycle 9 after byte 181 when no block is being read.
 
 5 Wobble channel
 ================
@@ -457,21 +461,25 @@ word sync, 1 0 1 is data 1 and 1 0 0 is data 0. A frame matches when wobble 0 ha
 have none and (b1, b0) is not (1, 0). A match locks the frame counter, a frame that does not match counts a
 miss, and the fourth miss in a row unlocks it.
 
+The unit (+R) or frame (-R) whose match locks the counter is also decided as a symbol, so a sync that locks
+starts a word.
+
 5.4 Address words
 -----------------
 
-The 51 payload bits of a word (first received is bit 50) are address[23:0], aux[7:0], crc[15:0] and 3
-reserved zero bits, which are not checked. The check is CRC-16/CCITT (polynomial 0x1021, initial value
-0xFFFF, no reflection) over the 32 bits of address and aux, most significant bit first. A sync symbol starts
-a word and drops any partial word. A data symbol where the sync is due is taken as the sync, except the third
-in a row, which drops word sync until the next sync symbol. The word assembler is cleared whenever the
-selected decoder is not locked.
+The 51 payload bits of a word (first received is bit 50) are address[23:0] in bits 50 to 27, aux[7:0] in 26 to
+19, crc[15:0] in 18 to 3 and 3 reserved zero bits in 2 to 0, which are not checked. The check is CRC-16/CCITT
+(polynomial 0x1021, initial value 0xFFFF, no reflection) over the 32 bits of address and aux, most significant
+bit first. A sync symbol starts a word and drops any partial word. A data symbol where the sync is due is
+taken as the sync, except the third in a row, which drops word sync until the next sync symbol. The word
+assembler is cleared whenever the selected decoder is not locked.
 
 The checker keeps a flywheel. A good word takes the received address and aux and clears the fly count. A bad
 word while the fly count is at most 8 predicts the last address plus one, keeps aux and counts the fly count
 up. A bad word with a higher fly count reports the received fields unchecked. The fly count saturates at 15
 and is 15 after reset, and valid means a fly count of at most 8. One address event is made per completed word,
-in the cycle after step B(n+4) of the last sample n of its last wobble.
+in the cycle after step B(n+4) of the last sample n of the wobble at which its last symbol is decided (wobble
+7 of its last unit or frame).
 
 5.5 Performance
 ---------------
@@ -565,26 +573,29 @@ Reset              Minimum length                    Effect alone
 ``hc_rst_n``       Low for 2 hc_clk periods (80 ns)  Command receiver only (framing, request, drop notice). The
                                                      packet hold register is kept, and the core, the
                                                      configuration and the output are not touched.
-Decode soft reset  2 fe_clk periods (38.2 ns, 5 clk  FIFO write side flushed, FIFO read side, sync search,
-                   cycles)                           EFMPlus decoder, wobble channel and sector placement held,
-                                                     expected sector number invalid. A FILLING block becomes
+Decode soft reset  1 clk cycle at any fe_clk period  FIFO write pointer cleared and write side flushed, FIFO
+                   and with fe_clk stopped           read side, sync search, EFMPlus decoder, wobble channel and
+                                                     sector placement held, expected sector number invalid and
+                                                     a pending sector drop cleared. A FILLING block becomes
                                                      EMPTY and is not counted as discarded. FULL and draining
                                                      blocks, counters and configuration are kept.
 Host soft reset    1 clk cycle                       Host link held, outputs 0 from the next rising clk_div
                                                      edge. The draining block becomes EMPTY and its remaining
                                                      rows are not sent. FULL blocks are held and drain in
-                                                     completion order after release. Address events are
+                                                     completion order after release. A block is draining from
+                                                     the slot in which its row 0 starts, so a block that is
+                                                     only being read ahead stays FULL. Address events are
                                                      dropped, and STATUS requests wait for the release.
 =================  ================================  ==========================================================
 
 Every flop asserts its reset asynchronously, so the minimum length of ``rst_n`` only has to let each
 synchronizer see the reset at a clock edge. The length of ``hc_rst_n`` covers the core, which drops its
 acknowledge within 3 clk cycles after the request falls, before the receiver leaves reset. The decode soft
-reset must last until the FIFO write pointer has been cleared at an fe_clk edge, before the read side samples
-it again. A soft reset commanded by RESET always meets its minimum, because two accepted commands are at least
-7 hc_clk cycles apart. The host soft reset needs one cycle, since read data of requests issued before it are
-ignored. While BIST runs both soft resets are held active in hardware, and a release given during BIST takes
-effect when BIST ends.
+reset clears both FIFO pointers as it asserts, and the write side stays flushed until the second fe_clk edge
+after the release, so one clk cycle is enough whatever fe_clk does. A soft reset commanded by RESET always
+meets its minimum, because two accepted commands are at least 7 hc_clk cycles apart. The host soft reset needs
+one cycle, since read data of requests issued before it are ignored. While BIST runs both soft resets are held
+active in hardware, and a release given during BIST takes effect when BIST ends.
 
 In test mode every synchronizer is bypassed, so every domain reset, ``rst_div_n``, ``decode_rst_n`` and
 ``host_rst_n`` equal ``rst_n``, ``hc_rst_n`` is ignored and the soft resets have no effect. A chain that

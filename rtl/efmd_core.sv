@@ -85,6 +85,7 @@ module efmd_core (
     .clk          (clk),
     .rst_n        (rst_core_n),
     .decode_rst_n (decode_rst_n),
+    .test_mode    (test_mode),
     .test_en      (scan_en),
     .step         (step),
     .nibble       (nibble),

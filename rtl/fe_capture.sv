@@ -11,6 +11,7 @@ module fe_capture (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              decode_rst_n,
+  input  logic              test_mode,
   input  logic              test_en,
   output logic              step,
   output logic [3:0]        nibble,
@@ -55,9 +56,18 @@ module fe_capture (
   // FIFO
   // ==========================================================================
 
-  // The decode reset also clears the write pointer at once, since a reset that
-  // no clk_fe edge falls into would leave the old pointer against a read
-  // pointer of zero. The flush then holds it at zero until decode_run_fe rises.
+  // The write pointer is also cleared at once by the decode reset, through the
+  // flush synchronizer, since a reset that no clk_fe edge falls into would
+  // leave the old pointer against a read pointer of zero. Test mode bypasses
+  // the synchronizer, as for every domain reset.
+  logic write_rst_n;
+
+  reset_mux u_write_bypass (
+    .run_n     (decode_run_fe),
+    .bypass_n  (rst_fe_n),
+    .test_mode (test_mode),
+    .rst_out_n (write_rst_n)
+  );
 
   logic        empty;
   logic        pop;
@@ -65,7 +75,7 @@ module fe_capture (
 
   async_fifo u_fifo (
     .clk_write   (clk_fe),
-    .rst_write_n (rst_fe_n & decode_rst_n),
+    .rst_write_n (write_rst_n),
     .flush       (~decode_run_fe),
     .push        (1'b1),
     .write_data  (captured),

@@ -178,7 +178,7 @@ reason = "chip and command resets assert at once in every domain and are release
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["u_core.u_clk.decode_run", "u_core.u_clk.u_rst_core.released"]
-reason = "the decode path's reset clears the FIFO write pointer and its read pointer synchronizer at once and holds the write side flushed through sync_2ff until the second clk_fe edge after its release, so each cleared flop has 0 at D when the reset lets go; the core's reset state stops the command receiver through sync_2ff"
+reason = "the decode path's reset clears the FIFO write pointer and its read pointer synchronizer at once through the flush synchronizer, whose output, behind the test-mode bypass, holds the write side in reset and flushed until the second clk_fe edge after the release; the core's reset state stops the command receiver through sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
