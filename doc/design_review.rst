@@ -647,9 +647,8 @@ the specification (or the reason for none) and the test or run that covers it.
        multicycle whose reason is the procedure and which the scan pattern testbench
        asserts. ``make scan-enable-case`` must fail in a 1 ns window, and
        ``scan-enable-bench-case`` on a pattern that changes ``scan_en`` in a clock
-       vector. The flow's constraint moves to the procedure's window with the next
-       layout; until then the flow's own figure without ``scan_en``
-       (``wns_no_scan_ns`` +0.504 ns) is the design's.
+       vector. The flow's constraint is unchanged, so the flow's own figure without
+       ``scan_en`` (``wns_no_scan_ns``) is the design's.
      - Run 36: +60.747 ns setup (slow), +13.901 ns hold (slow) over 4,105 pins;
        runs 37 and 38.
    * - R67
@@ -684,3 +683,40 @@ the specification (or the reason for none) and the test or run that covers it.
        reset in the assertions' disable condition would let the RTL's assertions
        judge only a reset design; it is left for the next RTL change.
      - Run 35: 120 of 120 runs from seeds 1 to 10; CI.
+   * - R69
+     - A host soft reset lost a FULL block that had sent no row. The block taken by
+       the row reader was DRAINING at once, so a block held by pause, or taken when
+       the other block's last read of row 207 returned (about 3 transfers before
+       that row ends at the port), was emptied by a reset in that window and never
+       sent, with no flag.
+     - high
+     - A block taken for reading stays FULL until the link starts its row 0 in a
+       transfer slot, at most 2 transfers before its T0; only a DRAINING block is
+       emptied by the reset, and a FULL one is read again from row 0 after the
+       release, in completion order (interface section 7, specification 4.4).
+     - Testbench runs ``drain`` (reset while pause holds a block) and ``resets``
+       (reset 5, 4, 2 and 1 transfers before the end of row 207 with the other
+       block FULL); both fail on release 1.6's RTL.
+   * - R70
+     - A Data ID whose six bytes were all erased passed its IED as sector 0, since
+       the check used the stored 0x00 of an erased byte as data. Rule 3 discarded
+       the open block, and the block opened at base 0 was discarded at the next
+       sector, so an ECC block with six erasures in one row never reached the host.
+     - high
+     - An erasure in any of bytes 0 to 5 fails the ID check (specification 4.1), so
+       such a sector is counted on with ``ied_error`` when the expected number is
+       valid. The reference model follows.
+     - Testbench run ``mid_block`` (an erased Data ID and IED inside a block, which
+       must be delivered); fails on release 1.6's RTL.
+   * - R71
+     - A decode soft reset that no fe_clk edge fell into (480 ns at a slow fe_clk of
+       about 1 us, or fe_clk stopped) cleared the FIFO's read side but left the
+       write pointer, so the core took the 8 entries from before the reset again and
+       ran 8 entries out of step with the writer, with false overflow.
+     - medium
+     - The flush synchronizer's output, behind the test-mode bypass, also clears the
+       write pointer as the reset asserts. The decode soft reset's minimum is one
+       clk cycle at any fe_clk period and with fe_clk stopped (specification 6.2).
+     - Testbench run ``reset_all`` (resets between the edges of a 1.0 and a 1.2 us
+       fe_clk and with fe_clk stopped, words counted exactly); fails on release
+       1.6's RTL.

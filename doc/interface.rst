@@ -241,7 +241,7 @@ every transfer of a packet, and ``ho_start`` is 1 on its first transfer T0. The 
 consecutive cycles. Packets never interleave, and at least one idle cycle (``ho_valid`` = 0) separates two
 packets. While the host link is idle, in reset or in soft reset, ``ho_data``, ``ho_valid`` and ``ho_start``
 are 0. A packet start is decided in an idle slot, so two packets back to back have exactly one idle transfer
-between them. Between row 207 of one block and row 0 of a block that is already FULL there are 7 idle
+between them. Between row 207 of one block and row 0 of a block that is already FULL there are 2 idle
 transfers. There are three packet types, told apart by T0.
 
 =======================  ==========  ===============================================================
@@ -430,7 +430,9 @@ free, the table says so, and the testbench must accept either order.
 | Both blocks full or draining when a      | The sector is dropped and counted in ``dropped_sectors``, and  |
 | sector with s = 0 arrives                | so is every following sector with a usable number, until a     |
 |                                          | sector with s = 0 finds an EMPTY block. A block that frees     |
-|                                          | mid-block waits for the next s = 0.                            |
+|                                          | mid-block waits for the next s = 0. A draining block is EMPTY  |
+|                                          | from about 4 transfers (75 ns) before the last transfer of its |
+|                                          | row 207.                                                       |
 +------------------------------------------+----------------------------------------------------------------+
 | Sector number jump inside an open block  | The open block is discarded (EMPTY, ``discarded_blocks`` plus  |
 | (good IED, number not the expected one)  | one), so no block with rows of two ECC blocks reaches the      |

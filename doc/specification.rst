@@ -485,14 +485,20 @@ in the cycle after step B(n+4) of the last sample n of the wobble at which its l
 ---------------
 
 The performance of the channel, measured on the reference model that the RTL matches exactly, is given
-below.
+below. Lock from reset is measured at the ports on the RTL (``scripts/lock_sweep.py``, 9.433 ns core,
+19.1 ns fe_clk, clean input). Its figure is the least N such that every data unit (+R) or data frame (-R)
+that starts N or more wobbles after the decode path leaves reset is decided from its own wobbles, taken over
+512 release points, one at every 1/512 of a wobble and spread over the unit or frame.
 
 ==========================================  ==============================================================
 Case                                        Result
 ==========================================  ==============================================================
-Lock from reset, amplitude 40 and 127       +R within 160 and 30 wobbles at every starting phase tried, -R
-                                            within 34 and 16
-Clean input, amplitude 40 to 127            +R every word after the first, -R every word after lock
+Lock from reset, amplitude 40 and 127       +R within 19 wobbles at 509 of 512 release points (17 from
+                                            ``rst_n``), the other 3 lock late (below). -R within 42 wobbles
+                                            from a decode soft reset, and 53 from ``rst_n``, after which the
+                                            -R settings are written
+Clean input, amplitude 40 to 127            +R every word after the first but after a late lock, -R every
+                                            word after lock
 +R, amplitude 40, Gaussian noise sigma 16   Every word after the first
 +R, amplitude 40, sigma 32 (SNR -1 dB)      Most words, no wrong good address
 -R, amplitude 40, sigma 48                  Every word after lock
@@ -501,6 +507,12 @@ Frequency error of 1 % either way           +R locks within 700 wobbles at ampli
 Full-scale uniform noise, 300,000 samples   No event and no hang, decoding resumes with the next word of a
                                             returning signal
 ==========================================  ==============================================================
+
+At 2 or 3 of the 512 +R release points, at either amplitude, the search matches a unit pattern 2 wobbles
+late while the loop still pulls in. On that grid data 0 reads as data 1 and data 1 as a sync, each within 2
+polarities of its pattern, so only the sync unit counts as bad and the counter does not unlock on a clean
+disc. No address word is good until the next reset. A lock 6 or 7 wobbles late unlocks after about 383 or
+2,615 wobbles. This is an open fault of the lock rule (finding R72).
 
 6 Clocks, resets and modes
 ==========================
