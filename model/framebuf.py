@@ -106,14 +106,15 @@ class FrameBuffer:
             self.erasures.append(position)
 
         if frame == 0 and index == ID_LAST_BYTE:
-            self.id_check(now, self.row_data[:6])
+            self.id_check(now, self.row_data[:6], any(p <= ID_LAST_BYTE for p in self.erasures))
         if position == ROW_BYTES - 1:
             self.row_end(now, sector_row)
 
     # -------------------------------------------------------------- sector ID
-    def id_check(self, now, id_bytes):
+    def id_check(self, now, id_bytes, erased=False):
+        """An erased ID byte fails the check, as a bad IED does."""
         number = (id_bytes[1] << 16) | (id_bytes[2] << 8) | id_bytes[3]
-        good = gf256.ied_good(id_bytes)
+        good = not erased and gf256.ied_good(id_bytes)
         if not good:
             if self.expected is None:
                 self.target = None

@@ -71,14 +71,18 @@ class HostLink:
         self.addresses = []
         self.statuses = []
         self.status_requests = 0
+        self.drain_row = 0
+        self.finish = None
         self.reset(0)
 
     def reset(self, now):
         """Host link soft reset: the block in drain is given up (EMPTY).
 
-        Pending STATUS requests are kept and answered after the release.
+        A block is in drain from its row 0 packet on. FULL blocks that have
+        sent no row keep their order, and pending STATUS requests are
+        answered after the release.
         """
-        if self.buffer.ready:
+        if self.buffer.ready and (self.drain_row or self.finish is not None):
             self.buffer.drained(now, self.buffer.ready[0])
         self.busy_until = now
         self.address = None

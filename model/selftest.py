@@ -206,18 +206,19 @@ def check_crc4():
 def check_sector_control():
     buffer = framebuf.FrameBuffer()
 
-    def data_id(number, good=True):
+    def data_id(number, good=True, erased=False):
         id_bytes = [0, (number >> 16) & 0xFF, (number >> 8) & 0xFF, number & 0xFF]
         word = id_bytes + gf256.ied(id_bytes)
         if not good:
             word[4] ^= 0x40
-        buffer.id_check(0, word)
+        buffer.id_check(0, word, erased)
         return buffer.target
 
     assert data_id(0x105, good=False) is None and data_id(0x105) is None and buffer.open is None, "waits for s = 0"
     assert data_id(0x110) == (0, 0, False) and buffer.blocks[0].state == framebuf.FILLING, "opens at s = 0"
     assert data_id(0x111) == (0, 1, False), "next sector"
     assert data_id(0x999, good=False) == (0, 2, True), "bad IED counted on"
+    assert data_id(0x000, erased=True) == (0, 3, True), "erased ID of zeros counted on, not taken as sector 0"
     assert data_id(0x200) == (0, 0, False) and buffer.discarded_blocks == 1, "jump discards, block A reopens"
 
     buffer.last_position = 15
@@ -232,6 +233,35 @@ def check_sector_control():
     buffer.drained(0, 0)
     assert data_id(0x232) is None and buffer.dropped_sectors == 3, "dropping lasts until s = 0"
     assert data_id(0x240) == (0, 0, False) and buffer.dropped_sectors == 3, "opens again at s = 0"
+
+
+def check_host_reset():
+    buffer = framebuf.FrameBuffer()
+    link = host.HostLink(buffer)
+    for block in buffer.blocks:
+        block.state = framebuf.FULL
+        buffer.ready.append(block.ident)
+
+    # row number and block_id of the next row packet
+    def next_row(now):
+        link.tick(now, 0, lambda: [0] * 8)
+        first = link.rows[-1][1][0]
+        return first >> 8, (first >> 2) & 1
+
+    link.reset(0)
+    assert list(buffer.ready) == [0, 1], "a FULL block that has sent no row stays FULL"
+    assert next_row(1) == (0, 0), "row 0 of block A first after the release"
+    link.reset(2)
+    assert buffer.blocks[0].state == framebuf.EMPTY and list(buffer.ready) == [1], "the draining block is given up"
+    now = 3
+    for row in range(framebuf.BLOCK_ROWS):
+        assert next_row(now) == (row, 1), "block B row %d" % row
+        now = link.busy_until
+    buffer.blocks[0].state = framebuf.FULL
+    buffer.ready.append(0)
+    link.reset(now - 1)
+    assert buffer.blocks[1].state == framebuf.EMPTY and list(buffer.ready) == [0], "cut in row 207"
+    assert next_row(now) == (0, 0), "the FULL block drains from row 0 after a cut in row 207"
 
 
 def check_core(code, rng):
@@ -290,6 +320,7 @@ def main():
         ("PI syndromes", lambda: check_pi(rng)),
         ("CRC-4", check_crc4),
         ("sector control", check_sector_control),
+        ("host reset", check_host_reset),
         ("core model", lambda: check_core(code, rng)),
         ("row packets", check_row_packets),
     ]
