@@ -545,11 +545,21 @@ def case_mid_block(code):
         stream.sector(number)
         number += 1
 
+    # Data ID and IED of one sector erased. The six erased bytes are stored
+    # as 0x00, which would pass the IED as sector 0, so the check must fail
+    # on the erasures and count the sector on.
+    erased_id = first + 3
+    id_positions = list(range(6))
+    stream.erase(erased_id, 0, id_positions)
+
     case = Case("mid_block", stream, plus_r_source(start))
     case.blocks = [first, last]
     case.ied_error[(bad_ied, 0)] = True
     case.pi_error[(bad_ied, 0)] = True
+    case.erased[(erased_id, 0)] = id_positions
+    case.ied_error[(erased_id, 0)] = True
     case.notes.append("sector %06x has a bad IED (bit 0 of byte 3 flipped)" % bad_ied)
+    case.notes.append("sector %06x has bytes 0 to 5 of row 0 erased" % erased_id)
     case.notes.append("sectors 0 to 5 of block %06x, then a jump to sector %06x" % (last - 32, last - 7))
 
     case.finish(block_end(stream, last) + drain_words(), closing=True)
@@ -568,17 +578,23 @@ def case_drain(code):
     def start(k):
         return stream.sector_start(FIRST_SECTOR + k)
 
-    # B completes at the start of sector 32; A drains from 10000 words
-    # before that until 3000 words after, then both blocks are full
+    # A completes at the start of sector 16 and is held by pause. A host
+    # soft reset 20 us later must keep it, since none of its rows has gone
+    # out. B completes at the start of sector 32; A drains from 10000 words
+    # before that until 3000 words after, then both blocks are full.
+    a_held = start(16) + 1050
     b_done = start(32)
     middle = SECTOR_WORDS // 2
     case.command(0, commands.write(commands.REG_CTRL, CTRL_PAUSE))
+    case.command(a_held, commands.soft_reset(decode=0, host=1))
+    case.command(a_held + CMD_SPACING, commands.soft_reset(decode=0, host=0))
     case.command(b_done - 10000, commands.write(commands.REG_CTRL, CTRL_RUN))
     case.command(b_done + 3000, commands.write(commands.REG_CTRL, CTRL_PAUSE))
     case.command(start(33) + middle, commands.status())
     case.command(start(33) + middle + 500, commands.write(commands.REG_CTRL, CTRL_RUN))
     case.command(start(42) + middle, commands.status())
-    case.notes.append("sectors 32 to 42 are dropped, the STATUS commands see 2 and 11")
+    case.notes.append("host soft reset while A is held by pause, sectors 32 to 42 are dropped, "
+                      "the STATUS commands see 2 and 11")
 
     case.finish(start(42) + middle + 1200)
     case.address_first = FIRST_SECTOR >> 2
@@ -632,12 +648,53 @@ def case_virus(code):
     return case
 
 
+# Blocks of the host soft reset cases in the resets run. Each block of short
+# sectors has two lead-in frames and a closing sector, and channel zeros
+# longer than a drain follow it, so that the model drains every block before
+# the next one completes. The run streams the blocks alone, at its own times.
+RESETS_BLOCKS = 6
+
+
 def case_resets_base(code):
     stream = Stream(code, SEED + 9)
-    stream.lead_in(FIRST_SECTOR)
-    case = Case("resets_base", stream, plus_r_source(FIRST_SECTOR))
-    case.finish(31400)
-    case.address_first = FIRST_SECTOR >> 2
+    channel = BitStream()
+    case = Case("resets_base", channel, lambda length: ([0] * length, [0] * length))
+    sent = {}
+
+    def frames(number, frame_list):
+        rows = stream.sector_rows(number)
+        sent[number] = rows
+        for frame in frame_list:
+            row = rows[frame // 2]
+            first = (frame % 2) * 91
+            channel.append(stream.encoder.frame(frame, row[first:first + 91]))
+
+    bases = [FIRST_SECTOR + 0x100 * k for k in range(RESETS_BLOCKS)]
+    for base in bases:
+        frames(base - 1, (24, 25))
+        for k in range(BLOCK_SECTORS):
+            frames(base + k, range(3))
+        frames(base + 0x81, range(2))
+        channel.zeros_to(channel.words() + DRAIN_MAX + 1000)
+
+    case.sync_misses = None
+    case.notes.append("%d blocks of three-frame sectors, each followed by channel zeros" % RESETS_BLOCKS)
+    case.finish(channel.words())
+
+    def check(case, result):
+        rows = [packet for _, packet in result.rows]
+        require(len(rows) == RESETS_BLOCKS * framebuf.BLOCK_ROWS, "resets_base: %d row packets" % len(rows))
+        for block, base in enumerate(bases):
+            for r in range(framebuf.BLOCK_ROWS):
+                fields = packet_fields(rows[block * framebuf.BLOCK_ROWS + r])
+                where = "resets_base: block %d row %d" % (block, r)
+                require((fields["block"], fields["sequence"], fields["row"]) == (0, (block + 1) & 15, r), where)
+                if r < 192 and r % 12 == 0:
+                    require(fields["not_written"] == 0 and fields["data"] == sent[base + r // 12][0], where + " data")
+                else:
+                    require(fields["not_written"] == 1, where + " written")
+
+    case.check = check
     return case
 
 
