@@ -720,3 +720,16 @@ the specification (or the reason for none) and the test or run that covers it.
      - Testbench run ``reset_all`` (resets between the edges of a 1.0 and a 1.2 us
        fe_clk and with fe_clk stopped, words counted exactly); fails on release
        1.6's RTL.
+   * - R72
+     - The lock-time sweep of specification section 5.5 (512 release points of a
+       decode soft reset or ``rst_n``) found +R at 2 or 3 points locked 2 wobbles
+       late while the loop pulls in. On that grid data 0 reads as data 1 and data 1
+       as a sync, each within 2 polarities, so only the sync unit counts as bad and
+       the counter never unlocks on a clean disc: no address word is good until the
+       next reset.
+     - medium
+     - None in this release, whose RTL changes are the repairs R69 to R71. A repair
+       changes the lock rule (for example a sync unit found off the word grid
+       counting as a miss) and needs its own review and sweep.
+     - ``scripts/lock_sweep.py`` on the RTL of release 1.6 and of release 1.7;
+       open.
