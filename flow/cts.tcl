@@ -62,6 +62,11 @@ set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex 
 # Trunk and leaves
 set trunk_buffer      sg13g2_buf_8
 
+# The ho_clk pad input sits 1.4 mm of wire from the test clock mux. With a
+# buf_8 its transition came to 0.286 ns at slow on one route and 0.325 ns on
+# another of the same length, against the 0.30 ns limit.
+set ho_clk_buffer     sg13g2_buf_16
+
 # A node's trunk and branch buffers stand four rows above and below it, so
 # that their current does not add to the tap's at one point (the trunk-node
 # peaks of the IR map of run 9)
@@ -91,7 +96,7 @@ set coarse_floor      0.55
 set fine_step         0.10
 set balance_tolerance 0.04
 set balance_rounds    3
-set sram_lead         0.30
+set sram_lead         0.25
 
 # Scan shift estimates, in ns at the slow corner
 set mux_delay         0.20
@@ -249,7 +254,7 @@ proc gated_registers {gate_iterm} {
 # clk_div tree, so that the host data trail it at the pads by the tree and
 # the registers' clock-to-output.
 set mux_point  [centre_of [$div_mux findITerm X]]
-set ho_driver  [buffer_pins $trunk_buffer [list $ho_port] ho_clk_driver $mux_point]
+set ho_driver  [buffer_pins $ho_clk_buffer [list $ho_port] ho_clk_driver $mux_point]
 set_dont_touch [get_cells [$ho_driver getName]]
 
 # ----------------------------------------------------------------------------
