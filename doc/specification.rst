@@ -1095,12 +1095,12 @@ groups up to 0.16 ns off once extracted. Clock buffers keep three free sites on 
 switching current spreads over more rail.
 
 The clock pins ``A_CLK`` and ``A_BIST_CLK`` of each SRAM hang on a buffer of their own at its pin edge, fed
-from the trunk and balanced to arrive 0.3 ns ahead of the registers. The macro needs about 1 ns of hold on
+from the trunk and balanced to arrive 0.25 ns ahead of the registers. The macro needs about 1 ns of hold on
 ``A_DIN`` and ``A_ADDR`` at the slow corner. With the lead, the second write stage and the BIST drivers launch
-after the macro edge, so 0.3 ns of the hold is covered by the clock and the rest by delay cells, which are
+after the macro edge, so 0.25 ns of the hold is covered by the clock and the rest by delay cells, which are
 repaired at the fast corner with 0.1 ns of extra margin on the SRAM inputs, since their hold requirement rises
-steeply with the input slew. The read capture flops stay on the register tree, so read data gain the same 0.3
-ns. The write path from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.3
+steeply with the input slew. The read capture flops stay on the register tree, so read data gain the same 0.25
+ns. The write path from the second stage to the macro pins has about 5 ns of setup slack and gives up the 0.25
 ns. A trial tree on the placed design gave 0.15 ns of spread over the clk_core registers and 3.03 ns of
 insertion from the ``clk`` port at the slow corner, with the SRAM clock pins 0.35 ns ahead on average.
 
@@ -1109,20 +1109,21 @@ in every mode and corner. The 0.6 ns target covers every sink of the core tree, 
 clk_core registers ahead of the test clock mux and the ``A_CLK`` and ``A_BIST_CLK`` pins of the ten SRAMs. The
 SRAM pins belong to the set because the registers launch into them and capture from them every cycle, so
 their lead moves the setup and hold of those paths as any other skew does. The lead therefore counts against
-the target, and the tree variation must stay within 0.6 - 0.3 = 0.3 ns. The registers behind the test clock
+the target, and the tree variation must stay within 0.6 - 0.25 = 0.35 ns. The registers behind the test clock
 mux are left out, since clk_div clocks them from a tree of its own and their paths to the core are timed as
 paths between clk_core and clk_div. The insertion target applies to the latest sink of the set. The project's
 clock script judges both targets on this set and reports the spread over the registers alone, which is the
 tree variation, beside the skew.
 
-``ho_clk`` is driven from the output of the test clock mux through its own buffer, ahead of the clk_div
-tree. The output flops launch ``ho_data``, ``ho_valid`` and ``ho_start`` on the rising clk_div edge, and the
-controller samples them on the next rising edge of ``ho_clk``. That leaves 18.866 - 8.5 - 0.566 = 9.8 ns for
-the data path at the slow corner and needs no timing exception. The data trail ``ho_clk`` at the pads by the
-clk_div tree and the clock-to-output delay of the flops, which holds the 0 ns minimum output delay at the
-fast corner. Without the tree the hold at the pins would be 0.11 ns short, because the output pad rises in
-3.8 ns and falls in 3.1 ns into 5 pF, so a falling data bit could reach its pin before the rising edge of
-``ho_clk``.
+``ho_clk`` is driven from the output of the test clock mux through its own buffer, ahead of the clk_div tree.
+That buffer is the kit's largest (``sg13g2_buf_16``), since it drives 1.4 mm of wire to the pad and the pad
+input must stay within the 0.30 ns clock transition limit. The output flops launch ``ho_data``, ``ho_valid``
+and ``ho_start`` on the rising clk_div edge, and the controller samples them on the next rising edge of
+``ho_clk``. That leaves 18.866 - 8.5 - 0.566 = 9.8 ns for the data path at the slow corner and needs no timing
+exception. The data trail ``ho_clk`` at the pads by the clk_div tree and the clock-to-output delay of the
+flops, which holds the 0 ns minimum output delay at the fast corner. Without the tree the hold at the pins
+would be 0.11 ns short, because the output pad rises in 3.8 ns and falls in 3.1 ns into 5 pF, so a falling
+data bit could reach its pin before the rising edge of ``ho_clk``.
 
 The clk_fe, clk_hc and clk_div trees are small. The ``fe_clk`` and ``hc_clk`` pads each drive a root buffer
 in the core right inside the pad, as ``clk`` does. The registers behind the root of each tree form one group
@@ -1186,8 +1187,8 @@ Front-end inputs            8.6 ns max, 0.8 ns min in 19.1 ns               Capt
 Host command inputs         18 ns max, 0 ns min in 40 ns                    Capture flops at the pads
 Host outputs                8.5 ns in 18.866 ns                             Launch on the rising ``ho_clk``
                                                                             edge, sampled one period later
-Clock skew                  0.6 ns over the core registers and the SRAM     0.3 ns SRAM lead plus 0.3 ns of
-                            clock pins                                      tree variation
+Clock skew                  0.6 ns over the core registers and the SRAM     0.25 ns SRAM lead plus 0.35 ns
+                            clock pins                                      of tree variation
 Insertion delay             3.5 ns from the ``clk`` pad                     Trunk along the L
 Static IR drop              2 % (24 mV) per rail at 1.25 x workload power   1.6 % at workload power
 Utilization                 53 % over the L                                 Die 3.58 mm, 53.2 % after
