@@ -194,13 +194,18 @@ def instance_names(netlist):
     return names
 
 
-def judge_fault(outcome, detecting):
-    # A fault the generator detects must fail in the pattern it names first
-    if detecting is None:
-        return outcome["mismatches"] == 0, "pass"
+def judge_fault(outcome, detecting, may_fail=False):
+    # A fault the generator detects must fail in the pattern it names first.
+    # An SRAM-shadow fault is not detected by the generator, which takes the
+    # stored bits of the SRAMs as unknown, while the simulated SRAM holds
+    # them, so a failure there is allowed and reported as such.
     if not outcome["mismatches"]:
-        return False, "pass"
+        return detecting is None, "pass"
     first = outcome["first"][0]["pattern"]
+    if detecting is None:
+        if may_fail:
+            return True, f"fail in pattern {first}, through stored SRAM bits"
+        return False, f"fail in pattern {first}"
     return first == detecting, f"fail in pattern {first}"
 
 
@@ -400,11 +405,16 @@ def campaign(args):
 
     rows = []
     for index, (fault, outcome, error) in enumerate(results):
-        expected = f"fail in pattern {fault['first']}" if fault["first"] is not None else "pass"
+        if fault["first"] is not None:
+            expected = f"fail in pattern {fault['first']}"
+        elif fault["class"] in args.sram_classes:
+            expected = "pass or fail"
+        else:
+            expected = "pass"
         if error:
             agree, result, patterns, seconds = False, f"error: {error}", "-", "-"
         else:
-            agree, result = judge_fault(outcome, fault["first"])
+            agree, result = judge_fault(outcome, fault["first"], fault["class"] in args.sram_classes)
             patterns = fault["first"] + 1 if fault["first"] is not None else summary["patterns"]
             seconds = outcome["seconds"]
             if outcome["mismatches"]:
@@ -940,6 +950,8 @@ def main():
     parser.add_argument("--undetected", type=int, default=6, help="undetected faults to draw")
     parser.add_argument("--undetected-classes", default="RE,AB,SR,BL,UD",
                         type=lambda text: set(text.split(",")))
+    parser.add_argument("--sram-classes", default="SR", type=lambda text: set(filter(None, text.split(","))),
+                        help="undetected classes whose faults the simulated SRAM contents may still expose")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, help="simulator threads of a single run")
     parser.add_argument("--show", type=int, default=20, help="mismatches printed")
