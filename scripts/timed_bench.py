@@ -13,6 +13,7 @@ from timed_netlist import read_graph, source_of  # noqa: E402
 
 SYNCHRONIZER = re.compile(r"^\s*(sync_2ff|reset_sync)\b[^;]*?\b(u_\w+)\s*\(", re.M | re.S)
 SCAN_INPUT_PADS = re.compile(r"^u_pad_fe_(bits|wob)_\d+$")
+FRONT_END_CAPTURE = re.compile(r"^\\?u_core/u_fe/captured\[\d+\]\$_DFF")
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 
@@ -51,6 +52,7 @@ def main():
 
     # Scan data pins that the front-end pads drive, the first flop of each chain
     chain_heads = []
+    shared = 0
     for name, (cell, pins) in sorted(cells.items()):
         if not cell.startswith("sg13g2_sdf") or "SCD" not in pins:
             continue
@@ -58,10 +60,13 @@ def main():
         if source is None or not SCAN_INPUT_PADS.match(source):
             continue
         others = [load for load in loads.get(pins["SCD"], []) if load != (name, "SCD")]
-        # The simulator merges an input pin with its net, so a force must find
-        # the pin alone on that net
-        if others:
-            fail(f"scan data net {pins['SCD']} of {name} has other loads: {others}")
+        # The simulator merges an input pin with its net, so a force holds every
+        # load of that net. The front-end capture flops may share it: the BIST
+        # runs with the decode path in soft reset, so nothing reads them.
+        foreign = [load for load in others if load[1] != "D" or not FRONT_END_CAPTURE.search(load[0])]
+        if foreign:
+            fail(f"scan data net {pins['SCD']} of {name} has other loads: {foreign}")
+        shared += len(others)
         chain_heads.append(name)
     if len(chain_heads) != 16:
         fail(f"{len(chain_heads)} scan data pins on the front-end pads, 16 expected")
@@ -86,7 +91,8 @@ def main():
     rows += [f"scan_data\t{name.lstrip(chr(92))}" for name in chain_heads]
     args.exemptions.write_text("\n".join(rows) + "\n")
     print(f"timed bench: {len(first_stages)} synchronizer first stages in {len(synchronizers)} synchronizers, "
-          f"{len(chain_heads)} scan data pins held, probe on {srams[0].lstrip(chr(92))}")
+          f"{len(chain_heads)} scan data pins held ({shared} front-end capture D pins on their nets), "
+          f"probe on {srams[0].lstrip(chr(92))}")
 
 
 if __name__ == "__main__":

@@ -47,22 +47,25 @@ $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl $(SDF_SIGNOFF)/layout/final.odb
 .PRECIOUS: $(SDF_DIR)/$(TOP)_%.sdf
 
 # The writer on a copy of the slow parasitics without the net of one buffer
-# must stop on that net
+# must stop on that net. The buffer is the first repair buffer rebufferN of
+# u_core in the netlist, whose output net the layout names netN.
 SDF_CASE_DIR     ?= build/sdf_case
-SDF_CASE_NET     ?= net1316
+case_buffer       = grep -o -m1 -E 'sg13g2_buf_[0-9]+ +.u_core/rebuffer[0-9]+ ' $(TIMED_NETLIST) | sed -E 's/.*rebuffer([0-9]+) $$/\1/'
 
 sdf-case:
 	@rm -rf $(SDF_CASE_DIR) && mkdir -p $(SDF_CASE_DIR)/layout $(SDF_CASE_DIR)/parasitics
 	@ln -s $(abspath $(SDF_SIGNOFF)/layout/final.odb) $(SDF_CASE_DIR)/layout/final.odb
-	@spef=$(SDF_SIGNOFF)/parasitics/slow_1p08V_125C.spef; \
-	index=$$(grep -m1 -E '^\*[0-9]+ $(SDF_CASE_NET)$$' $$spef | cut -d' ' -f1); \
-	test -n "$$index" || { echo "FAIL  sdf-case: no net $(SDF_CASE_NET) in $$spef"; exit 1; }; \
+	@number=$$($(case_buffer)); \
+	test -n "$$number" || { echo "FAIL  sdf-case: no repair buffer of u_core in $(TIMED_NETLIST)"; exit 1; }; \
+	spef=$(SDF_SIGNOFF)/parasitics/slow_1p08V_125C.spef; \
+	index=$$(grep -m1 -E "^\*[0-9]+ net$$number\$$" $$spef | cut -d' ' -f1); \
+	test -n "$$index" || { echo "FAIL  sdf-case: no net net$$number in $$spef"; exit 1; }; \
 	awk -v net="*D_NET $$index " 'index($$0, net) == 1 { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $$spef \
-	  > $(SDF_CASE_DIR)/parasitics/slow_1p08V_125C.spef
-	@$(MAKE) --no-print-directory $(SDF_CASE_DIR)/$(TOP)_slow.sdf SDF_SIGNOFF=$(SDF_CASE_DIR) SDF_DIR=$(SDF_CASE_DIR) \
-	  > $(SDF_CASE_DIR)/case.log 2>&1 && { echo "FAIL  sdf-case: an SDF was written without $(SDF_CASE_NET)"; exit 1; }; \
+	  > $(SDF_CASE_DIR)/parasitics/slow_1p08V_125C.spef; \
+	$(MAKE) --no-print-directory $(SDF_CASE_DIR)/$(TOP)_slow.sdf SDF_SIGNOFF=$(SDF_CASE_DIR) SDF_DIR=$(SDF_CASE_DIR) \
+	  > $(SDF_CASE_DIR)/case.log 2>&1 && { echo "FAIL  sdf-case: an SDF was written without net$$number"; exit 1; }; \
 	grep -h 'no parasitics on the net of' $(SDF_CASE_DIR)/case.log | tail -1; \
-	grep -q 'no parasitics on the net of u_core/rebuffer1316/X' $(SDF_CASE_DIR)/case.log && test ! -f $(SDF_CASE_DIR)/$(TOP)_slow.sdf \
+	grep -q "no parasitics on the net of u_core/rebuffer$$number/X" $(SDF_CASE_DIR)/case.log && test ! -f $(SDF_CASE_DIR)/$(TOP)_slow.sdf \
 	  || { echo "FAIL  sdf-case: the writer failed for another reason"; tail -5 $(SDF_CASE_DIR)/case.log; exit 1; }
 	@echo "PASS  sdf-case: the writer stops on a net without parasitics"
 
@@ -168,8 +171,10 @@ TIMED_LANDING_CASE ?= build/timed_landing_case
 
 timed-landing-case: $(SDF_DIR)/$(TOP)_slow.sdf
 	@rm -rf $(TIMED_LANDING_CASE) && mkdir -p $(TIMED_LANDING_CASE)
-	@sed 's/(INSTANCE u_core\\\/rebuffer1316)/(INSTANCE u_core\\\/rebuffer1316_missing)/' $< > $(TIMED_LANDING_CASE)/renamed.sdf
-	@grep -q 'rebuffer1316_missing' $(TIMED_LANDING_CASE)/renamed.sdf || { echo "FAIL  timed-landing-case: no instance renamed"; exit 1; }
+	@number=$$($(case_buffer)); \
+	test -n "$$number" || { echo "FAIL  timed-landing-case: no repair buffer of u_core in $(TIMED_NETLIST)"; exit 1; }; \
+	sed "s|(INSTANCE u_core\\\\/rebuffer$$number)|(INSTANCE u_core\\\\/rebuffer$${number}_missing)|" $< > $(TIMED_LANDING_CASE)/renamed.sdf; \
+	grep -q "rebuffer$${number}_missing" $(TIMED_LANDING_CASE)/renamed.sdf || { echo "FAIL  timed-landing-case: no instance renamed"; exit 1; }
 	@$(TIMED_RUN) $(SIM_RUN) $(SIM_TIMED_OPTIONS) $(call sim_threads,1) $(SIM_ANNOTATE_ONLY) \
 	  $(call sim_sdf,max,$(TIMED_SCOPE),$(TIMED_LANDING_CASE)/renamed.sdf) \
 	  $(call sim_status,$(TIMED_LANDING_CASE)/landing.status) --top $(TB_TOP) $(TIMED_SOURCES) +test=bist \
