@@ -733,3 +733,14 @@ the specification (or the reason for none) and the test or run that covers it.
        counting as a miss) and needs its own review and sweep.
      - ``scripts/lock_sweep.py`` on the RTL of release 1.6 and of release 1.7;
        open.
+   * - R73
+     - The fault campaign expected every drawn undetected fault to pass. Run 43 drew
+       stuck-at-0 on the tie cell of one ``A_BM`` bit of SRAM 9, class SR: the
+       generator takes the SRAMs' stored bits as unknown and cannot credit it, but
+       the simulated SRAM kept its stored bit, which differed from the written one at
+       pattern 92, so the fault failed and the campaign reported a disagreement.
+     - low
+     - An SR fault may pass or fail (``--sram-classes``), and a failure is labelled
+       as seen through stored SRAM bits; RE, AB, BL and UD faults must still pass.
+     - Run 44 on run 43's build: the campaign with the correction, and with
+       ``--sram-classes`` empty, which must fail on that fault.

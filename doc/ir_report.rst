@@ -635,3 +635,32 @@ eleven VSS spots are groups of clock buffers and dense sync search logic within 
 below a twentieth of the 24 mV limit and a quarter of the round rule's 6 mV, so the rounds end here; a further
 round would spread the tap 1 trunk cells. The maps are ``runs/ir/run26_*.png`` and ``runs/ir/run27_*.png`` on
 one colour scale of 2.5 mV.
+
+
+14 Release 1.7
+==============
+
+Release 1.7 has a new layout, since three RTL repairs changed the netlist and the clock tree needed its SRAM
+lead aimed at 0.25 ns and a larger ``ho_clk`` driver (``runs/20_release_1_7.rst``). Its grid is release 1.5's.
+The drop of run 43, the release run, is given below at 1.25 times its own power, beside run 27's.
+
+======================  ==========  ==========  =====================================================
+Figure                  Run 27      Run 43      Note
+======================  ==========  ==========  =====================================================
+Core power              14.67 mW    14.39 mW    The synthesized netlist has 886 cells fewer
+Worst VDD               1.41 mV     1.61 mV     Run 43 at the tap 7 trunk node, beside SRAM 5
+Worst VSS               1.01 mV     0.95 mV     Run 43 at the tap 8 trunk node
+Hot spots (80 % rule)   1 VDD,      1 VDD,
+                        12 VSS      18 VSS
+With SRAM accesses      1.52 mV,    1.46 mV,    ``own-ir-sram``, 0.70 mW of accesses added
+                        1.22 mV     1.10 mV
+======================  ==========  ==========  =====================================================
+
+VDD-1 of run 43 is one tile at (2751, 1387) um, 0.80 mV over the tiles around it, where the trunk, branch and
+tap buffers of tap 7 stand within 20 um of each other (74 uW). The VSS spots are groups of clock buffers at
+trunk nodes (taps 1, 4, 5, 6, 7, 8 and 9), the sync search and wobble channel logic of the south arm (VSS-1 to
+VSS-4, 151 tiles and 0.88 mW at most) and a few frame buffer cells, each within 0.2 mV of the rail's worst. No
+round of hot-spot fixes was run on this layout: both rails stay below a quarter of the limit (6 mV) with a
+margin of more than 4 mV, and a fix of VDD-1 spreads the buffers of a trunk node, which changes the clock tree
+whose skew needed a change in this release. The hot spots of run 43 therefore stand found and listed, and not
+cleared. The maps are ``runs/ir/run43_*.png`` on the colour scale of 2.5 mV of run 27's.

@@ -493,10 +493,10 @@ that starts N or more wobbles after the decode path leaves reset is decided from
 ==========================================  ==============================================================
 Case                                        Result
 ==========================================  ==============================================================
-Lock from reset, amplitude 40 and 127       +R within 19 wobbles at 509 of 512 release points (17 from
-                                            ``rst_n``), the other 3 lock late (below). -R within 42 wobbles
-                                            from a decode soft reset, and 53 from ``rst_n``, after which the
-                                            -R settings are written
+Lock from reset, amplitude 40 and 127       +R within 19 wobbles at 507 of 512 release points (17 at 508
+                                            from ``rst_n``), the others lock late (below). -R within 42
+                                            wobbles from a decode soft reset, and 53 from ``rst_n``, after
+                                            which the -R settings are written
 Clean input, amplitude 40 to 127            +R every word after the first but after a late lock, -R every
                                             word after lock
 +R, amplitude 40, Gaussian noise sigma 16   Every word after the first
@@ -511,8 +511,8 @@ Full-scale uniform noise, 300,000 samples   No event and no hang, decoding resum
 At 2 or 3 of the 512 +R release points, at either amplitude, the search matches a unit pattern 2 wobbles
 late while the loop still pulls in. On that grid data 0 reads as data 1 and data 1 as a sync, each within 2
 polarities of its pattern, so only the sync unit counts as bad and the counter does not unlock on a clean
-disc. No address word is good until the next reset. A lock 6 or 7 wobbles late unlocks after about 383 or
-2,615 wobbles. This is an open fault of the lock rule (finding R72).
+disc. No address word is good until the next reset. At 1 or 2 more points the lock is 6 or 7 wobbles late
+and unlocks after 381 to 385 wobbles. This is an open fault of the lock rule (finding R72).
 
 6 Clocks, resets and modes
 ==========================
@@ -1417,7 +1417,8 @@ synchronizers (18 flops)                                        signal at any ph
                                                                 keeps its checks
 Scan data pins of the 16 chain heads driven by     BIST         ``scan_en`` is low, so those pins are not
 the ``fe_bits`` and ``fe_wob`` pads, held low                   captured, and the scan constraints leave these
-                                                                paths to shift mode
+with any front-end capture D pin on their nets                  paths to shift mode. The decode path is in soft
+                                                                reset, so no capture flop is read
 Violations at clock edges before the first         BIST         The testbench asserts ``rst_n`` from an unknown
 release of ``rst_n``, counted apart                             state while the clocks run
 Setup and hold on D of the 54 registers whose D    Flush,       In shift all three clocks pulse together, so the

@@ -43,7 +43,15 @@ release 1.5's layout: run 35 ran the testbench at other core periods and
 from random start states on the RTL, and run 36 the scan enable timing and
 the timed netlist runs on run 32's layout, so neither has a row. Runs 37
 and 38 are the single ``make signoff`` calls with ``--record`` and
-``--release`` from clean clones of 0ce8916, made at the same time. Area is the
+``--release`` from clean clones of 0ce8916, made at the same time. Release
+1.7 repairs the RTL and has a new layout: run 39 is a recording run of its
+first repair, stopped at the crossings check, run 40 the recording run of the
+repaired RTL (SIGNOFF PASS, its own clock check failed), runs 41 and 42
+layouts of the clock tree's two changes with a partial sign-off, run 42 also
+recording ``runs/signoff.csv``, and run 43 the single ``make signoff`` call
+with ``--release`` from a clean clone of 255b329, whose fault campaign failed
+on its own expectation. Run 44 ran the corrected campaigns on run 43's build,
+so it has no row. Area is the
 standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -481,6 +489,66 @@ standard-cell area. Each run that decided something has its own record.
      - 34,574
      - 556,473
      - ``19_release_1_6.rst``
+   * - 39
+     - c142521
+     - 3.58 mm
+     - crossings FAIL, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 34,337
+     - 561,666
+     - ``20_release_1_7.rst``
+   * - 40
+     - 8850cb5
+     - 3.58 mm
+     - SIGNOFF PASS, own clock check FAIL
+     - +0.531
+     - 0.00
+     - +0.066
+     - 0
+     - 0
+     - 33,873
+     - 555,127
+     - ``20_release_1_7.rst``
+   * - 41
+     - 8850cb5, lead 0.25 ns
+     - 3.58 mm
+     - routing, timing and clock checks
+     - +0.559
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 33,535
+     - n/a
+     - ``20_release_1_7.rst``
+   * - 42
+     - f415926
+     - 3.58 mm
+     - routing, timing and clock checks, record
+     - +0.659
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 34,083
+     - 556,642
+     - ``20_release_1_7.rst``
+   * - 43
+     - 255b329
+     - 3.58 mm
+     - SIGNOFF PASS, fault campaign FAIL
+     - +0.659
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 34,083
+     - 556,642
+     - ``20_release_1_7.rst``
 
 RTL freeze
 ==========
