@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Runs 39 to 43: release 1.7
+Runs 39 to 45: release 1.7
 =====================================
 
 Release 1.7 repairs three faults of release 1.6's RTL, adds a testbench case for each that fails on release
@@ -24,8 +24,12 @@ Run     Commit or tree              What it is
                                     ``signoff run --record`` of the recorded checks (``runs/signoff.csv``)
 43      255b329                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
                                     the lock, empty build folder: SIGNOFF PASS, fault campaign FAIL
-44      6780dfb on run 43's build   Fault campaign, chain-test campaign and its case, and the
-                                    campaign's undetected faults with the SR class held to pass
+44      b4a953a on run 43's build   Fault campaign, chain-test campaign and its case, the campaign's
+                                    undetected faults with the SR class held to pass, timed runs and
+                                    their cases
+45      b7eb734                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
+                                    the lock, empty build folder: SIGNOFF PASS, own checks and own
+                                    checks of the release PASS; release 1.7
 ======  ==========================  ===================================================================
 
 1 The repairs
@@ -312,17 +316,69 @@ folder gave the README's figures: capture +18.129 ns setup at slow and +0.080 ns
 registers +0.644 ns hold at fast, and the clock gates' enables +2.201 ns setup at slow and +0.239 ns hold at
 fast. The testbench of 255b329 passes all twelve runs at 8.0, 8.5, 9.0 and 9.433 ns on the RTL.
 
+4.2 Run 45, the release run
+---------------------------
+
+Run 45 is a single call, ``make signoff SIGNOFF_FLAGS=--release``, from a clean clone of b7eb734 beside the
+lock with an empty build folder, on 15 cores with nothing else running. It took 2 h 52 min and ended with exit
+status 0. It rebuilt run 43's layout byte for byte: final DEF ``50adfe55f2d5c607fab84bf3aceb3894``, netlist
+``8be708a14acd8edc163896cf08c34a3f``, GDS ``85c3f07daad069046e939054a0728447``. Its figures are run 43's: setup
++0.659 ns, hold +0.080 ns, core power 14.391 mW, core skew 0.497 ns, IR 1.61 mV on VDD and 0.95 mV on VSS.
+
+.. code-block:: text
+
+   run 45, make signoff SIGNOFF_FLAGS=--release at b7eb734 (2 h 52 min, exit status 0)
+   PASS  bench        17 of 17 items passed, 140 s
+     note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 1930 s
+     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 2927 s
+   PASS  rtl          7 of 7 items passed, 1417 s
+   PASS  mutants      2 of 2 items passed, 1056 s              (27 of 30 and 19 of 20)
+   PASS  goals        3 of 3 items passed, 0 s                 (core_power_mw 14.391)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  clock_tree: skew over registers and SRAM clock pins within 0.6 ns and insertion within 3.5 ns in 12 mode and corner pairs
+   PASS  clock_slew: 82284 clock pin transitions within the limit in 4 modes at 3 corners
+   PASS  scan-enable: 4108 SCE pins timed at slow and fast in the 64 ns window
+   own checks PASS
+   PASS  coverage_report: build/own/atpg/coverage.rst, test coverage 98.44 %, fault coverage 92.23 %, 2154 patterns
+   PASS  pattern_run: 2154 patterns of build/own/atpg/efmd_chip.stil on build/be/results/final.v: 592629 cycles,
+         7885844 compares, 0 mismatches, 1306 s (0.61 s per pattern)
+   PASS  pattern_run: every fault injection agrees with the generator; 24 detected faults in 11 units and 6
+         undetected ones injected, 2093 s on 6 jobs
+         27  48736  u_core/u_fb/gen_sram[9].u_sram.u_macro_11553/L_HI  SA0  SR  fail in pattern 92, through
+             stored SRAM bits (ho_data[9] got 0, unload of pattern 92 shift 128)  expected: pass or fail
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; 15 chain-test
+         faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced, 80 s on 6 jobs
+   PASS  fault-chain-case: the fault that changes nothing is reported as a miss and fails the campaign
+   PASS  antenna decks: 0 markers unexplained
+   TIMED PASS fast
+   TIMED PASS slow
+   PASS  timed_check patterns-slow: SDF landed in full, outputs settled by every strobe, no timing check
+         violation outside the exempt list
+   PASS  timed_check patterns-fast: SDF landed in full, outputs settled by every strobe, no timing check
+         violation outside the exempt list
+   timed-sims PASS
+   timed-cases PASS
+   own checks of the release PASS
+
+The FAIL lines between these in the log belong to the bad-input cases, each of which must fail and is
+reported PASS by its case. Release 1.7 is signed off at b7eb734 by this run. ``make capture-paths``, ``make
+gate-enables`` and the kit's extra DRC rules are not part of ``make signoff``; their figures come from run 42,
+whose layout is this run's.
+
 5 What failed or went unchecked
 ===============================
 
 - Runs 39 and 40 failed as described above and were stopped; run 40's own checks of the release (pattern
   replay, fault campaigns, antenna decks, timed runs) did not finish, and run 39's sign-off did not finish.
 - Run 43's fault campaign failed on its own expectation for an SR fault (section 4), and its chain-test
-  campaign did not run; both ran with the correction in run 44. No single ``make signoff
-  SIGNOFF_FLAGS=--release`` of a commit with the correction was run, so release 1.7 is not yet signed off in
-  one call.
+  campaign did not run; both ran with the correction in run 44, and run 45 ran every check in one call.
 - The kit's extra DRC rules are not run in a release of over 10,000 cells. They ran clean on run 40's layout
-  and on run 42's, which is run 43's, with ``signoff run --only drc`` (3,303 s).
+  and on run 42's, which is run 43's and run 45's, with ``signoff run --only drc`` (3,303 s).
+- The sign-off command's bench check noted 57 s for the twelve runs in run 45, over the 40 s of the design
+  file.
 - The +R lock can settle 2 wobbles late and stay there (R72); the repair changes the lock rule and is left for
   a later release.
 - The flow's constraint on ``scan_en`` is unchanged, so its headline slack stays on ``scan_en`` paths

@@ -51,8 +51,9 @@ layouts of the clock tree's two changes with a partial sign-off, run 42 also
 recording ``runs/signoff.csv``, and run 43 the single ``make signoff`` call
 with ``--release`` from a clean clone of 255b329, whose fault campaign failed
 on its own expectation. Run 44 ran the corrected campaigns on run 43's build,
-so it has no row. Area is the
-standard-cell area. Each run that decided something has its own record.
+so it has no row. Run 45 is the release run of version 1.7, the single
+``make signoff`` call with ``--release`` from a clean clone of b7eb734.
+Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +542,18 @@ standard-cell area. Each run that decided something has its own record.
      - 255b329
      - 3.58 mm
      - SIGNOFF PASS, fault campaign FAIL
+     - +0.659
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 34,083
+     - 556,642
+     - ``20_release_1_7.rst``
+   * - 45
+     - b7eb734
+     - 3.58 mm
+     - release 1.7, SIGNOFF PASS
      - +0.659
      - 0.00
      - +0.080
