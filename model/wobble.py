@@ -589,14 +589,14 @@ class WobbleChannel:
         self.sym_bit = bit
 
     def _plus_wobble(self, value, inverted):
-        hist = ((self.plus_hist << 1) | inverted) & 0x1FF
+        hist = ((self.plus_hist << 1) | inverted) & 0x3FF
         self.plus_hist = hist
         if not self.plus_locked:
-            if hist == ADIP_SYNC:
+            if hist & 0x1FF == ADIP_SYNC:
                 self._plus_lock(1, 0)
-            elif hist == ADIP_DATA0:
+            elif hist & 0x1FF == ADIP_DATA0:
                 self._plus_lock(0, 0)
-            elif hist == ADIP_DATA1:
+            elif hist & 0x1FF == ADIP_DATA1:
                 self._plus_lock(0, 1)
             self.sym_locked = self.plus_locked
             return
@@ -617,7 +617,9 @@ class WobbleChannel:
             bit = 1 if data < 0 else 0
             pattern = ADIP_SYNC if sync else (ADIP_DATA1 if bit else ADIP_DATA0)
             distance = bin((hist & 0xFF) ^ pattern).count("1")
-            if distance <= 2:
+            wobble_0, wobble_92, wobble_91 = (hist >> 7) & 1, (hist >> 8) & 1, (hist >> 9) & 1
+            edge = wobble_0 or (distance == 1 and not wobble_91)
+            if edge and not wobble_92 and distance <= 2:
                 self.plus_misses = 0
                 self._emit(sync, bit)
             elif self.plus_misses == UNIT_MISSES - 1:
@@ -631,7 +633,7 @@ class WobbleChannel:
     def _plus_lock(self, sync, bit):
         self.plus_locked = 1
         self.plus_wobble = 8
-        self.plus_misses = 0
+        self.plus_misses = UNIT_MISSES - 1
         self._emit(sync, bit)
 
     def _minus_wobble(self, pit):
@@ -644,7 +646,7 @@ class WobbleChannel:
             if match:
                 self.minus_locked = 1
                 self.minus_wobble = 0
-                self.minus_misses = 0
+                self.minus_misses = FRAME_MISSES - 1
                 self._emit(sync, bit)
             self.sym_locked = self.minus_locked
             return

@@ -23,7 +23,7 @@ module adip_demodulator (
   localparam int         UNIT_LAST     = 92;
   localparam logic [1:0] MISS_LAST     = 2'd3;
 
-  logic [7:0]         history;
+  logic [8:0]         history;
   logic [6:0]         position;
   logic [1:0]         misses;
   logic signed [17:0] sum_sync;
@@ -33,15 +33,17 @@ module adip_demodulator (
   // Wobble history and search
   // ==========================================================================
 
-  logic [8:0] history_next;
+  // Wobble 0 in bit 7 after wobble 7, wobbles 92 and 91 before it in bits 8
+  // and 9
+  logic [9:0] history_next;
   logic       found_sync;
   logic       found_data0;
   logic       found_data1;
 
   assign history_next = {history, wobble_sum[15]};
-  assign found_sync   = (history_next == {1'b0, PATTERN_SYNC});
-  assign found_data0  = (history_next == {1'b0, PATTERN_DATA0});
-  assign found_data1  = (history_next == {1'b0, PATTERN_DATA1});
+  assign found_sync   = (history_next[8:0] == {1'b0, PATTERN_SYNC});
+  assign found_data0  = (history_next[8:0] == {1'b0, PATTERN_DATA0});
+  assign found_data1  = (history_next[8:0] == {1'b0, PATTERN_DATA1});
 
   // ==========================================================================
   // Soft decision at wobble 7 of a unit
@@ -53,6 +55,7 @@ module adip_demodulator (
   logic [7:0]         expected;
   logic [7:0]         difference;
   logic [3:0]         distance;
+  logic               unit_edge;
   logic               unit_good;
 
   assign sample_wide = 18'(wobble_sum);
@@ -74,7 +77,12 @@ module adip_demodulator (
     end
   end
 
-  assign unit_good = (distance <= 4'd2);
+  // A grid 1 or 2 wobbles late puts the inverted wobble 0 on wobble 92 or 91,
+  // and 2 late reads data 0 as data 1 without its wobble 0. Wobble 92 must be
+  // normal, and a wobble 0 read normal must be the one difference, with
+  // wobble 91 normal too, so that a filter that blurs wobble 0 still decodes.
+  assign unit_edge = history_next[7] | ((distance == 4'd1) & ~history_next[9]);
+  assign unit_good = ~history_next[8] & unit_edge & (distance <= 4'd2);
 
   // ==========================================================================
   // Unit state
@@ -110,14 +118,16 @@ module adip_demodulator (
         sum_data <= '0;
         locked   <= 1'b0;
       end else if (wobble_done) begin
-        history <= history_next[7:0];
+        history <= history_next[8:0];
 
         // search
+        // A lock starts on the last miss, so that a bad first unit unlocks
+        // it, since a match while the loop pulls in can be off the grid.
         if (!locked) begin
           if (found_sync || found_data0 || found_data1) begin
             locked       <= 1'b1;
             position     <= 7'd8;
-            misses       <= '0;
+            misses       <= MISS_LAST;
             symbol_valid <= 1'b1;
             symbol_sync  <= found_sync;
             symbol_bit   <= found_data1;

@@ -62,11 +62,13 @@ module prepit_decoder (
         history <= history_next[6:0];
 
         // search
+        // A lock starts on the last miss, so that a bad first frame unlocks
+        // it, since a match while the loop pulls in can be off the grid.
         if (!locked) begin
           if (frame_match) begin
             locked       <= 1'b1;
             position     <= '0;
-            misses       <= '0;
+            misses       <= MISS_LAST;
             symbol_valid <= 1'b1;
             symbol_sync  <= frame_sync;
             symbol_bit   <= frame_bit;

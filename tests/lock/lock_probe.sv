@@ -248,7 +248,7 @@ module lock_probe;
     if (dut.u_core.u_wob.u_checker.symbol_valid && dut.u_core.u_wob.u_checker.symbol_locked && !symbol_seen)
       $display("symbol %0.3f %0d %0d %0d %0d %0d", $realtime - core_period / 2.0, taken,
                dut.u_core.u_wob.u_checker.symbol_sync, dut.u_core.u_wob.u_checker.symbol_bit,
-               dut.u_core.u_wob.u_adip.history, dut.u_core.u_wob.u_prepit.history);
+               dut.u_core.u_wob.u_adip.history[7:0], dut.u_core.u_wob.u_prepit.history);
 
     if (decode_run && dut.u_core.u_wob.step_a) begin
       if (taken < TAKEN_LOGGED)
