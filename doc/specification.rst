@@ -451,15 +451,23 @@ wobbles 8 to 92 are monotone. Without lock, the polarities of the last nine wobb
 0, then wobbles 0 to 7) are compared with the three patterns after each wobble, and an exact match locks the
 unit counter. Locked, the symbol is decided at wobble 7 from the integrals. The unit is a sync if the sum over
 wobbles 1 to 3 is negative, and otherwise data with bit 1 if wobbles 4 and 5 less wobbles 6 and 7 sum to a
-negative value. Both comparisons are strict, so a sum of exactly zero gives data and bit 0. A unit whose eight
-polarities differ from the pattern of its symbol in more than 2 places counts a miss, and the fourth bad unit
-in a row unlocks the counter.
+negative value. Both comparisons are strict, so a sum of exactly zero gives data and bit 0. A unit is good
+when wobble 92 of the unit before is normal and its eight polarities differ from the pattern of its symbol in at most 2
+places. Where its wobble 0 reads normal, that must be the one difference, and wobble 91 of the unit before
+must be normal too. A bad unit counts a miss, and the fourth bad unit in a row unlocks the counter. A lock by the search
+starts with three misses counted, so a bad first unit after it unlocks the counter at once.
+
+The rule follows from the grids that are off by whole wobbles. On a clean disc every unit on such a grid is
+bad, except a sync unit on a grid 6 wobbles early, whereas the 2-place tolerance alone passes data 0 as data 1
+and data 1 as a sync on a grid 2 wobbles late, where the true wobble 0 falls on wobble 91. A filter that blurs
+the single inverted wobble 0 of a data unit still leaves that unit good.
 
 On -R, the pre-pit bits b2 b1 b0 sit at wobbles 0, 1 and 2 of a frame. A wobble has a pre-pit if ``fe_lpp``
 is 1 in any of its samples, delayed by TAPS / 2 samples to line up with the filter. The bits 1 1 1 are the
 word sync, 1 0 1 is data 1 and 1 0 0 is data 0. A frame matches when wobble 0 has a pre-pit, wobbles 3 to 7
 have none and (b1, b0) is not (1, 0). A match locks the frame counter, a frame that does not match counts a
-miss, and the fourth miss in a row unlocks it.
+miss, and the fourth miss in a row unlocks it. A lock starts with three misses counted, as on +R, so a first
+frame that does not match unlocks the counter.
 
 The unit (+R) or frame (-R) whose match locks the counter is also decided as a symbol, so a sync that locks
 starts a word.
@@ -484,35 +492,37 @@ in the cycle after step B(n+4) of the last sample n of the wobble at which its l
 5.5 Performance
 ---------------
 
-The performance of the channel, measured on the reference model that the RTL matches exactly, is given
-below. Lock from reset is measured at the ports on the RTL (``scripts/lock_sweep.py``, 9.433 ns core,
-19.1 ns fe_clk, clean input). Its figure is the least N such that every data unit (+R) or data frame (-R)
-that starts N or more wobbles after the decode path leaves reset is decided from its own wobbles, taken over
-512 release points, one at every 1/512 of a wobble and spread over the unit or frame.
+The performance of the channel is given below. Lock from reset is measured at the ports on the RTL
+(``scripts/lock_sweep.py``, 9.433 ns core, 19.1 ns fe_clk, clean input). Its figure is the least N such that
+every data unit (+R) or data frame (-R) that starts N or more wobbles after the decode path leaves reset is
+decided from its own wobbles, taken over 512 release points, one at every 1/512 of a wobble and spread over
+the unit or frame. The other rows are measured on the reference model, which the RTL matches exactly
+(``scripts/wobble_performance.py``, 8 start phases of 30 words each). Its lock time under a frequency error is
+the last time the counter locks.
 
 ==========================================  ==============================================================
 Case                                        Result
 ==========================================  ==============================================================
 Lock from reset, amplitude 40 and 127       +R within 19 wobbles at 507 of 512 release points (17 at 508
-                                            from ``rst_n``), the others lock late (below). -R within 42
-                                            wobbles from a decode soft reset, and 53 from ``rst_n``, after
-                                            which the -R settings are written
-Clean input, amplitude 40 to 127            +R every word after the first but after a late lock, -R every
-                                            word after lock
+                                            from ``rst_n``) and within 110 at the others (below). -R within
+                                            42 wobbles from a decode soft reset, and 53 from ``rst_n``,
+                                            after which the -R settings are written
+Clean input, amplitude 40 to 127            +R every word after the first, -R every word after lock
 +R, amplitude 40, Gaussian noise sigma 16   Every word after the first
-+R, amplitude 40, sigma 32 (SNR -1 dB)      Most words, no wrong good address
++R, amplitude 40, sigma 32 (SNR -1 dB)      Most words (191 of 224), no wrong good address
 -R, amplitude 40, sigma 48                  Every word after lock
-Frequency error of 1 % either way           +R locks within 700 wobbles at amplitude 40 and 120 at 127, -R
-                                            within 35
+Frequency error of 1 % either way           +R locks within 375 wobbles at amplitude 40 and 106 at 127, -R
+                                            within 57
 Full-scale uniform noise, 300,000 samples   No event and no hang, decoding resumes with the next word of a
                                             returning signal
 ==========================================  ==============================================================
 
-At 2 or 3 of the 512 +R release points, at either amplitude, the search matches a unit pattern 2 wobbles
-late while the loop still pulls in. On that grid data 0 reads as data 1 and data 1 as a sync, each within 2
-polarities of its pattern, so only the sync unit counts as bad and the counter does not unlock on a clean
-disc. No address word is good until the next reset. At 1 or 2 more points the lock is 6 or 7 wobbles late
-and unlocks after 381 to 385 wobbles. This is an open fault of the lock rule (finding R72).
+At 5 of the 512 +R release points from a decode soft reset and at 3 or 4 from ``rst_n``, the search matches a
+unit pattern 2, 6 or 7 wobbles off the grid while the loop still pulls in. These releases fall 76 to 85
+wobbles into a unit, and one falls 3 wobbles in. The first unit after that lock is bad, so the counter unlocks
+at its wobble 7 and the search locks on the unit after it. Every unit that starts 110 or more wobbles after the
+release is decided, so the first whole word after a release (one whose sync follows a data unit that starts 19
+or more wobbles after it) is good at every release point.
 
 6 Clocks, resets and modes
 ==========================
