@@ -871,7 +871,8 @@ def case_blocks(code):
 
 
 # ----------------------------------------------------------------------------
-# Wobble channel: soft decisions at their limits, saturation, unit misses
+# Wobble channel: soft decisions at their limits, saturation, unit misses,
+# a search lock off the grid
 # ----------------------------------------------------------------------------
 
 # A data unit whose wobbles 1 to 7 are all normal: its soft decision compares
@@ -891,11 +892,22 @@ SATURATING_LOOP = 0x0F7
 SLOW_DISC     = 1e-3
 CREEPING_COEF = [24, -40, 64, -96, 128, -256, -384, 512, 0, 0, 0, 0]
 
-
-# Each part starts in unit 40 of the word before the first whole one
+# Parts 1 to 3 start in unit 40 of the word before the first whole one
 LEAD_WOBBLES = 40 * wobble.UNIT_WOBBLES
 LEAD_SAMPLES = LEAD_WOBBLES * wobble.PLUS_R_SPW
 LEAD_PHASE   = 2.0 * math.pi * LEAD_WOBBLES
+
+# Part 4 starts in unit 46 and its decode path is released 15 samples into
+# unit 49 (3.59 wobbles), so that two data units and then whole words follow.
+# A unit search that locks with no misses counted (release 1.7) locks there 2
+# wobbles late, on a grid that its miss test never leaves, but only from this
+# one sample and a span of sampling phases about 0.03 wobbles wide. The
+# release command is therefore placed at a word index where the testbench's
+# command latency with the 9.433 ns core is the model's CMD_LATENCY.
+CLEAN_LEAD_WOBBLES = 46 * wobble.UNIT_WOBBLES
+CLEAN_LEAD_SAMPLES = CLEAN_LEAD_WOBBLES * wobble.PLUS_R_SPW
+CLEAN_PHASE        = 2.0 * math.pi * CLEAN_LEAD_WOBBLES - 1.0
+CLEAN_RELEASE      = (49 - 46) * wobble.UNIT_WOBBLES * wobble.PLUS_R_SPW + 15
 
 
 def plus_r_settings(case, index, nco_freq, coef=None, loop=None):
@@ -978,31 +990,48 @@ def case_wobble(code):
         third_units.update({(word, unit): ADIP_MONOTONE for unit in range(1, 49) if not bits[unit - 1]})
     plus_r_settings(case, part3 + 200, int(round((1 << 24) / slow_spw)), CREEPING_COEF, wobble.DEFAULT_LOOP)
     part3_words = 3
+    part4 = part3 + part3_words * ADIP_SAMPLES - LEAD_SAMPLES
+
+    # Part 4, a clean disc at full amplitude with the reset settings, and a
+    # decode soft reset pair at the minimum spacing. Every word from the first
+    # whole one on must be good.
+    fourth = 0x045670
+    plus_r_settings(case, part4 + 200, wobble.PLUS_R_FREQ, wobble.default_coefficients(), wobble.DEFAULT_LOOP)
+    release = part4 + CLEAN_RELEASE - core.CMD_LATENCY
+    case.command(release - CMD_SPACING, commands.soft_reset(decode=1, host=0))
+    case.command(release, commands.soft_reset(decode=0, host=0))
+    part4_words = 3
 
     def source(length):
         wob, lpp = adip_signal(part2, first, amplitude=60, phase=LEAD_PHASE + 1.0, units=units, aux=first_aux)
         more, more_lpp = adip_signal(part3 - part2, second, amplitude=127, phase=LEAD_PHASE + math.pi / 4,
                                      units=stepped, corrupt_words=(1,), aux=second_aux)
-        rest = max(0, length - part3)
-        last, last_lpp = adip_signal(rest, third, amplitude=60, phase=LEAD_PHASE + 1.0, units=third_units,
+        last, last_lpp = adip_signal(part4 - part3, third, amplitude=60, phase=LEAD_PHASE + 1.0, units=third_units,
                                      aux=first_aux, samples_per_wobble=slow_spw)
-        return (wob + more + last)[:length], (lpp + more_lpp + last_lpp)[:length]
+        rest = max(0, length - part4)
+        clean, clean_lpp = adip_signal(rest, fourth, amplitude=127, phase=CLEAN_PHASE)
+        return (wob + more + last + clean)[:length], (lpp + more_lpp + last_lpp + clean_lpp)[:length]
 
     case.wobble_source = source
     case.sync_misses = None
     case.notes.append("+R only, fe_bits all zero; part 1 at NCO +0x1234, part 2 with a saturating filter, "
-                      "part 3 with the disc 0.1 % slow")
-    case.finish(part3 + part3_words * ADIP_SAMPLES - LEAD_SAMPLES, closing=True)
+                      "part 3 with the disc 0.1 % slow, part 4 a decode release 3.59 wobbles into unit 49")
+    case.finish(part4 + part4_words * ADIP_SAMPLES - CLEAN_LEAD_SAMPLES, closing=True)
 
     def check(case, result):
         events = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8), packet[2] & 0xFF)
-                  for _, packet in result.addresses]
+                  for now, packet in result.addresses if now < part4]
+        released = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8))
+                    for now, packet in result.addresses if now >= part4]
         good = [address for flags, address, _ in events if flags & 1]
         for address in (first + 1, first + 2, first + 4, second + 2):
             require(address in good, "wobble: address %06x not decoded" % address)
         require(first + 3 not in [address for _, address, _ in events], "wobble: word %06x decoded" % (first + 3))
         require((0xF0, second + 1, second_aux) in events, "wobble: word %06x not reported as received" % (second + 1))
         require([flags for flags, address, _ in events[-2:]] == [0xF0, 0xF0], "wobble: part 3 words not as received")
+        require(released == [(0x09, fourth + 1), (0x09, fourth + 2)],
+                "wobble: words %06x and %06x not good after the decode release, %s reported"
+                % (fourth + 1, fourth + 2, ["%02x %06x" % event for event in released] or "none"))
 
     case.check = check
     return case
@@ -1152,10 +1181,9 @@ def build(case_builder, code, verbose):
             break
     require(results is not None, "%s: packets keep ending near the end of the stream" % case.name)
 
+    # The case's own checks come first, so that a fault seen at one command
+    # latency alone is reported by them
     result = results["nominal"]
-    for name, other in results.items():
-        difference = same_outputs(case, result, other)
-        require(difference is None, "%s: %s differ with the %s timing" % (case.name, difference, name))
     require(len(result.statuses) == len(case.status_masks), "%s: status packets missing" % case.name)
     if case.sync_misses is not None:
         require(result.sync_missed == case.sync_misses, "%s: %d sync misses, %d expected"
@@ -1165,6 +1193,9 @@ def build(case_builder, code, verbose):
     check_addresses(case, result)
     if case.check is not None:
         case.check(case, result)
+    for name, other in results.items():
+        difference = same_outputs(case, result, other)
+        require(difference is None, "%s: %s differ with the %s timing" % (case.name, difference, name))
     if verbose:
         for note in case.notes:
             print("  %s" % note)
