@@ -872,7 +872,7 @@ def case_blocks(code):
 
 # ----------------------------------------------------------------------------
 # Wobble channel: soft decisions at their limits, saturation, unit misses,
-# a search lock off the grid
+# a search lock off the grid, a slip of the unit grid
 # ----------------------------------------------------------------------------
 
 # A data unit whose wobbles 1 to 7 are all normal: its soft decision compares
@@ -908,6 +908,15 @@ CLEAN_LEAD_WOBBLES = 46 * wobble.UNIT_WOBBLES
 CLEAN_LEAD_SAMPLES = CLEAN_LEAD_WOBBLES * wobble.PLUS_R_SPW
 CLEAN_PHASE        = 2.0 * math.pi * CLEAN_LEAD_WOBBLES - 1.0
 CLEAN_RELEASE      = (49 - 46) * wobble.UNIT_WOBBLES * wobble.PLUS_R_SPW + 15
+
+# Part 4 loses 2 monotone wobbles (8 samples) of unit 1 in word 3, so that
+# every later unit starts 2 wobbles early and a counter locked on the grid is
+# then 2 wobbles late, with the wobble phase continuous. A miss test on the
+# pattern distance alone (release 1.7) finds only the sync units bad there and
+# keeps the lock.
+SLIP_WOBBLE  = (3 * wobble.WORD_UNITS + 1) * wobble.UNIT_WOBBLES + 40
+SLIP_SAMPLES = 2 * wobble.PLUS_R_SPW
+SLIP_START   = (SLIP_WOBBLE - CLEAN_LEAD_WOBBLES) * wobble.PLUS_R_SPW
 
 
 def plus_r_settings(case, index, nco_freq, coef=None, loop=None):
@@ -992,15 +1001,16 @@ def case_wobble(code):
     part3_words = 3
     part4 = part3 + part3_words * ADIP_SAMPLES - LEAD_SAMPLES
 
-    # Part 4, a clean disc at full amplitude with the reset settings, and a
-    # decode soft reset pair at the minimum spacing. Every word from the first
-    # whole one on must be good.
+    # Part 4, a clean disc at full amplitude with the reset settings, a
+    # decode soft reset pair at the minimum spacing, and a slip of 2 wobbles in
+    # word 3. Words 1, 2 and 4 must be good.
     fourth = 0x045670
     plus_r_settings(case, part4 + 200, wobble.PLUS_R_FREQ, wobble.default_coefficients(), wobble.DEFAULT_LOOP)
     release = part4 + CLEAN_RELEASE - core.CMD_LATENCY
     case.command(release - CMD_SPACING, commands.soft_reset(decode=1, host=0))
     case.command(release, commands.soft_reset(decode=0, host=0))
-    part4_words = 3
+    slip = part4 + SLIP_START
+    part4_words = 5
 
     def source(length):
         wob, lpp = adip_signal(part2, first, amplitude=60, phase=LEAD_PHASE + 1.0, units=units, aux=first_aux)
@@ -1009,20 +1019,25 @@ def case_wobble(code):
         last, last_lpp = adip_signal(part4 - part3, third, amplitude=60, phase=LEAD_PHASE + 1.0, units=third_units,
                                      aux=first_aux, samples_per_wobble=slow_spw)
         rest = max(0, length - part4)
-        clean, clean_lpp = adip_signal(rest, fourth, amplitude=127, phase=CLEAN_PHASE)
+        clean, clean_lpp = adip_signal(rest + SLIP_SAMPLES, fourth, amplitude=127, phase=CLEAN_PHASE)
+        del clean[SLIP_START:SLIP_START + SLIP_SAMPLES]
+        del clean_lpp[:SLIP_SAMPLES]
         return (wob + more + last + clean)[:length], (lpp + more_lpp + last_lpp + clean_lpp)[:length]
 
     case.wobble_source = source
     case.sync_misses = None
     case.notes.append("+R only, fe_bits all zero; part 1 at NCO +0x1234, part 2 with a saturating filter, "
-                      "part 3 with the disc 0.1 % slow, part 4 a decode release 3.59 wobbles into unit 49")
-    case.finish(part4 + part4_words * ADIP_SAMPLES - CLEAN_LEAD_SAMPLES, closing=True)
+                      "part 3 with the disc 0.1 % slow, part 4 a decode release 3.59 wobbles into unit 49 "
+                      "and a slip of 2 wobbles in word 3")
+    case.finish(part4 + part4_words * ADIP_SAMPLES - CLEAN_LEAD_SAMPLES - SLIP_SAMPLES, closing=True)
 
     def check(case, result):
         events = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8), packet[2] & 0xFF)
                   for now, packet in result.addresses if now < part4]
         released = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8))
-                    for now, packet in result.addresses if now >= part4]
+                    for now, packet in result.addresses if part4 <= now < slip]
+        slipped = [(packet[0] & 0xFF, (packet[1] << 8) | (packet[2] >> 8))
+                   for now, packet in result.addresses if now >= slip]
         good = [address for flags, address, _ in events if flags & 1]
         for address in (first + 1, first + 2, first + 4, second + 2):
             require(address in good, "wobble: address %06x not decoded" % address)
@@ -1032,6 +1047,9 @@ def case_wobble(code):
         require(released == [(0x09, fourth + 1), (0x09, fourth + 2)],
                 "wobble: words %06x and %06x not good after the decode release, %s reported"
                 % (fourth + 1, fourth + 2, ["%02x %06x" % event for event in released] or "none"))
+        require([address for flags, address in slipped if flags & 1] == [fourth + 4],
+                "wobble: word %06x not the one good word after the slip, %s reported"
+                % (fourth + 4, ["%02x %06x" % event for event in slipped] or "none"))
 
     case.check = check
     return case
