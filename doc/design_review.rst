@@ -726,13 +726,21 @@ the specification (or the reason for none) and the test or run that covers it.
        late while the loop pulls in. On that grid data 0 reads as data 1 and data 1
        as a sync, each within 2 polarities, so only the sync unit counts as bad and
        the counter never unlocks on a clean disc: no address word is good until the
-       next reset.
+       next reset. Grids 4, 5 and 7 wobbles late and 4 to 7 early never unlock
+       either.
      - medium
-     - None in this release, whose RTL changes are the repairs R69 to R71. A repair
-       changes the lock rule (for example a sync unit found off the word grid
-       counting as a miss) and needs its own review and sweep.
-     - ``scripts/lock_sweep.py`` on the RTL of release 1.6 and of release 1.7;
-       open.
+     - A +R unit also needs wobble 92 of the unit before normal, and a wobble 0
+       read normal must be its one difference with wobble 91 normal, which every
+       unit on a grid off by whole wobbles fails on a clean disc (a sync unit 6
+       early excepted). A search lock, +R and -R, starts with three misses
+       counted, so a bad first unit or frame unlocks it (specification 5.3). The
+       first whole word after a release is good at every release point. Noise
+       margin: 191 of 224 words at sigma 32 against 193 of 224 before, none wrong.
+     - ``scripts/lock_sweep.py`` (+R within 110 wobbles at every point),
+       ``scripts/wobble_performance.py``, and part 4 of testbench run
+       ``wobble``: a decode release at which the search locked 2 wobbles late,
+       then a slip of 2 wobbles. Release 1.7's RTL fails the run at 8.0 to
+       9.433 ns.
    * - R73
      - The fault campaign expected every drawn undetected fault to pass. Run 43 drew
        stuck-at-0 on the tie cell of one ``A_BM`` bit of SRAM 9, class SR: the
