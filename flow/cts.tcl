@@ -79,6 +79,12 @@ set tap_sinks         160
 set leaf_fanout       8
 set clock_padding     3
 
+# Clock buffers that get a rail segment of each net to themselves, the
+# largest first, and the rows and microns within which one may move
+set spread_masters    {sg13g2_buf_16 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_4}
+set spread_rows       6
+set spread_reach      40.0
+
 # Transition, in ns at the slow corner. Leaves aim at 4/5 of sink_slew, the
 # libraries' own pace, since the clock limit of the constraints would let
 # the tree builder slow them to 0.17 ns. Nets built here are held to
@@ -627,6 +633,190 @@ if {[llength $sharp_cells] > 0} {
   set_dont_touch [get_cells $sharp_cells]
 }
 puts [format "clock transition: %d buffers on hand-built clock nets" $sharpened]
+
+# ----------------------------------------------------------------------------
+# Rail spread
+# ----------------------------------------------------------------------------
+
+# A large clock buffer draws 10 to 50 uW and takes it from one Metal1 rail
+# of each net, between two via stacks. Where two of them share such a rail
+# segment, their current adds in it and in its stacks: the trunk-node hot
+# spots of the IR maps up to release 1.7, where a node's buffers stood in
+# one row of a channel between SRAMs. Each large clock buffer gets a rail
+# segment of each net to itself here, the largest first; a buffer whose
+# segment is taken moves to the nearest free one within spread_rows rows.
+# The moved and kept buffers are held while the other cells are legalized
+# around them, and the balance below covers the changed wires.
+detailed_placement
+
+proc row_rails {row} {
+  set box [$row getBBox]
+  if {[$row getOrient] eq "R0"} {
+    return [list VSS [$box yMin] VDD [$box yMax]]
+  }
+  return [list VDD [$box yMin] VSS [$box yMax]]
+}
+
+# Via stacks by net and rail: x of every Metal1 via of the grid
+set stacks [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} {
+        continue
+      }
+      dict lappend stacks "$net_name [expr {([$box yMin] + [$box yMax]) / 2}]" \
+        [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+dict for {rail xs} $stacks {
+  dict set stacks $rail [lsort -integer -unique $xs]
+}
+
+# Segment of a rail that a cell spanning x0..x1 draws from
+proc segment_of {net y x0 x1} {
+  if {![dict exists $::stacks "$net $y"]} {
+    return "$net $y none"
+  }
+  set centre [expr {($x0 + $x1) / 2}]
+  set index 0
+  foreach x [dict get $::stacks "$net $y"] {
+    if {$x > $centre} {
+      break
+    }
+    incr index
+  }
+  return "$net $y $index"
+}
+
+proc cell_segments {row x0 x1} {
+  set keys {}
+  foreach {net y} [row_rails $row] {
+    lappend keys [segment_of $net $y $x0 $x1]
+  }
+  return $keys
+}
+
+set rows_at [dict create]
+foreach row [$block getRows] {
+  dict lappend rows_at [[$row getBBox] yMin] $row
+}
+set first_row  [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set large_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {([string match clk* [$inst getName]] || [string match ho_clk* [$inst getName]])
+      && ![string match clkbuf_leaf_* [$inst getName]] && [lsearch -exact $spread_masters $master] >= 0} {
+    lappend large_cells [list [lsearch -exact $spread_masters $master] [$inst getName] $inst]
+  }
+}
+set large_cells [lsort -integer -index 0 [lsort -index 1 $large_cells]]
+
+set taken  [dict create]
+set held   {}
+set moved  0
+set reach  [expr {round($spread_reach * $dbu)}]
+foreach entry $large_cells {
+  set inst  [lindex $entry 2]
+  set box   [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set row {}
+  foreach candidate [dict get $rows_at [$box yMin]] {
+    if {[[$candidate getBBox] xMin] <= [$box xMin] && [[$candidate getBBox] xMax] >= [$box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq {}} {
+    puts "rail spread: [$inst getName] stands in no row"
+    continue
+  }
+  set keys [cell_segments $row [$box xMin] [$box xMax]]
+  if {[dict exists $taken [lindex $keys 0]] || [dict exists $taken [lindex $keys 1]]} {
+    set best {}
+    for {set step -$spread_rows} {$step <= $spread_rows} {incr step} {
+      set y [expr {[$box yMin] + $step * $row_height}]
+      if {![dict exists $rows_at $y]} {
+        continue
+      }
+      foreach candidate [dict get $rows_at $y] {
+        set row_box [$candidate getBBox]
+        set site    [[$candidate getSite] getWidth]
+
+        # Nearest x of each rail segment under this row, on the site grid
+        set edges [list [$row_box xMin]]
+        foreach {net rail_y} [row_rails $candidate] {
+          if {[dict exists $stacks "$net $rail_y"]} {
+            lappend edges {*}[dict get $stacks "$net $rail_y"]
+          }
+        }
+        lappend edges [expr {[$row_box xMax] - $width}]
+        foreach edge [lsort -integer -unique $edges] {
+          if {abs($edge - [$box xMin]) > $reach + 2 * $width} {
+            continue
+          }
+          foreach x [list [expr {$edge - $width - $site}] [expr {$edge + $site}] [$box xMin]] {
+            set x [expr {max($x, [$box xMin] - $reach, [$row_box xMin])}]
+            set x [expr {min($x, [$box xMin] + $reach, [$row_box xMax] - $width)}]
+            set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+            set cost [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$best ne {} && $cost >= [lindex $best 0]} {
+              continue
+            }
+            set these [cell_segments $candidate $x [expr {$x + $width}]]
+            if {[dict exists $taken [lindex $these 0]] || [dict exists $taken [lindex $these 1]]} {
+              continue
+            }
+            set place [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+            set clear 1
+            foreach other $held {
+              set other_box [$other getBBox]
+              if {[overlaps $place [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]]} {
+                set clear 0
+                break
+              }
+            }
+            if {$clear} {
+              set best [list $cost $x $y $candidate]
+            }
+          }
+        }
+      }
+    }
+    if {$best eq {}} {
+      puts "rail spread: no free rail segment for [$inst getName]"
+      continue
+    }
+    lassign $best cost x y row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    set keys [cell_segments $row $x [expr {$x + $width}]]
+    incr moved
+  }
+  foreach key $keys {
+    dict set taken $key [$inst getName]
+  }
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+puts [format "rail spread: %d large clock buffers, %d of them moved" [llength $held] $moved]
 
 # ----------------------------------------------------------------------------
 # Balance
