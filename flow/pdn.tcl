@@ -107,6 +107,23 @@ foreach net_name {VDD VSS} {
     [expr {$west_x - $half}] [expr {$edge_y - $half}] [expr {$edge_x + $half}] [expr {$edge_y + $half}] RING
   odb::dbSBox_create $swire [$tech findLayer TopMetal1] \
     [expr {$edge_x - $half}] [expr {$edge_y - $half}] [expr {$edge_x + $half}] [expr {$north_y + $half}] RING
+
+  # A mesh strap of the same net that ends closer to the new edge than the
+  # layer's spacing leaves a gap that the decks count as a fault, so the
+  # gap is filled.
+  set edge_low [expr {$edge_y - $half}]
+  set spacing  [[$tech findLayer TopMetal2] getSpacing]
+  foreach strap [concat {*}[lmap one [$net getSWires] {$one getWires}]] {
+    if {[$strap isVia] || [$strap getWireShapeType] ne "STRIPE" || [[$strap getTechLayer] getName] ne "TopMetal2"
+        || [$strap yMax] >= $edge_low || $edge_low - [$strap yMax] >= $spacing} {
+      continue
+    }
+    set x0 [expr {max([$strap xMin], $west_x - $half)}]
+    set x1 [expr {min([$strap xMax], $edge_x + $half)}]
+    if {$x1 > $x0} {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [$strap yMax] $x1 $edge_low STRIPE
+    }
+  }
 }
 
 # Mesh straps that fall into the band between the reserved corner and the L
@@ -432,11 +449,157 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Rail straps over the south arm
+# ----------------------------------------------------------------------------
+
+# The south arm holds the sync search, the wobble channel and the comb's pin
+# channels, and its rails carry the densest current of the core. A cell there
+# draws through the via stacks at the ends of its rail segment, so each
+# Metal1 rail below the L's inner edge gets a stack at most rail_gap_max from
+# the next one and at most rail_end_max from its end. A TopMetal1 strap of
+# the rail's net is added at the middle of every longer segment, with a via
+# stack at each rail of that net that it crosses; the pass below joins it to
+# the TopMetal2 straps. The mesh leaves 45.8 um between two stacks of a net,
+# and a rail that starts at an SRAM halo in a pin channel reaches its first
+# stack only after about 40 um.
+set tm1        [$tech findLayer TopMetal1]
+set gap_max    [expr {round($rail_gap_max * $dbu)}]
+set end_max    [expr {round($rail_end_max * $dbu)}]
+set half_strap [expr {round($strap_width * $dbu / 2)}]
+set clearance  [expr {round($rail_clearance * $dbu)}]
+set row_pitch  [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+# Whether a new strap would come closer to a TopMetal1 shape of either net
+# than rail_clearance
+proc tm1_blocked {x y0 y1} {
+  set low  [expr {$x - $::half_strap - $::clearance}]
+  set high [expr {$x + $::half_strap + $::clearance}]
+  set y0   [expr {$y0 - $::clearance}]
+  set y1   [expr {$y1 + $::clearance}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $::tm1 && [$box xMax] > $low && [$box xMin] < $high
+            && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set added_straps 0
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+
+  # Rails, via stacks and the vias of one stack, bottom up
+  set rails  {}
+  set stacks [dict create]
+  set stack  [dict create]
+  foreach wire [concat {*}[lmap one [$net getSWires] {$one getWires}]] {
+    if {![$wire isVia]} {
+      if {[$wire getWireShapeType] eq "FOLLOWPIN" && [$wire yMax] < $inner_y} {
+        lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+      }
+      continue
+    }
+    set via [$wire getBlockVia]
+    if {$via eq "NULL" || abs([$wire getDX] - 2 * $half_strap) > 100} {
+      continue
+    }
+    set bottom [[$via getBottomLayer] getName]
+    if {$bottom in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+      dict set stack $bottom $via
+    }
+    if {$bottom eq "Metal1"} {
+      dict lappend stacks [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+
+  # Middle of every long segment, with the rails that want a strap there
+  set wanted [dict create]
+  foreach rail $rails {
+    lassign $rail y x0 x1
+    set xs {}
+    if {[dict exists $stacks $y]} {
+      foreach x [lsort -integer -unique [dict get $stacks $y]] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set points [concat $x0 $xs $x1]
+    for {set i 0} {$i < [llength $points] - 1} {incr i} {
+      set a [lindex $points $i]
+      set b [lindex $points [expr {$i + 1}]]
+      set limit [expr {$i == 0 || $i == [llength $points] - 2 ? $end_max : $gap_max}]
+      if {$b - $a > $limit} {
+        dict lappend wanted [expr {($a + $b) / 2 / 10 * 10}] $y
+      }
+    }
+  }
+
+  # One strap over each run of rails that want the same x
+  dict for {x ys} $wanted {
+    set ys [lsort -integer -unique $ys]
+    set runs {}
+    set run [list [lindex $ys 0]]
+    foreach y [lrange $ys 1 end] {
+      if {$y - [lindex $run end] > $row_pitch} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $y
+    }
+    lappend runs $run
+    foreach run $runs {
+      if {[llength $run] < 2} {
+        continue
+      }
+      # Nearest place within a few microns that keeps clear of the grid,
+      # else the run shortened by a rail at each end, where the mesh and the
+      # SRAM straps stop
+      set place {}
+      for {set trim 0} {$trim < 3 && $place eq {} && [llength $run] > 2 * $trim + 1} {incr trim} {
+        set y0 [expr {[lindex $run $trim] - $row_pitch / 4}]
+        set y1 [expr {[lindex $run end-$trim] + $row_pitch / 4}]
+        foreach shift {0 500 -500 1000 -1000 1500 -1500 2000 -2000 3000 -3000 4000 -4000} {
+          if {![tm1_blocked [expr {$x + $shift}] $y0 $y1]} {
+            set place [expr {$x + $shift}]
+            break
+          }
+        }
+      }
+      if {$place eq {}} {
+        puts "PDN no room for a $net_name rail strap at [expr {$x / double($dbu)}] um"
+        continue
+      }
+      odb::dbSBox_create $swire $tm1 [expr {$place - $half_strap}] $y0 [expr {$place + $half_strap}] $y1 STRIPE
+      foreach rail $rails {
+        lassign $rail y rail_x0 rail_x1
+        if {$y >= $y0 && $y <= $y1 && $rail_x0 <= $place - $half_strap && $rail_x1 >= $place + $half_strap} {
+          foreach bottom {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            odb::dbSBox_create $swire [dict get $stack $bottom] $place $y STRIPE
+          }
+        }
+      }
+      incr added_straps
+    }
+  }
+}
+puts "PDN added $added_straps rail straps over the south arm"
+
+# ----------------------------------------------------------------------------
 # Vias of the added shapes
 # ----------------------------------------------------------------------------
 
-# TopMetal1 to TopMetal2 wherever the ring's inner edges and the links
-# cross shapes of their own net
+# TopMetal1 to TopMetal2 wherever the ring's inner edges, the links and the
+# rail straps cross shapes of their own net
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name ring_joints -existing

@@ -185,11 +185,11 @@ set ring_spacing      3.0
 set ring_offset       4.0
 
 # TopMetal1 carries signals too, so its straps stay narrow. TopMetal2 carries
-# the supply alone; its straps are 16 um wide, which brings the south arm's
-# broad hot spot under the map's threshold and keeps TopMetal2 with its fill
-# under the kit's 70 % density.
+# the supply alone; its straps are 20 um wide, which keeps TopMetal2 with its
+# fill at 63 % against the kit's 70 % density (one column of fill squares
+# in each gap instead of two at 16 um).
 set strap_width       4.0
-set tm2_strap_width   16.0
+set tm2_strap_width   20.0
 set strap_pitch       75.6
 set strap_offset      20.0
 
@@ -199,6 +199,16 @@ set strap_offset      20.0
 # twice the layer's spacing (3.28 um) to one of another net, which rules out
 # a tighter pair.
 set half_pitch_shift  8.0
+
+# Longest Metal1 rail segment between two via stacks, and from a rail's end
+# to its first stack, over the south arm
+set rail_gap_max      40.0
+set rail_end_max      20.0
+
+# An added strap keeps this far from every other TopMetal1 shape. Its ends
+# meet the SRAM straps and the mesh, where the router found spacing faults
+# between wide TopMetal1 shapes 3.7 um apart.
+set rail_clearance    5.0
 
 set sram_strap_width  3.0
 set sram_strap_pitch  30.0
