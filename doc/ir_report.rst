@@ -669,27 +669,27 @@ cleared. The maps are ``runs/ir/run43_*.png`` on the colour scale of 2.5 mV of r
 15 Release 1.8
 ==============
 
-Release 1.8 has a new layout of release 1.8's RTL (commit c6c3ecd, a change in the ADIP demodulator), and the
-hot spots of its first layout are found and cleared in one round. Run A is that first layout, on release 1.7's
-grid and clock tree. Run B (the fix) is the same netlist with the grid and clock changes of section 15.2. The
+Release 1.8 has a new layout of its RTL (commit c6c3ecd, a change in the ADIP demodulator), and the
+hot spots of its first layout are found and cleared in one round. Run 46 is that first layout, on release 1.7's
+grid and clock tree. Run 47 is the same netlist with the grid and clock changes of section 15.2. The
 drop of both is given below at 1.25 times each run's own power, from the sign-off command's ir check.
 
 ======================  ==========  ==========  =====================================================
-Figure                  Run A       Run B       Note
+Figure                  Run 46      Run 47      Note
 ======================  ==========  ==========  =====================================================
-Core power              14.63 mW    14.89 mW    Run B's clock network draws 0.20 mW more
-Worst VDD               1.10 mV     0.92 mV     Run A at a repair buffer in the pin channel beside
-                                                SRAM 0, run B in the channel of SRAMs 4 and 5
-Worst VSS               1.14 mV     0.77 mV     Run A at a repair buffer in the pin channel beside
-                                                SRAM 2, run B in the sync search
-Hot spots (80 % rule)   35 VDD,     52 VDD,     Run B's thresholds are 0.74 and 0.61 mV
+Core power              14.63 mW    14.89 mW    Run 47's clock network draws 0.20 mW more
+Worst VDD               1.10 mV     0.92 mV     Run 46 at a repair buffer in the pin channel beside
+                                                SRAM 0, run 47 in the channel of SRAMs 4 and 5
+Worst VSS               1.14 mV     0.77 mV     Run 46 at a repair buffer in the pin channel beside
+                                                SRAM 2, run 47 in the sync search
+Hot spots (80 % rule)   35 VDD,     52 VDD,     Run 47's thresholds are 0.74 and 0.61 mV
                         3 VSS       37 VSS
 ======================  ==========  ==========  =====================================================
 
-15.1 Hot spots of run A
------------------------
+15.1 Hot spots of run 46
+------------------------
 
-Run A's thresholds are 0.88 mV on VDD and 0.91 mV on VSS. Its hot spots fall into the two groups below.
+Run 46's thresholds are 0.88 mV on VDD and 0.91 mV on VSS. Its hot spots fall into the two groups below.
 
 =============================  ================================  ==========  =========================================
 Place                          Hot spots                         Worst       Cause
@@ -709,7 +709,7 @@ its lower edge                 to 26, 30, 34, 35; VSS-3          (VSS-3),    to 
 =============================  ================================  ==========  =========================================
 
 The drop at these spots is set by the Metal1 rails and their via stacks as much as by the mesh. The sign-off
-solver on run A's own layout and power, with the resistance of Metal1, Via1 to Via4 and TopVia1 set to nearly
+solver on run 46's own layout and power, with the resistance of Metal1, Via1 to Via4 and TopVia1 set to nearly
 zero, gives 0.47 mV at VDD-1 and 0.33 mV at VSS-3. With Via1 to Via4 alone set so, it gives 0.84 and 0.92 mV.
 A via stack of the mesh is about 9 ohm (section 12.1), and a net's stacks stand 29.8 and 45.8 um apart in turn
 along every rail.
@@ -717,12 +717,12 @@ along every rail.
 15.2 Changes
 ------------
 
-Run B differs from run A in three places of the layout scripts.
+Run 47 differs from run 46 in three places of the layout scripts.
 
 - Rail straps (``flow/pdn.tcl``). Every Metal1 rail below the L's inner edge gets a via stack at most 40 um
   from the next one and at most 20 um from its end. A TopMetal1 strap of 4 um is drawn at the middle of each
   longer segment, with a via stack to every rail of its net that it crosses and TopVia2 arrays onto the
-  TopMetal2 straps, and is kept 5 um from every other TopMetal1 shape. In run B these are 79 straps: one in
+  TopMetal2 straps, and is kept 5 um from every other TopMetal1 shape. In run 47 these are 79 straps: one in
   each 45.8 um gap of each net, so that the stacks stand 22.9 and 29.8 um apart, and one near each edge of the
   pin channels. Three segments found no room within 4 um of their middle (at the core's west and east edges
   and east of SRAM 5) and keep their stacks. The east arm keeps release 1.7's grid.
@@ -733,17 +733,17 @@ Run B differs from run A in three places of the layout scripts.
   closer to its net's new ring edge than the layer's spacing, the gap is filled.
 - Rail spread (``flow/cts.tcl``). After the trees and before the balance, each clock buffer of the kinds buf_16,
   inv_16, buf_8 and buf_4 (the leaves aside) gets a rail segment of each net to itself, the largest first; a
-  buffer whose segment is taken moves to the nearest free one within 6 rows and 40 um. Run B has 246 such
+  buffer whose segment is taken moves to the nearest free one within 6 rows and 40 um. Run 47 has 246 such
   buffers, of which 16 moved. On run 45's layout, moving tap 8's trunk and branch buffers off the tap's rail
   segment had taken release 1.7's VSS-9 from 0.95 to 0.78 mV.
 
-Each change was judged on the sign-off solver before the layout was routed to GDS, with run A's instance powers
+Each change was judged on the sign-off solver before the layout was routed to GDS, with run 46's instance powers
 carried over by name, and then with the sign-off command's power and ir checks on the routed layout. The
 layouts on the way are listed below. The skew is that of ``scripts/clock_tree.py`` on each layout's own
-extracted parasitics from the layout flow, function mode at the slow corner (run A: 0.564 ns).
+extracted parasitics from the layout flow, function mode at the slow corner (run 46: 0.564 ns).
 
 ==========================================  ==========  ==========  ===============  ============
-Layout                                      Worst VDD   Worst VSS   Run A's spots    Skew
+Layout                                      Worst VDD   Worst VSS   Run 46's spots   Skew
                                                                     cleared
 ==========================================  ==========  ==========  ===============  ============
 Third TopMetal1 set over the whole core     0.88 mV     0.77 mV     38 of 38         0.638 ns
@@ -752,81 +752,81 @@ The same without the rail spread            0.90 mV     0.78 mV     38 of 38    
                                             (est.)      (est.)      (est.)
 Rail spread alone                           not judged  not judged  not judged       0.423 ns
 Rail straps, TopMetal2 16 um, rail spread   0.94 mV     0.80 mV     36 of 38         0.470 ns
-Run B: rail straps, TopMetal2 20 um,        0.92 mV     0.77 mV     38 of 38         0.450 ns
+Run 47: rail straps, TopMetal2 20 um,       0.92 mV     0.77 mV     38 of 38         0.450 ns
 rail spread
 ==========================================  ==========  ==========  ===============  ============
 
 The third set over the whole core cleared the spots on the estimate, but raised the register spread from 0.23
 to 0.30 and 0.34 ns and missed the 0.6 ns skew target, so the added straps were kept to the south arm, where
-run A has all of its hot spots. With them alone, VDD-1 (0.94 mV) and VDD-32 (0.93 mV) stayed above 0.88 mV.
+run 46 has all of its hot spots. With them alone, VDD-1 (0.94 mV) and VDD-32 (0.93 mV) stayed above 0.88 mV.
 Both lie at dense logic or at a buf_16 of a tap tree alone on its rail segment, and the solver on that layout
 put most of what was left in TopMetal2: with TopMetal2 set to nearly zero, VDD-1 fell to 0.44 mV, and with the
-resistance of TopMetal2 and TopVia2 scaled to 20 um straps, to 0.85 mV. Run B adds the wider TopMetal2 straps.
+resistance of TopMetal2 and TopVia2 scaled to 20 um straps, to 0.85 mV. Run 47 adds the wider TopMetal2 straps.
 
 15.3 Hot spots before and after
 -------------------------------
 
-Every one of run A's 38 hot spots lies under its threshold on run B's map (``scripts/ir_spot_table.py``, and
+Every one of run 46's 38 hot spots lies under its threshold on run 47's map (``scripts/ir_spot_table.py``, and
 ``scripts/ir_hotspots.py --before``), as listed below.
 
-======  =========  =====  =====  ========
-Spot    Threshold  Run A  Run B  On Run B
-======  =========  =====  =====  ========
-VDD-1   0.88       1.08   0.88   cleared
-VDD-2   0.88       1.02   0.82   cleared
-VDD-3   0.88       0.95   0.81   cleared
-VDD-4   0.88       1.09   0.72   cleared
-VDD-5   0.88       0.92   0.72   cleared
-VDD-6   0.88       0.95   0.80   cleared
-VDD-7   0.88       0.98   0.84   cleared
-VDD-8   0.88       0.94   0.71   cleared
-VDD-9   0.88       0.95   0.74   cleared
-VDD-10  0.88       0.94   0.71   cleared
-VDD-11  0.88       1.10   0.87   cleared
-VDD-12  0.88       1.02   0.76   cleared
-VDD-13  0.88       0.90   0.77   cleared
-VDD-14  0.88       1.01   0.73   cleared
-VDD-15  0.88       0.97   0.64   cleared
-VDD-16  0.88       0.93   0.76   cleared
-VDD-17  0.88       0.94   0.76   cleared
-VDD-18  0.88       0.93   0.68   cleared
-VDD-19  0.88       0.89   0.78   cleared
-VDD-20  0.88       0.89   0.79   cleared
-VDD-21  0.88       0.89   0.76   cleared
-VDD-22  0.88       0.95   0.83   cleared
-VDD-23  0.88       0.96   0.69   cleared
-VDD-24  0.88       0.89   0.81   cleared
-VDD-25  0.88       0.89   0.69   cleared
-VDD-26  0.88       0.96   0.65   cleared
-VDD-27  0.88       0.90   0.76   cleared
-VDD-28  0.88       0.89   0.77   cleared
-VDD-29  0.88       0.90   0.74   cleared
-VDD-30  0.88       1.05   0.78   cleared
-VDD-31  0.88       0.89   0.76   cleared
-VDD-32  0.88       0.90   0.87   cleared
-VDD-33  0.88       0.89   0.75   cleared
-VDD-34  0.88       0.89   0.71   cleared
-VDD-35  0.88       0.95   0.87   cleared
-VSS-1   0.91       0.99   0.75   cleared
-VSS-2   0.91       0.91   0.77   cleared
-VSS-3   0.91       1.14   0.54   cleared
-======  =========  =====  =====  ========
+======  =========  ======  ======  =========
+Spot    Threshold  Run 46  Run 47  On run 47
+======  =========  ======  ======  =========
+VDD-1   0.88       1.08    0.88    cleared
+VDD-2   0.88       1.02    0.82    cleared
+VDD-3   0.88       0.95    0.81    cleared
+VDD-4   0.88       1.09    0.72    cleared
+VDD-5   0.88       0.92    0.72    cleared
+VDD-6   0.88       0.95    0.80    cleared
+VDD-7   0.88       0.98    0.84    cleared
+VDD-8   0.88       0.94    0.71    cleared
+VDD-9   0.88       0.95    0.74    cleared
+VDD-10  0.88       0.94    0.71    cleared
+VDD-11  0.88       1.10    0.87    cleared
+VDD-12  0.88       1.02    0.76    cleared
+VDD-13  0.88       0.90    0.77    cleared
+VDD-14  0.88       1.01    0.73    cleared
+VDD-15  0.88       0.97    0.64    cleared
+VDD-16  0.88       0.93    0.76    cleared
+VDD-17  0.88       0.94    0.76    cleared
+VDD-18  0.88       0.93    0.68    cleared
+VDD-19  0.88       0.89    0.78    cleared
+VDD-20  0.88       0.89    0.79    cleared
+VDD-21  0.88       0.89    0.76    cleared
+VDD-22  0.88       0.95    0.83    cleared
+VDD-23  0.88       0.96    0.69    cleared
+VDD-24  0.88       0.89    0.81    cleared
+VDD-25  0.88       0.89    0.69    cleared
+VDD-26  0.88       0.96    0.65    cleared
+VDD-27  0.88       0.90    0.76    cleared
+VDD-28  0.88       0.89    0.77    cleared
+VDD-29  0.88       0.90    0.74    cleared
+VDD-30  0.88       1.05    0.78    cleared
+VDD-31  0.88       0.89    0.76    cleared
+VDD-32  0.88       0.90    0.87    cleared
+VDD-33  0.88       0.89    0.75    cleared
+VDD-34  0.88       0.89    0.71    cleared
+VDD-35  0.88       0.95    0.87    cleared
+VSS-1   0.91       0.99    0.75    cleared
+VSS-2   0.91       0.91    0.77    cleared
+VSS-3   0.91       1.14    0.54    cleared
+======  =========  ======  ======  =========
 
 The margins are small at VDD-1 (0.879 mV against 0.884 mV), VDD-35 (0.874 mV), VDD-32 (0.873 mV) and VDD-11
-(0.869 mV). Run B's worst VDD pin, 0.92 mV at (2359, 1130) um in the channel of SRAMs 4 and 5, lies between
-run A's VDD-4 and VDD-8 and in none of its hot spots. By the 80 % rule taken afresh on run B's map, run B has
+(0.869 mV). Run 47's worst VDD pin, 0.92 mV at (2359, 1130) um in the channel of SRAMs 4 and 5, lies between
+run 46's VDD-4 and VDD-8 and in none of its hot spots. By the 80 % rule taken afresh on run 47's map, run 47 has
 hot spots of its own, 52 on VDD and 37 on VSS, since its map is flatter: the largest, VDD-1 (587 tiles,
 0.88 mV), covers the sync search. Both rails stay below a twentieth of the 24 mV limit.
 
 15.4 Timing
 -----------
 
-The changes move cells and wires, so run B's timing was checked again. The figures below come from the
-sign-off command's slack, clocks and electrical checks and from the project's own clock checks on run B's
+The changes move cells and wires, so run 47's timing was checked again. The figures below come from the
+sign-off command's slack, clocks and electrical checks and from the project's own clock checks on run 47's
 sign-off parasitics.
 
 =================================================  ==========  ==========  ==========
-Figure                                             Run A       Run B       Target
+Figure                                             Run 46      Run 47      Target
 =================================================  ==========  ==========  ==========
 Setup, worst (function and BIST modes, slow)       +0.451 ns   +0.407 ns   0 ns
 Hold, worst (fast corner)                          +0.050 ns   +0.058 ns   0 ns
@@ -838,18 +838,18 @@ Clock transition, worst of the core tree           0.194 ns    0.193 ns    0.30 
 =================================================  ==========  ==========  ==========
 
 Skew, spread and insertion are those of ``make own-clocks`` at the slow corner, the transitions those of ``make
-own-clock-slew``, both in every mode at the three corners. Run A's figures come from the sign-off command's slack
+own-clock-slew``, both in every mode at the three corners. Run 46's figures come from the sign-off command's slack
 and clocks checks, run on its layout for this comparison, and the same own checks on their parasitics. Every
-timing check of the sign-off command passes on run B (slack 78 of 78 items, clocks 44 of 44, electrical 37 of
+timing check of the sign-off command passes on run 47 (slack 78 of 78 items, clocks 44 of 44, electrical 37 of
 37). In shift mode the host output registers are clocked through the test clock mux, whose delay cells the
-clock script sets in steps of about 0.55 ns: run B got four where run A got three, so the sign-off command's
-port skew of clk_core in shift mode rose from 0.19 to 0.73 ns against its bound of 1.2 ns. Run B's worst hold,
+clock script sets in steps of about 0.55 ns: run 47 got four where run 46 got three, so the sign-off command's
+port skew of clk_core in shift mode rose from 0.19 to 0.73 ns against its bound of 1.2 ns. Run 47's worst hold,
 +0.058 ns, is that of shift mode.
 
 15.5 Maps
 ---------
 
-The maps are ``runs/ir/runA_*.png`` and ``runs/ir/runB_*.png`` on the colour scale of 2.5 mV of runs 27 and
-43. Run B's maps outline the tiles over run A's thresholds (``--hot-pct`` 96.09 on VDD and 118.6 on VSS, that
+The maps are ``runs/ir/run46_*.png`` and ``runs/ir/run47_*.png`` on the colour scale of 2.5 mV of runs 27 and
+43. Run 47's maps outline the tiles over run 46's thresholds (``--hot-pct`` 96.09 on VDD and 118.6 on VSS, that
 is 0.88 and 0.91 mV): on VDD two groups of tiles in the channel of SRAMs 4 and 5, neither in a hot spot of run
 A, and none on VSS.
