@@ -104,7 +104,7 @@ def wires(body):
         width = float(tokens[index]) if re.match(r"^[\d.]+$", tokens[index]) else 0.0
         shape = ""
         points = []
-        while index < len(tokens) and tokens[index] not in ("NEW", ";"):
+        while index < len(tokens) and tokens[index] not in ("NEW", ";", "ROUTED", "FIXED", "COVER"):
             if tokens[index] == "SHAPE":
                 shape = tokens[index + 1]
             if tokens[index] == "(":
