@@ -366,16 +366,34 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations
 
-# Rerouted long nets can break the antenna rules again; each round adds
-# diodes, legalizes them and routes the nets that they join.
-for {set round 0} {$round < $antenna_eco_rounds} {incr round} {
-  set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
-  if {$antenna_count == 0} {
-    break
+# Rerouted long nets can break the antenna rules again, and a net close to
+# a limit can pass this checker while the sign-off checker, which counts the
+# wire areas below a pin differently, finds it over (166.9 here and 210.0
+# there against 200 on one SRAM address net). Each round therefore gives a
+# diode to every net over the limits less antenna_margin, whether or not the
+# check below fails, legalizes the diodes and routes the nets that they join,
+# until a round adds none.
+proc diode_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_diode} {
+      incr count
+    }
   }
+  return $count
+}
+
+for {set round 0} {$round < $antenna_eco_rounds} {incr round} {
   take_snapshot
+  set diodes [diode_count]
   global_route -start_incremental
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  set added [expr {[diode_count] - $diodes}]
+  puts [format "eco: antenna round %d, %d diodes added" $round $added]
+  if {$added == 0} {
+    global_route -end_incremental
+    break
+  }
   legalize_changes
   foreach net [touched_nets] {
     if {[$net getWire] ne "NULL"} {
