@@ -853,3 +853,12 @@ The maps are ``runs/ir/run46_*.png`` and ``runs/ir/run47_*.png`` on the colour s
 43. Run 47's maps outline the tiles over run 46's thresholds (``--hot-pct`` 96.09 on VDD and 118.6 on VSS, that
 is 0.88 and 0.91 mV): on VDD two groups of tiles in the channel of SRAMs 4 and 5, neither in a hot spot of run
 A, and none on VSS.
+
+15.6 Release layout
+-------------------
+
+The release layout is run 49: run 47 with three antenna diodes that the repair stage adds within its margin
+(``runs/21_release_1_8.rst`` section 4.1). On its map the worst drop is 0.92 mV on VDD and 0.77 mV on VSS, as on
+run 47's, and every one of run 46's 38 hot spots lies under its threshold (``scripts/ir_spot_table.py`` with
+``runs/ir/run46_spots.json``, which ``scripts/ir_hotspots.py --json`` wrote from run 46's ir check). The release
+run, run 50, rebuilds run 49's layout.

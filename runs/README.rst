@@ -53,6 +53,14 @@ with ``--release`` from a clean clone of 255b329, whose fault campaign failed
 on its own expectation. Run 44 ran the corrected campaigns on run 43's build,
 so it has no row. Run 45 is the release run of version 1.7, the single
 ``make signoff`` call with ``--release`` from a clean clone of b7eb734.
+Release 1.8 repairs the RTL and has a new layout: run 46 is its first
+layout, whose IR hot spots are found, and run 47 the layout with the grid
+and clock changes that clear them, on which the sign-off command's antenna
+check failed. Run 48, a release call at 0ba9a2f, was stopped in its GDS
+stage, so it has no row. Run 49 is run 47 with the repair stage that adds
+antenna diodes within the margin, which recorded ``runs/signoff.csv``, and
+run 50 the release run of version 1.8, the single ``make signoff`` call with
+``--release`` from a clean clone of 5a01c14.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -562,6 +570,54 @@ Area is the standard-cell area. Each run that decided something has its own reco
      - 34,083
      - 556,642
      - ``20_release_1_7.rst``
+   * - 46
+     - c6c3ecd
+     - 3.58 mm
+     - GDS, power, IR, timing checks
+     - +0.451
+     - 0.00
+     - +0.050
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``21_release_1_8.rst``
+   * - 47
+     - 3702fae
+     - 3.58 mm
+     - GDS, IR, timing and clock checks, record
+     - +0.407
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 35,184
+     - 565,717
+     - ``21_release_1_8.rst``
+   * - 49
+     - f9835ca
+     - 3.58 mm
+     - repair stage, antenna, IR, timing and clock checks, record
+     - +0.407
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - n/a
+     - 565,734
+     - ``21_release_1_8.rst``
+   * - 50
+     - 5a01c14
+     - 3.58 mm
+     - release 1.8, running
+     - +0.407
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - n/a
+     - 565,734
+     - ``21_release_1_8.rst``
 
 RTL freeze
 ==========

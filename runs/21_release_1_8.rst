@@ -1,0 +1,217 @@
+.. ============================================================================
+.. 21_release_1_8.rst   Release 1.8: the +R lock rule and its layout
+.. ============================================================================
+
+=====================================
+Runs 46 to 50: release 1.8
+=====================================
+
+Release 1.8 repairs the lock rule of the wobble channel's unit and frame search (review finding R72), adds a
+testbench case that fails on release 1.7, lays the chip out again and clears the hot spots of the new
+layout's IR map. The runs are listed below.
+
+======  ==========================  ===================================================================
+Run     Commit or tree              What it is
+======  ==========================  ===================================================================
+46      c6c3ecd                     Layout to the GDS from a clean clone, sign-off power and ir checks,
+                                    IR maps: the map whose hot spots are found
+47      3702fae                     Layout with the rail straps, 20 um TopMetal2 straps and rail spread,
+                                    sign-off power, ir, timing and clock checks, ``signoff run --record``;
+                                    its antenna check failed on one SRAM address net
+48      0ba9a2f                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, stopped in
+                                    its GDS stage when run 47's antenna failure was found
+49      f9835ca on run 47's build   Repair stage with diodes within the antenna margin, sign-off antenna,
+                                    power and ir checks, ``signoff run --record`` (``runs/signoff.csv``),
+                                    capture paths, gate enables, extra DRC rules
+50      5a01c14                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
+                                    the lock, empty build folder: running
+======  ==========================  ===================================================================
+
+1 The repair
+============
+
+On a clean +R disc the unit counter could lock 2 wobbles off the unit grid after a release of the decode
+path and then report no good address until the next reset. The search locks on one exact match of nine
+polarities, and while the loop still pulls in it can find that match off the grid. Once locked, a unit
+counted as bad only when its eight polarities differed from the pattern of its decided symbol in more than 2
+places. On a grid 2 wobbles late data 0 reads 0000 1100, which is data 1 without its wobble 0, and data 1
+reads 0011 0000, a sync with two places off, so only the sync unit of each word was bad and the fourth bad
+unit in a row never came. A check of every whole-wobble offset on clean words of consecutive addresses
+showed the same for grids 4, 5 and 7 wobbles late and 4 to 7 early.
+
+A rule that requires an inverted wobble 0 catches every such grid but fails when the filter blurs the single
+inverted wobble 0 of a data unit, which the ``wobble`` run's saturating filter does: its first data unit
+after the sync reads 0000 0011, and the search never kept a lock. On a grid 2 late the inverted wobble 0
+falls on wobble 91 and on a grid 1 late on wobble 92, so ``adip_demodulator`` now holds wobbles 91 and 92 of
+the unit before in a 9-bit history. A unit is good when wobble 92 is normal, its eight polarities are within
+2 places of its pattern and, where wobble 0 reads normal, that is the one difference and wobble 91 is normal.
+Every unit on a grid off by whole wobbles is then bad on a clean disc, except a sync unit on a grid 6 early
+(283,220 units checked at every offset). A lock by the search starts with three misses counted, so a bad
+first unit unlocks the counter at its wobble 7. ``prepit_decoder`` starts its lock the same way, so after a
+-R lock one wobble late one frame instead of up to three is decided from shifted pre-pits. The reference
+model follows, and every bench vector regenerates unchanged.
+
+1.1 Testbench case
+------------------
+
+Part 4 of the ``wobble`` run plays a clean +R disc at amplitude 127 with the reset settings and releases the
+decode path with a decode soft reset pair 15 samples (3.59 wobbles) into unit 49 of a word. The two whole
+words after it must be good. The stream then loses 2 whole wobbles from the monotone part of unit 1 of the
+third word, which leaves a locked counter 2 wobbles late, and the fifth word must be the one good word after
+that. On release 1.7's RTL, with the vectors of the repaired model:
+
+.. code-block:: text
+
+   wobble, 8.0 ns:   BENCH FAIL at 6100.277 us: missing packets: 0 of 0 row, 9 of 10 address, 17 of 17 status packets
+   wobble, 8.5 ns:   BENCH FAIL at 6431.467 us: missing packets: 0 of 0 row, 9 of 10 address, 17 of 17 status packets
+   wobble, 9.0 ns:   BENCH FAIL at 6762.134 us: missing packets: 0 of 0 row, 9 of 10 address, 17 of 17 status packets
+   wobble, 9.433 ns: BENCH FAIL at 6189.628 us: address packet 7, T2 {address[7:0], aux}: model 7100, design 7400
+
+At 9.433 ns release 1.7's search locks off the grid at the release and no word follows, and at the other
+periods the release point falls on another sample, the lock is right and the slip leaves the counter off the
+grid for good. At 9.433 ns the slip moves release 1.7's counter from 2 to 4 wobbles late, a grid that its miss
+test leaves, so each period fails through one part only. The release locks off the grid from one sample and
+a span of sampling phases about 0.03 wobbles wide, so the release command stands at a word index where the
+testbench's command latency with the 9.433 ns core is the model's 14 words. The generator now runs a case's
+own checks before it compares the three command timings, and with release 1.7's model it stops with
+``wobble: words 045671 and 045672 not good after the decode release, none reported``. The wobble stream grows
+by 79,600 fe words (about 2 ms at 25 ns), and every other vector is unchanged. On the repaired RTL the twelve
+runs pass, the wobble run also at 8.0, 8.5 and 9.0 ns and in the four-state simulator.
+
+2 Lock time from reset
+======================
+
+``scripts/lock_sweep.py`` ran on the RTL of release 1.7 and of c6c3ecd at a 9.433 ns core and 19.1 ns
+``fe_clk``, 512 release points each. The figure is the least N from which every unit or frame that starts
+later is decided from its own wobbles.
+
+======  =====  ==========  ====================================  ====================================
+Format  Ampl.  Reset       Release 1.7                           c6c3ecd
+======  =====  ==========  ====================================  ====================================
++R      40     soft        19 at 507, 381 and 383 at 2, not      19 at 507, 102 to 110 at 5
+                           locked at 3
++R      40     ``rst_n``   17 at 509, 385 at 1, not locked at 2  17 at 509, 103 to 108 at 3
++R      127    soft        19 at 507, 383 at 2, not locked at 3  19 at 507, 104 to 110 at 5
++R      127    ``rst_n``   17 at 508, 385 at 1, not locked at 3  17 at 508, 90 to 106 at 4
+-R      40     soft        42                                    42
+-R      40     ``rst_n``   51                                    51
+-R      127    soft        40                                    40
+-R      127    ``rst_n``   53                                    53
+======  =====  ==========  ====================================  ====================================
+
+The late points of c6c3ecd are the releases at which release 1.7 locked late or never: the search locks 2, 6
+or 7 wobbles off the grid, and the first unit after it unlocks the counter. Every unit that starts 110 or more
+wobbles after the release is decided, so the first whole word after a release is good at every point. A
+denser sweep of 512 release points from 64 to 93 wobbles into the unit gave 109 at the worst, where release
+1.7 had locks that stayed off the grid. The -R figures are unchanged; the decisions from a shifted pre-pit
+history after ``rst_n`` fell from 529 to 88 at amplitude 40 and from 651 to 327 at 127. The model matched
+the RTL in every run compared. Each sweep took about 3.5 minutes on 8 workers.
+
+3 Noise margin
+==============
+
+The repaired rule adds wobbles 91 and 92 to what can make a unit bad, and a bad first unit now unlocks a
+fresh lock. ``scripts/wobble_performance.py`` ran both reference models on 8 start phases of 30 words each:
+
+==================================  =====================  =====================
+Case                                Release 1.7 model      c6c3ecd model
+==================================  =====================  =====================
++R clean, amplitude 40 and 127      224 of 224 words       224 of 224 words
++R sigma 16, amplitude 40           224 of 224             224 of 224
++R sigma 32, amplitude 40           193 of 224, 0 wrong    191 of 224, 0 wrong,
+                                                           3 unlocks
+-R clean and sigma 48               224 of 224             224 of 224
++R last lock at 1 % off, ampl. 40   up to 1,104 wobbles    up to 375 wobbles
++R last lock at 1 % off, ampl. 127  up to 106 wobbles      up to 106 wobbles
+-R last lock at 1 % off             up to 57 wobbles       up to 57 wobbles
+Full-scale noise, 300,000 samples   no event, resumes      no event, resumes
+==================================  =====================  =====================
+
+Two words in 224 are lost at sigma 32, where wobble errors now and then unlock the counter, and no noise
+case reports a wrong good address. Under a frequency error the old rule kept locks off the grid for up to
+four units, so the new one settles sooner. The -R figure of 57 wobbles measures the last lock, where the
+specification's former figure of 35 measured another event that is not recorded; both models give 57.
+
+4 Layout and IR hot spots
+=========================
+
+Run 46 is c6c3ecd laid out from a clean clone with release 1.7's grid and clock tree (25 minutes to the GDS
+on 8 threads). Its map at 1.25 times the virus power has 35 hot spots on VDD and 3 on VSS, with a worst drop
+of 1.10 and 1.14 mV: the sync search and the trunk nodes of the south arm, and the comb's pin channels, where
+rails that start at an SRAM halo run about 40 um to their first via stack. Run 47 adds three changes to the
+layout scripts: a TopMetal1 strap with its via stacks in every Metal1 rail segment of the south arm longer than
+40 um (79 straps), TopMetal2 straps of 20 um instead of 16 um, and a rail segment of each net to itself for
+every large clock buffer (16 of 246 moved). Every one of run 46's 38 hot spots lies under its threshold on run
+47's map, the worst drops fall to 0.92 and 0.77 mV, and every timing target holds. Two other grids were tried
+on the way and are described with the spot table in ``doc/ir_report.rst`` section 15: a third TopMetal1 set
+over the whole core missed the 0.6 ns skew target (0.638 ns), and the rail straps with 16 um TopMetal2 left two
+spots above their thresholds.
+
+==========================================  ==========  ==========
+Figure                                      Run 46      Run 47
+==========================================  ==========  ==========
+Worst drop VDD, VSS (1.25x, sign-off)       1.10, 1.14  0.92, 0.77
+                                            mV          mV
+Run 46's hot spots under their thresholds   0 of 38     38 of 38
+Setup, worst (slow)                         +0.451 ns   +0.407 ns
+Hold, worst (fast)                          +0.050 ns   +0.058 ns
+Core skew, registers and SRAM clock pins    0.559 ns    0.453 ns
+Insertion from ``clk``                      3.186 ns    3.206 ns
+Core power, virus window                    14.63 mW    14.89 mW
+Flow's ``wns_no_scan_ns``                   +0.432 ns   +0.412 ns
+==========================================  ==========  ==========
+
+4.1 An antenna net found by the sign-off command
+-------------------------------------------------
+
+Run 47's layout was recorded with ``signoff run --record`` (16 of 16 checks), and a run of the sign-off
+command's lvs and antenna checks on it then failed:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 87 s
+         fail nets: 1 nets break an antenna rule: net7435 on Metal5 at
+         u_core/u_fb/gen_sram[8].u_sram.u_macro/A_ADDR[3] (ratio 209.97, at most 200.00)
+
+The net is the address bit 3 of SRAMs 6 to 8. The router's own check gave it 166.9 on Metal5 at that pin and
+passed it. Its Metal2 area below the pin counts 21.8 there and 64.0 in the sign-off command's check, which
+accounts for the difference. The repair stage gave diodes only when the router's check failed, so its margin of
+30 % (a repair from 140 of 200 on) never acted. ``flow/eco.tcl`` now runs the repair with the margin in every
+round until a round adds no diode. Run 48, the release call at 0ba9a2f, was stopped in its GDS stage. Run 49 is
+run 47's build with that stage and the final stage run again (35 s): 3 diodes in the first round and none in
+the second, and the sign-off command's antenna check passes (1 of 1).
+
+4.2 Run 49
+----------
+
+Run 49's figures were recorded into ``runs/signoff.csv`` by ``signoff run --record`` with the same 16 checks
+(16 of 16 passed in 642 s on a loaded machine). They lie within 0.01 % of run 47's: setup +0.407 ns, hold
++0.058 ns, core power 14.889 mW, wire length 2.811 m. The sign-off command's power and ir checks give 0.92 mV
+on VDD and 0.77 mV on VSS, and run 46's 38 hot spots all lie under their thresholds on run 49's map
+(``scripts/ir_spot_table.py`` with ``runs/ir/run46_spots.json``; VDD-1 at 0.88 mV). ``make capture-paths`` and
+``make gate-enables`` on run 49's sign-off folder gave capture +17.119 ns setup at slow and +0.058 ns hold at
+fast, the host output registers +0.287 ns hold at fast, and the clock gates' enables +1.814 ns setup at slow
+and +0.216 ns hold at fast. The kit's extra DRC rules run on run 50's GDS, which is run 49's layout.
+
+5 Release run
+=============
+
+Run 50 was running when this record was written.
+
+6 What failed or went unchecked
+===============================
+
+- The wobble run's release part catches release 1.7's fault at the 9.433 ns core only and its slip part at
+  8.0 to 9.0 ns only (section 1.1). The lock sweep measures units for 24 units after each release and not
+  whole words; that the first whole word is good follows from every unit from 110 wobbles on being decided.
+- No -R case fails on release 1.7: the models differ only at single release samples, where the three command
+  timings of the generator do not agree.
+- The noise rows of specification 5.5 come from 8 start phases of the reference model, not from the RTL. The
+  -R figure under a frequency error (57 wobbles, last lock) replaces a former figure of 35 wobbles whose
+  measurement is not recorded; release 1.7's model gives 57 by the same measure.
+- The hot-spot margins on run 47's map are small: VDD-1 of run 46 at 0.879 mV against its 0.884 mV threshold.
+  Run 47 has hot spots of its own under the 80 % rule (52 on VDD, 37 on VSS), since its map is flatter; no
+  further round was run. The TopMetal2 density with 20 um straps (63.0 %) was computed from the fill rule and
+  judged by the DRC decks of run 48.
+- The shift port skew rose from 0.531 to 0.729 ns against 1.2 ns, since the clock script gave the test clock
+  four delay cells instead of three; the sign-off command's own ``clock_skew_ns`` rose to 0.892 ns with it.
