@@ -730,7 +730,9 @@ Run 47 differs from run 46 in three places of the layout scripts.
   rule of ``flow/gds.drc`` (squares of 5 by 10 um, 3 um from the metal) the gap between two straps then holds
   one column of fill instead of two, and TopMetal2 comes to 63.0 % against 62.6 % at 16 um, under the kit's
   70 %. These shares are computed from the rule and were not checked by the decks. Where a strap ends up
-  closer to its net's new ring edge than the layer's spacing, the gap is filled.
+  closer to its net's new ring edge than the layer's spacing, the gap is filled. Along the
+  reserved corner this joins a VSS strap and the ring into one 30.3 um shape, which the kit's extra rule
+  Slt.c.TM2 counts (``runs/21_release_1_8.rst`` section 4.2).
 - Rail spread (``flow/cts.tcl``). After the trees and before the balance, each clock buffer of the kinds buf_16,
   inv_16, buf_8 and buf_4 (the leaves aside) gets a rail segment of each net to itself, the largest first; a
   buffer whose segment is taken moves to the nearest free one within 6 rows and 40 um. Run 47 has 246 such
