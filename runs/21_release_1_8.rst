@@ -24,7 +24,7 @@ Run     Commit or tree              What it is
                                     power and ir checks, ``signoff run --record`` (``runs/signoff.csv``),
                                     capture paths, gate enables, extra DRC rules
 50      5a01c14                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
-                                    the lock, empty build folder: running
+                                    the lock, empty build folder: SIGNOFF PASS, own spares check FAIL on a stale list
 ======  ==========================  ===================================================================
 
 1 The repair
@@ -191,12 +191,20 @@ on VDD and 0.77 mV on VSS, and run 46's 38 hot spots all lie under their thresho
 (``scripts/ir_spot_table.py`` with ``runs/ir/run46_spots.json``; VDD-1 at 0.88 mV). ``make capture-paths`` and
 ``make gate-enables`` on run 49's sign-off folder gave capture +17.119 ns setup at slow and +0.058 ns hold at
 fast, the host output registers +0.287 ns hold at fast, and the clock gates' enables +1.814 ns setup at slow
-and +0.216 ns hold at fast. The kit's extra DRC rules run on run 50's GDS, which is run 49's layout.
+and +0.216 ns hold at fast. The kit's extra DRC rules, which the sign-off command leaves out in a release of over 10,000 cells, ran with ``signoff run --only drc`` on run 50's GDS, which is run 49's layout (4,385 s), and failed on one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4379 s
+         fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1092.00,
+         1748.84) in efmd_chip
+
+The 20 um VSS strap at y 1743.7 um ends 0.32 um below the inner ring's new edge along the reserved corner, closer than the layer's spacing, and the grid script fills that gap, so strap and ring form one TopMetal2 shape 30.3 um wide. With 16 um straps the gap was 2.3 um and nothing was filled. A strap there that stops the layer's spacing short of the ring, or a slit, would clear it; either changes the layout, and neither is in this release.
 
 5 Release run
 =============
 
-Run 50 was running when this record was written.
+Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21); its own checks of the release were still running when this record was written.
 
 6 What failed or went unchecked
 ===============================
@@ -213,5 +221,7 @@ Run 50 was running when this record was written.
   Run 47 has hot spots of its own under the 80 % rule (52 on VDD, 37 on VSS), since its map is flatter; no
   further round was run. The TopMetal2 density with 20 um straps (63.0 %) was computed from the fill rule and
   judged by the DRC decks of run 48.
+- The kit's extra DRC rules fail on one Slt.c.TM2 marker of release 1.8's GDS, where a filled gap joins a
+  20 um TopMetal2 strap to the inner ring (section 4.2). The release keeps that layout, and the row stays open.
 - The shift port skew rose from 0.531 to 0.729 ns against 1.2 ns, since the clock script gave the test clock
   four delay cells instead of three; the sign-off command's own ``clock_skew_ns`` rose to 0.892 ns with it.

@@ -609,13 +609,13 @@ Area is the standard-cell area. Each run that decided something has its own reco
    * - 50
      - 5a01c14
      - 3.58 mm
-     - release 1.8, running
+     - release 1.8, SIGNOFF PASS
      - +0.407
      - 0.00
      - +0.058
      - 0
      - 0
-     - n/a
+     - 35,187
      - 565,734
      - ``21_release_1_8.rst``
 
