@@ -204,7 +204,7 @@ The 20 um VSS strap at y 1743.7 um ends 0.32 um below the inner ring's new edge 
 5 Release run
 =============
 
-Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21) and rebuilt run 49's layout byte for byte. Its own spares check failed on the stale spare list, which 7225431 regenerates; run 51, ``make own-checks`` from a checkout of 7225431 on a copy of run 50's build, passed every own check. Its own checks of the release were still running when this record was written: the 2,120 patterns replayed with 0 of 7,765,608 compares wrong, and the fault campaigns, antenna decks and timed runs had not ended.
+Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21) and rebuilt run 49's layout byte for byte. Its own spares check failed on the stale spare list, which 7225431 regenerates; run 51, ``make own-checks`` from a checkout of 7225431 on a copy of run 50's build, passed every own check. Its own checks of the release were still running when this record was written: the 2,120 patterns replayed with 0 of 7,765,608 compares wrong, the fault campaign (24 detected and 6 undetected faults) and the chain-test campaign (15 and 3) agreed with the generator, and the antenna decks and timed runs had not ended.
 
 6 What failed or went unchecked
 ===============================
