@@ -72,8 +72,9 @@ and the core is out of reset, and it is low during ``rst_n``. In shift mode it f
 
 Each rising edge of ``fe_clk`` carries one front-end word. ``fe_bits[7:0]`` are 8 channel bits, NRZI-decoded
 (1 is a transition), with ``fe_bits[7]`` first in time. ``fe_wob[7:0]`` is the signed wobble sample (two's
-complement) and ``fe_lpp`` is the land pre-pit flag of the same sample. The ``fe_clk`` period must be at least
-19.1 ns.
+complement) and ``fe_lpp`` is the land pre-pit flag of the same sample. A monotone wobble rises through zero at
+its start, and ``fe_wob`` must keep that sign. With the other sign, or after a change of sign, the address words
+are not assured. The ``fe_clk`` period must be at least 19.1 ns.
 
 The words pass an 8-entry FIFO into the core. Every word is decoded in order, and the core never exerts
 back-pressure. A word that meets a full FIFO is dropped and sets the sticky ``fifo_overflow`` status bit. At
@@ -383,10 +384,11 @@ Reset              Ports while asserted                            First transfe
                                                                    (the fifth at the latest). Command packets
                                                                    as for ``hc_rst_n``.
 ``hc_rst_n``       Packets are ignored. The host output and the    A packet whose N0 is on the first or second
-                   front end run on, and a packet already passed   ``hc_clk`` edge after the rise is dropped
-                   to the core executes whole.                     whole, and one on the fourth edge or later
-                                                                   is taken. On the third edge the outcome is
-                                                                   free.
+                   front end run on. A packet whose request has    ``hc_clk`` edge after the rise is dropped
+                   risen (the second ``hc_clk`` edge after N5)     whole, and one on the fourth edge or later
+                   executes whole if ``hc_rst_n`` falls 2 clk      is taken. On the third edge the outcome is
+                   cycles or more later. If it falls earlier, the  free.
+                   packet may execute or be lost, without a flag.
 Decode soft reset  Front-end words are dropped without a flag, no  Front-end words are taken from the second
                    address packets are made and no block fills.    ``fe_clk`` edge after the release acts in
                    FULL blocks drain as usual.                     the core (the third at the latest).
@@ -476,11 +478,9 @@ free, the table says so, and the testbench must accept either order.
 | or with N0 on the first or second        |                                                                |
 | ``hc_clk`` edge after release            |                                                                |
 +------------------------------------------+----------------------------------------------------------------+
-| ``hc_rst_n`` during a handshake          | The hold register keeps the packet. A packet whose request had |
-|                                          | been high for a clk period before ``hc_rst_n`` fell executes   |
-|                                          | exactly once, and an earlier ``hc_rst_n`` discards it. A       |
-|                                          | packet is never executed twice, partly or from a cleared       |
-|                                          | register.                                                      |
+| ``hc_rst_n`` during a handshake          | The hold register keeps the packet, which executes whole or is |
+|                                          | lost as section 6 gives. A packet is never executed twice,     |
+|                                          | partly or from a cleared register.                             |
 +------------------------------------------+----------------------------------------------------------------+
 | ``rst_n`` during a handshake             | The packet is lost unless it has already executed, since the   |
 |                                          | core is reset with the receiver. The hold register is not      |
