@@ -107,23 +107,6 @@ foreach net_name {VDD VSS} {
     [expr {$west_x - $half}] [expr {$edge_y - $half}] [expr {$edge_x + $half}] [expr {$edge_y + $half}] RING
   odb::dbSBox_create $swire [$tech findLayer TopMetal1] \
     [expr {$edge_x - $half}] [expr {$edge_y - $half}] [expr {$edge_x + $half}] [expr {$north_y + $half}] RING
-
-  # A mesh strap of the same net that ends closer to the new edge than the
-  # layer's spacing leaves a gap that the decks count as a fault, so the
-  # gap is filled.
-  set edge_low [expr {$edge_y - $half}]
-  set spacing  [[$tech findLayer TopMetal2] getSpacing]
-  foreach strap [concat {*}[lmap one [$net getSWires] {$one getWires}]] {
-    if {[$strap isVia] || [$strap getWireShapeType] ne "STRIPE" || [[$strap getTechLayer] getName] ne "TopMetal2"
-        || [$strap yMax] >= $edge_low || $edge_low - [$strap yMax] >= $spacing} {
-      continue
-    }
-    set x0 [expr {max([$strap xMin], $west_x - $half)}]
-    set x1 [expr {min([$strap xMax], $edge_x + $half)}]
-    if {$x1 > $x0} {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [$strap yMax] $x1 $edge_low STRIPE
-    }
-  }
 }
 
 # Mesh straps that fall into the band between the reserved corner and the L
@@ -593,6 +576,140 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "PDN added $added_straps rail straps over the south arm"
+
+# ----------------------------------------------------------------------------
+# Straps beside a ring edge of their own net
+# ----------------------------------------------------------------------------
+
+# A strap that runs beside a ring edge of its own net closer than the
+# layer's spacing leaves a gap that the decks count as a fault. Where strap,
+# gap and ring together stay within the slit width, the gap is filled.
+# Where they would merge into a shape wider than that (Slt.c), the strap is
+# narrowed along the edge to the spacing of wide lines instead, and its
+# TopVia2 arrays there are redrawn by the via pass below.
+set slit_max    [expr {round($slit_width_max * $dbu)}]
+set wide_space  [expr {round($wide_line_spacing * $dbu)}]
+set strap_trims 0
+set strap_fills 0
+
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  foreach layer_name {TopMetal1 TopMetal2} {
+    set layer   [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set rings   {}
+    set straps  {}
+    foreach box [concat {*}[lmap one [$net getSWires] {$one getWires}]] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      switch [$box getWireShapeType] {
+        RING   { lappend rings $box }
+        STRIPE { lappend straps $box }
+      }
+    }
+
+    foreach strap $straps {
+      set across_y [expr {[$strap xMax] - [$strap xMin] > [$strap yMax] - [$strap yMin]}]
+      set trim {}
+      foreach ring $rings {
+        # Coordinates along the strap (a) and across it (c)
+        if {$across_y} {
+          lassign [list [$strap xMin] [$strap xMax] [$strap yMin] [$strap yMax]] sa0 sa1 sc0 sc1
+          lassign [list [$ring xMin] [$ring xMax] [$ring yMin] [$ring yMax]] ra0 ra1 rc0 rc1
+        } else {
+          lassign [list [$strap yMin] [$strap yMax] [$strap xMin] [$strap xMax]] sa0 sa1 sc0 sc1
+          lassign [list [$ring yMin] [$ring yMax] [$ring xMin] [$ring xMax]] ra0 ra1 rc0 rc1
+        }
+        if {($ra1 - $ra0 > $rc1 - $rc0) != 1 || $ra1 <= $sa0 || $ra0 >= $sa1} {
+          continue
+        }
+        if {$sc1 <= $rc0} {
+          set gap [expr {$rc0 - $sc1}]
+          set side high
+        } elseif {$sc0 >= $rc1} {
+          set gap [expr {$sc0 - $rc1}]
+          set side low
+        } else {
+          continue
+        }
+        if {$gap >= $wide_space} {
+          continue
+        }
+        set a0 [expr {max($sa0, $ra0)}]
+        set a1 [expr {min($sa1, $ra1)}]
+        if {($sc1 - $sc0) + $gap + ($rc1 - $rc0) <= $slit_max} {
+          if {$gap > 0 && $gap < $spacing} {
+            set c0 [expr {$side eq "high" ? $sc1 : $rc1}]
+            set c1 [expr {$side eq "high" ? $rc0 : $sc0}]
+            if {$across_y} {
+              odb::dbSBox_create $swire $layer $a0 $c0 $a1 $c1 STRIPE
+            } else {
+              odb::dbSBox_create $swire $layer $c0 $a0 $c1 $a1 STRIPE
+            }
+            incr strap_fills
+          }
+          continue
+        }
+        # The narrowed part reaches a spacing past the edge's ends, so that
+        # the strap's full width keeps clear of the ring's corners.
+        set edge [expr {$side eq "high" ? $rc0 - $wide_space : $rc1 + $wide_space}]
+        lappend trim [list [expr {max($sa0, $a0 - $wide_space)}] [expr {min($sa1, $a1 + $wide_space)}] $side $edge]
+      }
+      if {$trim eq {}} {
+        continue
+      }
+      if {[llength $trim] > 1} {
+        error "PDN strap at [expr {$sc0 / double($dbu)}] um meets [llength $trim] ring edges of $net_name"
+      }
+      lassign [lindex $trim 0] t0 t1 side edge
+      if {$side eq "high"} {
+        set pieces [list [list $sa0 $t0 $sc0 $sc1] [list $t0 $t1 $sc0 $edge] [list $t1 $sa1 $sc0 $sc1]]
+      } else {
+        set pieces [list [list $sa0 $t0 $sc0 $sc1] [list $t0 $t1 $edge $sc1] [list $t1 $sa1 $sc0 $sc1]]
+      }
+      if {$edge - $sc0 <= 0 || $sc1 - $edge <= 0} {
+        error "PDN no room to narrow the $net_name strap at [expr {$sc0 / double($dbu)}] um"
+      }
+
+      # Vias that met the removed part
+      foreach box [concat {*}[lmap one [$net getSWires] {$one getWires}]] {
+        if {![$box isVia]} {
+          continue
+        }
+        if {$across_y} {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] va0 va1 vc0 vc1
+        } else {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] va0 va1 vc0 vc1
+        }
+        if {$va1 <= $t0 || $va0 >= $t1 || $vc1 <= $sc0 || $vc0 >= $sc1} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} {
+          error "PDN a via other than TopVia2 under the narrowed $net_name strap"
+        }
+        odb::dbSBox_destroy $box
+      }
+
+      odb::dbSBox_destroy $strap
+      foreach piece $pieces {
+        lassign $piece p0 p1 q0 q1
+        if {$p1 <= $p0} {
+          continue
+        }
+        if {$across_y} {
+          odb::dbSBox_create $swire $layer $p0 $q0 $p1 $q1 STRIPE
+        } else {
+          odb::dbSBox_create $swire $layer $q0 $p0 $q1 $p1 STRIPE
+        }
+      }
+      incr strap_trims
+    }
+  }
+}
+puts "PDN filled $strap_fills gaps and narrowed $strap_trims straps beside the ring edges"
 
 # ----------------------------------------------------------------------------
 # Vias of the added shapes

@@ -184,21 +184,28 @@ set ring_width        10.0
 set ring_spacing      3.0
 set ring_offset       4.0
 
-# TopMetal1 carries signals too, so its straps stay narrow. TopMetal2 carries
-# the supply alone; its straps are 20 um wide, which keeps TopMetal2 with its
-# fill at 63 % against the kit's 70 % density (one column of fill squares
-# in each gap instead of two at 16 um).
-set strap_width       4.0
+# TopMetal1 straps are 8 um wide. TopMetal1 carries signals too, but the
+# routed layout uses about 5 % of its tracks, and the wider straps halve the
+# strap resistance and double the TopVia2 cuts to TopMetal2 and the cuts of
+# each via stack. TopMetal2 carries the supply alone; its straps are 20 um
+# wide, which keeps TopMetal2 with its fill at 63 % against the kit's 70 %
+# density (one column of fill squares in each gap instead of two at 16 um).
+set strap_width       8.0
 set tm2_strap_width   20.0
 set strap_pitch       75.6
 set strap_offset      20.0
 
-# Half-pitch TopMetal1 straps over the standard cells. Each stands 8 um east
+# Half-pitch TopMetal1 straps over the standard cells. Each stands 12 um east
 # of a mesh strap of the other net, so that the pair blocks one TopMetal1
 # channel instead of two. The grid tool drops a strap that comes closer than
 # twice the layer's spacing (3.28 um) to one of another net, which rules out
 # a tighter pair.
-set half_pitch_shift  8.0
+set half_pitch_shift  12.0
+
+# A shape of TopMetal1 or TopMetal2 wider than 30 um needs slits (Slt.c), and
+# lines wider than 5 um keep 5 um apart (TM2.bR)
+set slit_width_max    30.0
+set wide_line_spacing 5.0
 
 # Longest Metal1 rail segment between two via stacks, and from a rail's end
 # to its first stack, over the south arm
