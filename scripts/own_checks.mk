@@ -57,6 +57,8 @@ OWN_CHECKS       := own-scan \
                     own-ir-sram \
                     own-clock-slew \
                     pinout-check \
+                    slit-widths \
+                    slit-widths-case \
                     spares-check \
                     scan-enable \
                     scan-enable-case
@@ -146,6 +148,28 @@ ir-spot-case:
 	    --judge before after > /dev/null; then \
 	  echo "FAIL  ir-spot-case: the spot table passed a rise of the worst drop"; exit 1; fi
 	@echo "PASS  ir-spot-case: the spot table fails on a rise of the worst drop"
+
+# TopMetal1 and TopMetal2 of the final GDS against the slit width (Slt.c),
+# gaps under the layer's spacing closed. The kit's extra rules, which hold
+# the same rule, take over an hour on this die. The small layouts must fail
+# with a filled or a narrow gap beside a ring edge and pass with 5 um.
+SLIT_GDS         ?= $(OWN_RESULTS)/final.gds
+SLIT_CASES       := build/slit_cases
+
+slit-widths:
+	$(OWN_PYTHON) scripts/slit_widths.py --gds $(SLIT_GDS) --top $(TOP)
+
+slit-widths-case:
+	@mkdir -p $(SLIT_CASES)
+	@for gap in 0.32 1.0; do \
+	  $(OWN_PYTHON) tests/cases/checks/slit_layout.py $(SLIT_CASES)/gap_$$gap.gds $$gap || exit 1; \
+	  if $(OWN_PYTHON) scripts/slit_widths.py --gds $(SLIT_CASES)/gap_$$gap.gds --top slit_case > /dev/null; then \
+	    echo "FAIL  slit-widths-case: a strap $$gap um from its ring edge passed"; exit 1; fi; \
+	done
+	@$(OWN_PYTHON) tests/cases/checks/slit_layout.py $(SLIT_CASES)/gap_5.0.gds 5.0
+	@$(OWN_PYTHON) scripts/slit_widths.py --gds $(SLIT_CASES)/gap_5.0.gds --top slit_case > /dev/null || \
+	  { echo "FAIL  slit-widths-case: a strap 5 um from its ring edge failed"; exit 1; }
+	@echo "PASS  slit-widths-case: straps 0.32 and 1.0 um from a ring edge fail, 5 um passes"
 
 # The pads of the layout against the settings and the pinout document
 pinout-check:
