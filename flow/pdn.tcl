@@ -687,8 +687,14 @@ foreach net_name {VDD VSS} {
           continue
         }
         set via [$box getBlockVia]
-        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} {
-          error "PDN a via other than TopVia2 under the narrowed $net_name strap"
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} {
+          continue
+        }
+        if {[[$via getTopLayer] getName] ne "TopMetal2" || [[$via getBottomLayer] getName] ne "TopMetal1"} {
+          error "PDN a via other than TopVia2 meets the narrowed $net_name strap"
         }
         odb::dbSBox_destroy $box
       }

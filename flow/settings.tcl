@@ -195,12 +195,13 @@ set tm2_strap_width   20.0
 set strap_pitch       75.6
 set strap_offset      20.0
 
-# Half-pitch TopMetal1 straps over the standard cells. Each stands 12 um east
-# of a mesh strap of the other net, so that the pair blocks one TopMetal1
-# channel instead of two. The grid tool drops a strap that comes closer than
-# twice the layer's spacing (3.28 um) to one of another net, which rules out
-# a tighter pair.
-set half_pitch_shift  12.0
+# Half-pitch TopMetal1 straps over the standard cells. Each stands 11.5 um
+# east of a mesh strap of the other net, so that the pair blocks one
+# TopMetal1 channel instead of two. The grid tool drops a strap that comes
+# closer than twice the layer's spacing (3.28 um) to one of another net,
+# which rules out a tighter pair. The channel between two pairs is then
+# 18.3 um, which holds a rail strap and its clearance (18 um).
+set half_pitch_shift  11.5
 
 # A shape of TopMetal1 or TopMetal2 wider than 30 um needs slits (Slt.c), and
 # lines wider than 5 um keep 5 um apart (TM2.bR)
