@@ -111,9 +111,10 @@ foreach net_name {VDD VSS} {
 
 # Mesh straps that fall into the band between the reserved corner and the L
 # run beside the new edges closer than TopMetal spacing allows (TM1.b and
-# TM2.bR in the decks of run 6). A TopMetal1 strap there feeds no cell and
-# goes; a TopMetal2 strap starts clear of the edges instead. The vias of
-# the removed parts on that layer go with them, in any grid of the net.
+# TM2.bR in the decks of run 6). A TopMetal1 strap that starts there feeds
+# few cells, if any, and goes with all of its vias; a TopMetal2 strap starts
+# clear of the edges instead, and the vias of its removed part on that layer
+# go with it, in any grid of the net.
 set band_x    [expr {round($reserved_x * $dbu)}]
 set band_y    [expr {round($reserved_y * $dbu)}]
 set band_clear [expr {round(5.0 * $dbu)}]
@@ -121,7 +122,7 @@ set edges_end [expr {$inner_x + $band_clear}]
 
 # The grid's straps are the nets' pin shapes too, so a pin box goes or is
 # cut with its strap.
-proc cut_band {net layer x0 y0 x1 y1 keep_x} {
+proc cut_band {net layer x0 y0 x1 y1 keep_x all_vias} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box xMin] < $x0 || [$box xMax] > $keep_x || [$box yMin] < $y0 || [$box yMax] > $y1} {
@@ -131,7 +132,7 @@ proc cut_band {net layer x0 y0 x1 y1 keep_x} {
       if {$via eq "NULL"} {
         set via [$box getTechVia]
       }
-      if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+      if {$all_vias || [$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
         odb::dbSBox_destroy $box
       }
     }
@@ -159,7 +160,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set layer [$box getTechLayer]
-      if {([$layer getName] eq "TopMetal1" && [$box xMin] >= $band_x && [$box xMax] <= $inner_x
+      if {([$layer getName] eq "TopMetal1" && [$box xMin] >= $band_x && [$box xMin] < $inner_x
            && [$box yMin] >= $inner_y - 4 * $band_clear)
           || ([$layer getName] eq "TopMetal2" && [$box yMin] >= $inner_y && [$box yMax] <= $band_y
               && [$box xMin] < $edges_end && [$box xMax] > $edges_end)} {
@@ -174,9 +175,9 @@ foreach entry $in_band {
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   odb::dbSBox_destroy $box
   if {[$layer getName] eq "TopMetal1"} {
-    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $x1
+    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $x1 1
   } else {
-    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $edges_end
+    cut_band [$block findNet $net_name] $layer $x0 $y0 $x1 $y1 $edges_end 0
     odb::dbSBox_create $swire $layer $edges_end $y0 $x1 $y1 STRIPE
   }
 }
@@ -488,8 +489,9 @@ foreach net_name {VDD VSS} {
       }
       continue
     }
+    # A stack's arrays fill its strap's width to within one cut pitch
     set via [$wire getBlockVia]
-    if {$via eq "NULL" || abs([$wire getDX] - 2 * $half_strap) > 100} {
+    if {$via eq "NULL" || [$wire getDX] > 2 * $half_strap + 100 || [$wire getDX] < 2 * $half_strap - 500} {
       continue
     }
     set bottom [[$via getBottomLayer] getName]
