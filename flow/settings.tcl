@@ -193,14 +193,16 @@ set ring_offset       4.0
 set strap_width       8.0
 set tm2_strap_width   20.0
 set strap_pitch       75.6
-set strap_offset      20.0
+set strap_offset      18.0
 
 # Half-pitch TopMetal1 straps over the standard cells. Each stands 11.5 um
 # east of a mesh strap of the other net, so that the pair blocks one
 # TopMetal1 channel instead of two. The grid tool drops a strap that comes
 # closer than twice the layer's spacing (3.28 um) to one of another net,
 # which rules out a tighter pair. The channel between two pairs is then
-# 18.3 um, which holds a rail strap and its clearance (18 um).
+# 18.3 um, which holds a rail strap and its clearance (18 um). The offset of
+# 18 um puts every TopMetal1 strap beside the reserved corner either wholly
+# in the band, where it goes, or clear of the ring's inner edges.
 set half_pitch_shift  11.5
 
 # A shape of TopMetal1 or TopMetal2 wider than 30 um needs slits (Slt.c), and
