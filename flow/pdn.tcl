@@ -701,16 +701,32 @@ foreach net_name {VDD VSS} {
         odb::dbSBox_destroy $box
       }
 
+      # The strap's pin box, which the via pass reads too, is cut with it
+      set pin_boxes {}
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $layer && [$box xMin] == [$strap xMin] && [$box yMin] == [$strap yMin]
+                && [$box xMax] == [$strap xMax] && [$box yMax] == [$strap yMax]} {
+              lappend pin_boxes [list $bpin $box]
+            }
+          }
+        }
+      }
+      foreach entry $pin_boxes {
+        odb::dbBox_destroy [lindex $entry 1]
+      }
+
       odb::dbSBox_destroy $strap
       foreach piece $pieces {
         lassign $piece p0 p1 q0 q1
         if {$p1 <= $p0} {
           continue
         }
-        if {$across_y} {
-          odb::dbSBox_create $swire $layer $p0 $q0 $p1 $q1 STRIPE
-        } else {
-          odb::dbSBox_create $swire $layer $q0 $p0 $q1 $p1 STRIPE
+        set box [expr {$across_y ? [list $p0 $q0 $p1 $q1] : [list $q0 $p0 $q1 $p1]}]
+        odb::dbSBox_create $swire $layer {*}$box STRIPE
+        foreach entry $pin_boxes {
+          odb::dbBox_create [lindex $entry 0] $layer {*}$box
         }
       }
       incr strap_trims
