@@ -184,26 +184,28 @@ set ring_width        10.0
 set ring_spacing      3.0
 set ring_offset       4.0
 
-# TopMetal1 straps are 8 um wide. TopMetal1 carries signals too, but the
-# routed layout uses about 5 % of its tracks, and the wider straps halve the
-# strap resistance and double the TopVia2 cuts to TopMetal2 and the cuts of
-# each via stack. TopMetal2 carries the supply alone; its straps are 20 um
+# TopMetal1 straps are 6 um wide. TopMetal1 carries signals too, but the
+# routed layout uses about 5 % of its tracks. Against 4 um, the wider straps
+# cut the strap resistance by a third and add half again to the TopVia2 cuts
+# to TopMetal2 and to the cuts of each via stack. At 8 um the via stacks took
+# so many Metal2 to Metal5 tracks that the clock tree missed its skew and
+# insertion targets. TopMetal2 carries the supply alone; its straps are 20 um
 # wide, which keeps TopMetal2 with its fill at 63 % against the kit's 70 %
 # density (one column of fill squares in each gap instead of two at 16 um).
-set strap_width       8.0
+set strap_width       6.0
 set tm2_strap_width   20.0
 set strap_pitch       75.6
 set strap_offset      18.0
 
-# Half-pitch TopMetal1 straps over the standard cells. Each stands 11.5 um
-# east of a mesh strap of the other net, so that the pair blocks one
-# TopMetal1 channel instead of two. The grid tool drops a strap that comes
-# closer than twice the layer's spacing (3.28 um) to one of another net,
-# which rules out a tighter pair. The channel between two pairs is then
-# 18.3 um, which holds a rail strap and its clearance (18 um). The offset of
-# 18 um puts every TopMetal1 strap beside the reserved corner either wholly
-# in the band, where it goes, or clear of the ring's inner edges.
-set half_pitch_shift  11.5
+# Half-pitch TopMetal1 straps over the standard cells. Each stands 10 um east
+# of a mesh strap of the other net, so that the pair blocks one TopMetal1
+# channel instead of two. The grid tool drops a strap that comes closer than
+# twice the layer's spacing (3.28 um) to one of another net, which rules out
+# a tighter pair. The channel between two pairs is then 21.8 um, which holds
+# a rail strap and its clearance (16 um). The offset of 18 um puts every
+# TopMetal1 strap beside the reserved corner either wholly in the band, where
+# it goes, or clear of the ring's inner edges.
+set half_pitch_shift  10.0
 
 # A shape of TopMetal1 or TopMetal2 wider than 30 um needs slits (Slt.c), and
 # lines wider than 5 um keep 5 um apart (TM2.bR)
