@@ -1042,25 +1042,28 @@ TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring ar
 fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. The grid tool
 rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes each
 ring along the two inner edges of the L at the same distance from the core, with vias wherever the new edges
-cross straps of their own net. The mesh straps are 75.6 um apart on both layers, 4 um wide on TopMetal1,
-which also carries signals, and 20 um wide on TopMetal2, which carries the supply alone. Each VDD pad on the
-south and north edges joins the outer ring on TopMetal2 and each VSS pad the inner ring on TopMetal1, with
-straps of 16 um to 22 um, 6 um apart, since the kit asks for slits in TopMetal1 and TopMetal2 wider than 30
-um. No via lies under a bond pad: the bond pad and its pad cell join their own metal layers, and the grid
-takes the supply from the pad cell's rails. Over the standard cells a second set of 4 um TopMetal1 straps
-stands 8 um east of each mesh strap of the other net, so each net has a strap, with its via stacks down to
-the rails and up to TopMetal2, every 29.8 um and 45.8 um in turn. The grid tool cuts these straps at the SRAM
-halos, the reserved corner and its band as it cuts the mesh. They carry the current of release 1.2's hot
-spots, which a metal-only change (release 1.3) had cleared with straps at the same places, and a shift of
-8 um is the least at which the grid tool keeps every strap clear of the other net's by twice the layer's
-spacing. Below the L's inner edge, where the south arm holds the sync search, the wobble channel and the
-pin channels of the SRAM comb, each Metal1 rail has a via stack at most 40 um from the next one and at most
-20 um from its end. A 4 um TopMetal1 strap of the rail's net is added at the middle of every longer segment,
-5 um clear of every other TopMetal1 shape, with via stacks to the rails of its net and TopVia2 arrays to the
-TopMetal2 straps. Each large clock buffer (``sg13g2_buf_16``, ``sg13g2_inv_16``, ``sg13g2_buf_8`` and
-``sg13g2_buf_4``, the leaves aside) takes a Metal1 rail segment of each net to itself, so that no two of them
-draw through the same via stacks; the clock script moves a buffer whose segment is taken to the nearest free
-one within 6 rows and 40 um before the tree is balanced.
+cross straps of their own net. The mesh straps are 75.6 um apart on both layers, 18 um from the core's edge,
+6 um wide on TopMetal1, which also carries signals, and 20 um wide on TopMetal2, which carries the supply
+alone. Each VDD pad on the south and north edges joins the outer ring on TopMetal2 and each VSS pad the inner
+ring on TopMetal1, with straps of 16 um to 22 um, 6 um apart, since the kit asks for slits in TopMetal1 and
+TopMetal2 wider than 30 um. For the same reason a strap that runs beside a ring edge of its own net closer
+than 5 um is narrowed there, and a spacing past the edge's ends, to keep 5 um from it wherever strap, gap and
+ring would together be wider than 30 um. A narrower pair has its gap filled when the gap is under the layer's
+spacing. No via lies under a bond pad: the bond pad and its pad cell join their own metal layers, and the grid
+takes the supply from the pad cell's rails. Over the standard cells a second set of 6 um TopMetal1 straps
+stands 10 um east of each mesh strap of the other net, so each net has a strap, with its via stacks down to
+the rails and up to TopMetal2, every 27.8 um and 47.8 um in turn. The grid tool cuts these straps at the SRAM
+halos, the reserved corner and its band as it cuts the mesh, and a strap that starts in the band goes. They
+carry the current of release 1.2's hot spots, which a metal-only change (release 1.3) had cleared with straps
+at the same places. The grid tool keeps every strap clear of the other net's by twice the layer's spacing,
+which asks for a shift of at least 9.3 um. Below the L's inner edge, where the south arm holds the sync
+search, the wobble channel and the pin channels of the SRAM comb, each Metal1 rail has a via stack at most 40
+um from the next one and at most 20 um from its end. A 6 um TopMetal1 strap of the rail's net is added at the
+middle of every longer segment, 5 um clear of every other TopMetal1 shape, with via stacks to the rails of
+its net and TopVia2 arrays to the TopMetal2 straps. Each large clock buffer (``sg13g2_buf_16``,
+``sg13g2_inv_16``, ``sg13g2_buf_8`` and ``sg13g2_buf_4``, the leaves aside) takes a Metal1 rail segment of
+each net to itself, so that no two of them draw through the same via stacks; the clock script moves a buffer
+whose segment is taken to the nearest free one within 6 rows and 40 um before the tree is balanced.
 Standard-cell rails are on Metal1 and reach TopMetal1 through via stacks. Signals route on Metal1 to
 TopMetal1.
 
