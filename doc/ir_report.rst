@@ -669,22 +669,25 @@ cleared. The maps are ``runs/ir/run43_*.png`` on the colour scale of 2.5 mV of r
 15 Release 1.8
 ==============
 
-Release 1.8 has a new layout of its RTL (commit c6c3ecd, a change in the ADIP demodulator), and the
-hot spots of its first layout are found and cleared in one round. Run 46 is that first layout, on release 1.7's
-grid and clock tree. Run 47 is the same netlist with the grid and clock changes of section 15.2. The
-drop of both is given below at 1.25 times each run's own power, from the sign-off command's ir check.
+Release 1.8 has a new layout of its RTL (commit c6c3ecd, a change in the ADIP demodulator), and the hot spots
+of its map are cleared in two rounds. Run 46 is the first layout, on release 1.7's grid and clock tree. Round
+1 gives run 47 (rail straps over the south arm, 20 um TopMetal2 straps and a rail segment of its own for each
+large clock buffer), whose layout with three antenna diodes is run 49 and was rebuilt by run 50. Round 2
+gives run 53, with TopMetal1 straps of 6 um instead of 4 um and the narrowed strap of section 12, which the
+release run (run 54) rebuilds. The drop of each is given below at 1.25 times each run's own power, from the
+sign-off command's ir check.
 
-======================  ==========  ==========  =====================================================
-Figure                  Run 46      Run 47      Note
-======================  ==========  ==========  =====================================================
-Core power              14.63 mW    14.89 mW    Run 47's clock network draws 0.20 mW more
-Worst VDD               1.10 mV     0.92 mV     Run 46 at a repair buffer in the pin channel beside
-                                                SRAM 0, run 47 in the channel of SRAMs 4 and 5
-Worst VSS               1.14 mV     0.77 mV     Run 46 at a repair buffer in the pin channel beside
-                                                SRAM 2, run 47 in the sync search
-Hot spots (80 % rule)   35 VDD,     52 VDD,     Run 47's thresholds are 0.74 and 0.61 mV
-                        3 VSS       37 VSS
-======================  ==========  ==========  =====================================================
+======================  ==========  ==========  ==========  =============================================
+Figure                  Run 46      Run 50      Run 53      Note
+======================  ==========  ==========  ==========  =============================================
+Core power              14.63 mW    14.89 mW    14.90 mW    Run 50's clock network draws 0.20 mW more
+                                                            than run 46's
+Worst VDD               1.10 mV     0.92 mV     0.80 mV     Run 53 in the sync search
+Worst VSS               1.14 mV     0.77 mV     0.69 mV     Run 53 at a sharpening buffer of the SRAM
+                                                            clocks
+Hot spots (80 % rule)   35 VDD,     52 VDD,     44 VDD,     Thresholds 0.88/0.91, 0.74/0.61 and
+                        3 VSS       37 VSS      33 VSS      0.64/0.55 mV
+======================  ==========  ==========  ==========  =============================================
 
 15.1 Hot spots of run 46
 ------------------------
@@ -714,10 +717,10 @@ zero, gives 0.47 mV at VDD-1 and 0.33 mV at VSS-3. With Via1 to Via4 alone set s
 A via stack of the mesh is about 9 ohm (section 12.1), and a net's stacks stand 29.8 and 45.8 um apart in turn
 along every rail.
 
-15.2 Changes
+15.2 Round 1
 ------------
 
-Run 47 differs from run 46 in three places of the layout scripts.
+Run 47 differs from run 46 in three places of the layout scripts (round 1).
 
 - Rail straps (``flow/pdn.tcl``). Every Metal1 rail below the L's inner edge gets a via stack at most 40 um
   from the next one and at most 20 um from its end. A TopMetal1 strap of 4 um is drawn at the middle of each
@@ -729,10 +732,7 @@ Run 47 differs from run 46 in three places of the layout scripts.
 - TopMetal2 straps of 20 um instead of 16 um (``flow/settings.tcl``). TopMetal2 carries no signal. By the fill
   rule of ``flow/gds.drc`` (squares of 5 by 10 um, 3 um from the metal) the gap between two straps then holds
   one column of fill instead of two, and TopMetal2 comes to 63.0 % against 62.6 % at 16 um, under the kit's
-  70 %. These shares are computed from the rule and were not checked by the decks. Where a strap ends up
-  closer to its net's new ring edge than the layer's spacing, the gap is filled. Along the
-  reserved corner this joins a VSS strap and the ring into one 30.3 um shape, which the kit's extra rule
-  Slt.c.TM2 counts (``runs/21_release_1_8.rst`` section 4.2).
+  70 %. These shares are computed from the rule and were not checked by the decks.
 - Rail spread (``flow/cts.tcl``). After the trees and before the balance, each clock buffer of the kinds buf_16,
   inv_16, buf_8 and buf_4 (the leaves aside) gets a rail segment of each net to itself, the largest first; a
   buffer whose segment is taken moves to the nearest free one within 6 rows and 40 um. Run 47 has 246 such
@@ -765,8 +765,8 @@ Both lie at dense logic or at a buf_16 of a tap tree alone on its rail segment, 
 put most of what was left in TopMetal2: with TopMetal2 set to nearly zero, VDD-1 fell to 0.44 mV, and with the
 resistance of TopMetal2 and TopVia2 scaled to 20 um straps, to 0.85 mV. Run 47 adds the wider TopMetal2 straps.
 
-15.3 Hot spots before and after
--------------------------------
+15.3 Hot spots of run 46 before and after
+-----------------------------------------
 
 Every one of run 46's 38 hot spots lies under its threshold on run 47's map (``scripts/ir_spot_table.py``, and
 ``scripts/ir_hotspots.py --before``), as listed below.
@@ -816,51 +816,134 @@ VSS-3   0.91       1.14    0.54    cleared
 
 The margins are small at VDD-1 (0.879 mV against 0.884 mV), VDD-35 (0.874 mV), VDD-32 (0.873 mV) and VDD-11
 (0.869 mV). Run 47's worst VDD pin, 0.92 mV at (2359, 1130) um in the channel of SRAMs 4 and 5, lies between
-run 46's VDD-4 and VDD-8 and in none of its hot spots. By the 80 % rule taken afresh on run 47's map, run 47 has
-hot spots of its own, 52 on VDD and 37 on VSS, since its map is flatter: the largest, VDD-1 (587 tiles,
-0.88 mV), covers the sync search. Both rails stay below a twentieth of the 24 mV limit.
+run 46's VDD-4 and VDD-8 and in none of its hot spots.
 
-15.4 Timing
+15.4 Round 2
+------------
+
+By the 80 % rule taken afresh, the map of run 50 (run 49's layout, as the release run rebuilt it) has hot spots
+of its own, 52 on VDD and 37 on VSS over thresholds of 0.74 and 0.61 mV, since its map is flatter
+(``runs/ir/run50_spots.json``). The largest, VDD-1 (587 tiles, 0.88 mV) and VSS-1 (369 tiles, 0.77 mV), cover
+the sync search, where 2.0 mW and 1.6 mW are drawn at 35 to 43 mW/mm2 against 4.6 mW/mm2 on average. VDD-2
+covers the wobble channel, and most of the others are groups of clock buffers at the trunk nodes and in the
+pin channels of the comb, each within 0.2 mV of the rail's worst.
+
+The sign-off solver was run on run 50's layout and power with one layer's resistance set to nearly zero at a
+time, which shows where the drop is taken. The worst drops below are at 1.25 times the power.
+
+==========================================  ==========  ==========  ========================
+Resistance set to nearly zero               Worst VDD   Worst VSS   Run 50's spots cleared
+==========================================  ==========  ==========  ========================
+None (run 50)                               0.92 mV     0.77 mV
+TopMetal1                                   0.51 mV     0.31 mV     89 of 89
+TopMetal2                                   0.50 mV     0.50 mV     89 of 89
+Via1 to Via4 and TopVia1                    0.72 mV     0.60 mV     89 of 89
+TopVia2                                     0.77 mV     0.59 mV     86 of 89
+Metal1                                      0.80 mV     0.56 mV     87 of 89
+TopMetal1 straps of 8 um, vias unchanged    0.81 mV     0.67 mV     77 of 89
+TopMetal2 straps of 26 um                   0.91 mV     0.74 mV     not judged
+==========================================  ==========  ==========  ========================
+
+TopMetal1 takes the largest share on both rails. Its vertical straps, 4 um wide, carry the current of the
+south pads up into the south arm. TopMetal2 takes as much on VDD, but straps of 26 um took only 0.01 mV off,
+and TopMetal2 is already at 63 % of its 70 % density limit with its fill. Round 2 therefore widens the TopMetal1 straps, mesh, half-pitch set and rail
+straps alike. Their via stacks and their TopVia2 arrays widen with them, which takes the via share down too.
+The half-pitch pair moves apart to keep twice the layer's spacing between the nets, and the offset of the mesh
+moves from 20 to 18 um so that no strap straddles the inner edge beside the reserved corner. The layouts below
+were routed to the GDS, and their timing is that of the sign-off command and the project's own clock checks.
+
+==========================================  ==========  ==========  ===============  ==========  ==========
+Layout                                      Worst VDD   Worst VSS   Run 50's spots   Skew        Insertion
+                                                                    cleared
+==========================================  ==========  ==========  ===============  ==========  ==========
+Run 50, 4 um straps                         0.92 mV     0.77 mV                      0.453 ns    3.206 ns
+Run 52, 8 um straps, pair 11.5 um apart     2.13 mV     0.69 mV     41 of 89         0.541 ns    3.615 ns
+Run 53, 6 um straps, pair 10 um apart       0.80 mV     0.69 mV     80 of 89         0.518 ns    3.348 ns
+==========================================  ==========  ==========  ===============  ==========  ==========
+
+Run 52 misses the insertion target of 3.5 ns at the slow corner, by 0.115 ns, and its tree took nine delay
+cells on the test clock against four in run 50. Its VDD map has one spot of 2.13 mV at a group of clock
+buffers in the pin channel of SRAMs 4 and 5, 1.19 mV over the tiles around it, whose cause was not traced.
+Run 53 is the layout of this round.
+
+15.5 Hot spots of run 50 before and after
+-----------------------------------------
+
+Of run 50's 89 hot spots, 80 lie under their thresholds on run 53's map (``scripts/ir_spot_table.py`` with
+``runs/ir/run50_spots.json``). The nine that are kept are listed below.
+
+======  =========  ======  ======  ==================================================================
+Spot    Threshold  Run 50  Run 53  Place on run 50's map
+======  =========  ======  ======  ==================================================================
+VDD-1   0.74       0.88    0.80    Sync search, 587 tiles, 2.0 mW at 34.6 mW/mm2
+VDD-2   0.74       0.86    0.75    Wobble channel, 398 tiles, 1.3 mW
+VDD-3   0.74       0.81    0.74    Host link and status beside the tap 6 tree, 229 tiles
+VDD-5   0.74       0.83    0.75    Clock buffers at the foot of SRAM 4, 75 % of the current
+VDD-35  0.74       0.83    0.75    A sharpening buffer of the SRAM clocks, 5 tiles
+VSS-1   0.61       0.77    0.63    Sync search, 369 tiles, 1.6 mW at 42.9 mW/mm2
+VSS-2   0.61       0.69    0.63    Frame buffer, clock and EFMPlus decoder cells above the sync search
+VSS-3   0.61       0.72    0.63    Clock buffers between the wobble channel and the command port
+VSS-5   0.61       0.75    0.68    Clock buffers and frame buffer cells at the foot of SRAMs 3 and 4
+======  =========  ======  ======  ==================================================================
+
+15.6 Hot spots of run 53
+------------------------
+
+The rounds end with run 53. The next step of round 2's change, 8 um straps, missed the insertion target
+(run 52), and round 1's third TopMetal1 set over the whole core had missed the skew target (section 15.2).
+More rail straps, or cells of the sync search spread over more area, were not tried. By the 80 % rule run 53
+has 44 hot spots on VDD and 33 on VSS over thresholds of 0.64 and 0.55 mV. They have the causes of run 50's:
+VDD-1 (572 tiles, 0.80 mV) and VSS-1 cover the sync search at 35.7 mW/mm2, VDD-2 (558 tiles, 0.75 mV) covers
+the wobble channel, and the rest are groups of clock buffers at trunk nodes, in the pin channels of the comb
+and along the foot of the comb, where 48 to 75 % of the current under a spot is the clock tree's. Run 53's
+worst VSS pin, 0.69 mV, is a sharpening buffer of the SRAM clocks at (2752, 1369) um. Both rails stay below a
+twentieth of the 24 mV limit.
+
+15.7 Timing
 -----------
 
-The changes move cells and wires, so run 47's timing was checked again. The figures below come from the
-sign-off command's slack, clocks and electrical checks and from the project's own clock checks on run 47's
-sign-off parasitics.
+The changes move cells and wires, so the timing of each round was checked again. The figures below come from
+the sign-off command's slack, clocks and electrical checks and from the project's own clock checks on each
+run's sign-off parasitics.
 
-=================================================  ==========  ==========  ==========
-Figure                                             Run 46      Run 47      Target
-=================================================  ==========  ==========  ==========
-Setup, worst (function and BIST modes, slow)       +0.451 ns   +0.407 ns   0 ns
-Hold, worst (fast corner)                          +0.050 ns   +0.058 ns   0 ns
-Core skew over registers and SRAM clock pins       0.559 ns    0.453 ns    0.6 ns
-Register spread                                    0.253 ns    0.262 ns
-Insertion from the ``clk`` port                    3.186 ns    3.206 ns    3.5 ns
-Clock transition, worst (``ho_clk`` pad input)     0.277 ns    0.283 ns    0.30 ns
-Clock transition, worst of the core tree           0.194 ns    0.193 ns    0.30 ns
-=================================================  ==========  ==========  ==========
+=================================================  ==========  ==========  ==========  ==========
+Figure                                             Run 46      Run 47      Run 53      Target
+=================================================  ==========  ==========  ==========  ==========
+Setup, worst (function and BIST modes, slow)       +0.451 ns   +0.407 ns   +0.455 ns   0 ns
+Hold, worst (fast corner)                          +0.050 ns   +0.058 ns   +0.071 ns   0 ns
+Core skew over registers and SRAM clock pins       0.559 ns    0.453 ns    0.518 ns    0.6 ns
+Register spread                                    0.253 ns    0.262 ns    0.251 ns
+Insertion from the ``clk`` port                    3.186 ns    3.206 ns    3.348 ns    3.5 ns
+Clock transition, worst (``ho_clk`` pad input)     0.277 ns    0.283 ns    0.295 ns    0.30 ns
+Clock transition, worst of the core tree           0.194 ns    0.193 ns    0.225 ns    0.30 ns
+Port skew of clk_core in shift mode                0.19 ns     0.73 ns     0.62 ns     1.2 ns
+=================================================  ==========  ==========  ==========  ==========
 
 Skew, spread and insertion are those of ``make own-clocks`` at the slow corner, the transitions those of ``make
 own-clock-slew``, both in every mode at the three corners. Run 46's figures come from the sign-off command's slack
 and clocks checks, run on its layout for this comparison, and the same own checks on their parasitics. Every
-timing check of the sign-off command passes on run 47 (slack 78 of 78 items, clocks 44 of 44, electrical 37 of
-37). In shift mode the host output registers are clocked through the test clock mux, whose delay cells the
-clock script sets in steps of about 0.55 ns: run 47 got four where run 46 got three, so the sign-off command's
-port skew of clk_core in shift mode rose from 0.19 to 0.73 ns against its bound of 1.2 ns. Run 47's worst hold,
-+0.058 ns, is that of shift mode.
+timing check of the sign-off command passes on runs 47 and 53 (slack 78 of 78 items, clocks 44 of 44,
+electrical 37 of 37). In shift mode the host output registers are clocked through the test clock mux, whose
+delay cells the clock script sets in steps of about 0.55 ns: run 46 got three, run 47 four and run 53 six.
 
-15.5 Maps
+15.8 Maps
 ---------
 
-The maps are ``runs/ir/run46_*.png`` and ``runs/ir/run47_*.png`` on the colour scale of 2.5 mV of runs 27 and
-43. Run 47's maps outline the tiles over run 46's thresholds (``--hot-pct`` 96.09 on VDD and 118.6 on VSS, that
-is 0.88 and 0.91 mV): on VDD two groups of tiles in the channel of SRAMs 4 and 5, neither in a hot spot of run
-A, and none on VSS.
+The maps are ``runs/ir/run46_*.png``, ``runs/ir/run47_*.png``, ``runs/ir/run50_*.png`` and
+``runs/ir/run54_*.png`` on the colour scale of 2.5 mV of runs 27 and 43. Run 54's maps are those of run 53's
+layout, which the release run rebuilt. Run 47's maps outline the tiles over
+run 46's thresholds (``--hot-pct`` 96.09 on VDD and 118.6 on VSS, that is 0.88 and 0.91 mV): on VDD two
+groups of tiles in the channel of SRAMs 4 and 5, neither in a hot spot of run 46, and none on VSS. Run 50's
+maps outline its own hot spots (80 %), and run 54's the tiles over run 50's thresholds (``--hot-pct`` 91.86
+on VDD and 88.68 on VSS, that is 0.74 and 0.61 mV): on VDD five groups over the sync search and the wobble
+channel and one in a pin channel of the comb, and on VSS groups over the sync search, at the foot of the comb
+and beside SRAM 9 in the east arm.
 
-15.6 Release layout
+15.9 Release layout
 -------------------
 
-The release layout is run 49: run 47 with three antenna diodes that the repair stage adds within its margin
-(``runs/21_release_1_8.rst`` section 4.1). On its map the worst drop is 0.92 mV on VDD and 0.77 mV on VSS, as on
-run 47's, and every one of run 46's 38 hot spots lies under its threshold (``scripts/ir_spot_table.py`` with
-``runs/ir/run46_spots.json``, which ``scripts/ir_hotspots.py --json`` wrote from run 46's ir check). The release
-run, run 50, rebuilds run 49's layout.
+The release layout is run 53's, which the release run (run 54) rebuilt byte for byte (DEF, GDS and final
+netlist). On its map the worst drop is
+0.80 mV on VDD and 0.69 mV on VSS. Its TopMetal1 and TopMetal2 shapes pass the own slit check
+(``make slit-widths``, no shape wider than 30 um), and the kit's extra DRC rules pass on its GDS (run 53,
+``signoff run --only drc`` with the extra rules switched on, 3,813 s).

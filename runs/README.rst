@@ -59,8 +59,14 @@ and clock changes that clear them, on which the sign-off command's antenna
 check failed. Run 48, a release call at 0ba9a2f, was stopped in its GDS
 stage, so it has no row. Run 49 is run 47 with the repair stage that adds
 antenna diodes within the margin, which recorded ``runs/signoff.csv``, and
-run 50 the release run of version 1.8, the single ``make signoff`` call with
-``--release`` from a clean clone of 5a01c14.
+run 50 the release run of version 1.8's first layout, the single ``make
+signoff`` call with ``--release`` from a clean clone of 5a01c14; run 51 ran
+the own checks on its build, so it has no row. Release 1.8 was laid out
+again for a TopMetal2 shape wider than the slit width and a second round of
+hot spots: run 52 is a layout with 8 um TopMetal1 straps, which missed the
+insertion target, run 53 the layout with 6 um straps, which recorded
+``runs/signoff.csv``, and run 54 the release run, the single ``make
+signoff`` call with ``--release`` from a clean clone of 9ddbc81.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -617,6 +623,42 @@ Area is the standard-cell area. Each run that decided something has its own reco
      - 0
      - 35,187
      - 565,734
+     - ``21_release_1_8.rst``
+   * - 52
+     - b0f4582
+     - 3.58 mm
+     - GDS, IR, timing and clock checks
+     - +0.377
+     - 0.00
+     - +0.083
+     - 0
+     - 0
+     - 35,939
+     - 571,667
+     - ``21_release_1_8.rst``
+   * - 53
+     - f0d87bc
+     - 3.58 mm
+     - GDS, IR, timing and clock checks, record
+     - +0.455
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 35,679
+     - 569,107
+     - ``21_release_1_8.rst``
+   * - 54
+     - 9ddbc81
+     - 3.58 mm
+     - release 1.8, SIGNOFF PASS
+     - +0.455
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 35,679
+     - 569,107
      - ``21_release_1_8.rst``
 
 RTL freeze
