@@ -1,14 +1,15 @@
 .. ============================================================================
-.. 21_release_1_8.rst   Release 1.8: the +R lock rule and its layout
+.. 21_release_1_8.rst   Release 1.8: the +R lock rule and its layouts
 .. ============================================================================
 
 =====================================
-Runs 46 to 50: release 1.8
+Runs 46 to 55: release 1.8
 =====================================
 
 Release 1.8 repairs the lock rule of the wobble channel's unit and frame search (review finding R72), adds a
 testbench case that fails on release 1.7, lays the chip out again and clears the hot spots of the new
-layout's IR map. The runs are listed below.
+layout's IR map. Its first layout (runs 49 and 50) left a TopMetal2 shape wider than the slit width and the
+hot spots of its own map, so it was laid out a second time (runs 52 to 55). The runs are listed below.
 
 ======  ==========================  ===================================================================
 Run     Commit or tree              What it is
@@ -24,7 +25,17 @@ Run     Commit or tree              What it is
                                     power and ir checks, ``signoff run --record`` (``runs/signoff.csv``),
                                     capture paths, gate enables, extra DRC rules
 50      5a01c14                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
-                                    the lock, empty build folder: SIGNOFF PASS, own spares check FAIL on a stale list
+                                    the lock, empty build folder: SIGNOFF PASS, own spares check FAIL on a
+                                    stale list, stopped in its antenna decks
+51      7225431 on run 50's build   ``make own-checks``: PASS
+52      b0f4582                     Layout with 8 um TopMetal1 straps and the narrowed strap, sign-off
+                                    power, ir, timing and clock checks, own clock checks
+53      f0d87bc                     Layout with 6 um TopMetal1 straps, the same checks, ``signoff run
+                                    --record``, spare list, capture paths, gate enables, extra DRC rules
+54      9ddbc81                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
+                                    the lock, empty build folder: SIGNOFF PASS, own checks PASS, own
+                                    checks of the release FAIL (chain-test campaign)
+55      9ddbc81 on run 54's build   Antenna decks and timed runs on a copy of the build
 ======  ==========================  ===================================================================
 
 1 The repair
@@ -191,7 +202,26 @@ on VDD and 0.77 mV on VSS, and run 46's 38 hot spots all lie under their thresho
 (``scripts/ir_spot_table.py`` with ``runs/ir/run46_spots.json``; VDD-1 at 0.88 mV). ``make capture-paths`` and
 ``make gate-enables`` on run 49's sign-off folder gave capture +17.119 ns setup at slow and +0.058 ns hold at
 fast, the host output registers +0.287 ns hold at fast, and the clock gates' enables +1.814 ns setup at slow
-and +0.216 ns hold at fast. The kit's extra DRC rules, which the sign-off command leaves out in a release of over 10,000 cells, ran with ``signoff run --only drc`` on run 50's GDS, which is run 49's layout (4,385 s), and failed on one rule:
+and +0.216 ns hold at fast. The kit's extra DRC rules failed on its GDS (section 6.1).
+
+5 Run 50
+========
+
+Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21) and rebuilt run 49's layout byte for byte. Its own
+spares check failed on the stale spare list, which 7225431 regenerates; run 51, ``make own-checks`` from a
+checkout of 7225431 on a copy of run 50's build, passed every own check. Of its own checks of the release, the
+2,120 patterns replayed with 0 of 7,765,608 compares wrong, and the fault campaign (24 detected and 6
+undetected faults) and the chain-test campaign (15 and 3) agreed with the generator. The run was stopped in
+its antenna decks, so the decks and the timed runs of that layout never ended.
+
+6 The second layout
+===================
+
+6.1 A TopMetal2 shape without a slit
+------------------------------------
+
+The kit's extra DRC rules, which the sign-off command leaves out in a release of over 10,000 cells, ran with
+``signoff run --only drc`` on run 50's GDS (4,385 s) and failed on one rule:
 
 .. code-block:: text
 
@@ -199,14 +229,129 @@ and +0.216 ns hold at fast. The kit's extra DRC rules, which the sign-off comman
          fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1092.00,
          1748.84) in efmd_chip
 
-The 20 um VSS strap at y 1743.7 um ends 0.32 um below the inner ring's new edge along the reserved corner, closer than the layer's spacing, and the grid script fills that gap, so strap and ring form one TopMetal2 shape 30.3 um wide. With 16 um straps the gap was 2.3 um and nothing was filled. A strap there that stops the layer's spacing short of the ring, or a slit, would clear it; either changes the layout, and neither is in this release.
+The 20 um VSS strap at y 1743.7 um ended 0.32 um below the inner ring's new edge along the reserved corner,
+closer than the layer's spacing, and the grid script filled every such gap, so strap and ring formed one
+TopMetal2 shape 30.3 um wide. With release 1.7's 16 um straps the gap had been 2.3 um. The grid script now
+judges every strap of either net on TopMetal1 and TopMetal2 against every parallel ring edge of its net: it
+fills a gap under the layer's spacing only where strap, gap and ring stay within 30 um, and otherwise narrows
+the strap along the edge, and a spacing past its ends, to keep the 5 um of TM2.bR, with the strap's pin box
+and its TopVia2 arrays redrawn to match. A new own check, ``make slit-widths``, merges each layer's shapes of
+the GDS, closes gaps under the spacing and fails on any shape wider than 30 um outside the pads. On run 50's
+GDS it fails on the same shape in 6 s:
 
-5 Release run
+.. code-block:: text
+
+   TopMetal2  wider than 30.00 um at (1092.00, 1748.84) um, box 1468.00 x 30.32 um
+   FAIL  slit_widths: 1 TopMetal1/TopMetal2 shapes of .../final.gds wider than 30.00 um without a slit
+
+``make slit-widths-case`` builds small layouts of a 20 um strap beside a 10 um ring edge, which must fail at
+gaps of 0.32 and 1.0 um and pass at 5 um. Both are own checks.
+
+The first layout with the mend drew a full-size TopVia2 array past the narrowed edge at each TopMetal1 strap
+that crosses it, since the via pass reads the nets' pin boxes, and the router reported 11 TopMetal2 width
+faults. The strap's pin box is now cut with it. That layout also had 0 rail straps, since the rail strap pass
+found the via stacks of the mesh by their width, which falls one cut pitch short of an 8 um strap, and a strap
+that straddled the inner edge beside the reserved corner at the 20 um offset; both were mended before runs 52
+and 53, which route clean.
+
+6.2 Round 2 of the hot spots
+----------------------------
+
+Run 50's map has 52 hot spots on VDD and 37 on VSS by the 80 % rule. The sign-off solver, run on run 50's
+layout and power with one layer's resistance near zero at a time, put the largest share of the drop in
+TopMetal1 (0.92 to 0.51 mV on VDD, 0.77 to 0.31 mV on VSS at 1.25 times the power), and straps of 8 um on
+TopMetal1 alone, vias unchanged, cleared 77 of the 89 spots. Two layouts were routed to the GDS with wider
+TopMetal1 straps, with their via stacks and TopVia2 arrays, and judged on the sign-off command's power, ir,
+slack, clocks, electrical, antenna and routing checks and the own clock checks (``doc/ir_report.rst``
+sections 15.4 to 15.7).
+
+==========================================  ==============  ==============  ==============
+Figure                                      Run 50          Run 52 (8 um)   Run 53 (6 um)
+==========================================  ==============  ==============  ==============
+Worst drop VDD, VSS (1.25x, sign-off)       0.92, 0.77 mV   2.13, 0.69 mV   0.80, 0.69 mV
+Run 50's hot spots under their thresholds   0 of 89         41 of 89        80 of 89
+Setup, worst (slow)                         +0.407 ns       +0.377 ns       +0.455 ns
+Hold, worst (fast)                          +0.058 ns       +0.083 ns       +0.071 ns
+Core skew, registers and SRAM clock pins    0.453 ns        0.541 ns        0.518 ns
+Insertion from ``clk`` (slow)               3.206 ns        3.615 ns        3.348 ns
+Test clock delay cells                      4               9               6
+Port skew, shift                            0.729 ns        0.477 ns        0.624 ns
+Flow's ``wns_no_scan_ns``                   +0.412 ns       +0.373 ns       +0.436 ns
+Wire length                                 2.811 m         3.019 m         2.920 m
+==========================================  ==============  ==============  ==============
+
+Run 52 misses the 3.5 ns insertion target, and its VDD map has a spot of 2.13 mV at a group of clock buffers in
+the pin channel of SRAMs 4 and 5, whose cause was not traced. Run 53 holds every target, and the rounds end
+with it, since the next step of the same change cost the insertion target. Its own 44 VDD and 33 VSS hot
+spots are listed with their causes in ``doc/ir_report.rst`` section 15.6. Run 52 was built with 7 threads on
+CPUs 0 to 6 and run 53 on CPUs 7 to 13 (``make gds BACKEND_CPUS=... BACKEND_THREADS=7 LAYOUT_CPUS=...``); each
+took 22 to 25 minutes to the GDS.
+
+Run 53 was built from a commit whose settings file differs from f0d87bc's in its comments alone, so its
+layout is f0d87bc's. It recorded ``runs/signoff.csv`` (``signoff run --record`` with the 16 recorded checks,
+16 of 16 passed in 423 s), and ``make spares`` regenerated the spare list of the integration notes from it.
+``make capture-paths`` and ``make gate-enables`` on its sign-off folder gave capture +17.167 ns setup at slow and +0.071 ns hold at fast, the host output registers +0.417 ns hold at
+fast, and the clock gates' enables +2.208 ns setup at slow and +0.223 ns hold at fast. The kit's extra DRC
+rules ran on its GDS with ``signoff run --only drc`` and a configuration that includes the project's and
+switches them on: they passed in 3,813 s, against one marker on run 50's GDS.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3813 s
+
+7 Release run
 =============
 
-Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21) and rebuilt run 49's layout byte for byte. Its own spares check failed on the stale spare list, which 7225431 regenerates; run 51, ``make own-checks`` from a checkout of 7225431 on a copy of run 50's build, passed every own check. Its own checks of the release were still running when this record was written: the 2,120 patterns replayed with 0 of 7,765,608 compares wrong, the fault campaign (24 detected and 6 undetected faults) and the chain-test campaign (15 and 3) agreed with the generator, and the antenna decks and timed runs had not ended.
+Run 54, ``make signoff SIGNOFF_FLAGS=--release BACKEND_CPUS=7-13 BACKEND_THREADS=7 LAYOUT_CPUS=7-13`` from a
+clean clone of 9ddbc81 beside the lock with an empty build folder, rebuilt run 53's layout byte for byte (MD5
+of the final DEF c22815bd5fbd2f689f679a9468e4e11d, GDS b93d41b5a78281b32d9b51c17fcf4e3e, netlist
+9325a266d896527c0cf71109216bcdb9) and gave SIGNOFF PASS under the release bars:
 
-6 What failed or went unchecked
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 4396 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed, the slit widths and their case among them:
+
+.. code-block:: text
+
+   PASS  slit_widths: no TopMetal1 or TopMetal2 shape of build/be/results/final.gds wider than 30.00 um
+         (3138 merged shapes, gaps under the spacing closed, pads left out)
+   own checks PASS
+
+Of its own checks of the release, the pattern generator gave 98.17 % test coverage (fault coverage 91.90 %,
+2,106 patterns), and the replay of every pattern on the final netlist found 0 of 7,690,914 compares wrong
+(1,893 s). The fault campaign agreed with the generator on all 24 detected and 6 undetected faults
+(2,782 s), both antenna decks found 0 markers (18 minutes each, side by side), and the timed runs passed at
+slow and fast with every bad-input case failing as it must. The chain-test campaign failed, and with it the
+own checks of the release:
+
+.. code-block:: text
+
+   08   scan enable low at a scan flop  19297   u_core/u_clk/u_rst_fe.released$_DFF_PN0_/SCE  SA0  DI  pass  pass  miss
+   FAIL  pattern_run: runs 08 missed; 15 chain-test faults (flush and patterns 14, flush 0, patterns 0,
+         missed 1) and 3 others forced, 97 s on 6 jobs
+   own checks of the release FAIL: own-pattern-cases
+
+The chain stitch feeds the scan input of ``u_rst_fe.released``, the second stage of the fe_clk reset
+synchronizer, from its first stage, which also drives its data input, so the scan enable selects between two
+copies of one net and its faults change nothing. The generator credits every scan enable fault of a scan flop
+to the chain test by rule. 26 scan flops of run 54's netlist and 31 of run 50's have their scan and data
+inputs on one net, so up to 52 credited faults are redundant. Run 50's campaign drew none of them. The fix
+belongs to the generator's rule and changes its coverage, after which every pattern has to be replayed and
+the campaigns run again; it is not in this release. The call ended with exit status 2 after 13,014 s (3 h 37
+min), with the kit's extra DRC rules on run 53's GDS, run 55 and a CI run beside it for part of the time.
+
+Run 55 ran ``make antenna-decks`` and ``make timed-sims timed-cases`` from a clone of 9ddbc81 on a copy of run
+54's build, taken once its own checks had passed, on CPUs of their own, so that their results were in before
+run 54 reached them. Both antenna decks found 0 markers (1,319 s). The timed runs passed at slow and fast: the
+BIST at 9.433 ns, the chain flush and the first 20 patterns of each capture clock (60 patterns, 0 mismatches),
+with the SDF landed in full and no timing check violation outside the exempt list, and every bad-input case
+failed as it must (1,238 s for both targets).
+
+8 What failed or went unchecked
 ===============================
 
 - The wobble run's release part catches release 1.7's fault at the 9.433 ns core only and its slip part at
@@ -218,10 +363,14 @@ Run 50 gave SIGNOFF PASS (30 checks, record 21 of 21) and rebuilt run 49's layou
   -R figure under a frequency error (57 wobbles, last lock) replaces a former figure of 35 wobbles whose
   measurement is not recorded; release 1.7's model gives 57 by the same measure.
 - The hot-spot margins on run 47's map are small: VDD-1 of run 46 at 0.879 mV against its 0.884 mV threshold.
-  Run 47 has hot spots of its own under the 80 % rule (52 on VDD, 37 on VSS), since its map is flatter; no
-  further round was run. The TopMetal2 density with 20 um straps (63.0 %) was computed from the fill rule and
-  judged by the DRC decks of run 48.
-- The kit's extra DRC rules fail on one Slt.c.TM2 marker of release 1.8's GDS, where a filled gap joins a
-  20 um TopMetal2 strap to the inner ring (section 4.2). The release keeps that layout, and the row stays open.
-- The shift port skew rose from 0.531 to 0.729 ns against 1.2 ns, since the clock script gave the test clock
-  four delay cells instead of three; the sign-off command's own ``clock_skew_ns`` rose to 0.892 ns with it.
+  The TopMetal2 density with 20 um straps (63.0 %) was computed from the fill rule and judged by the DRC decks
+  of the release runs.
+- Nine of run 50's 89 hot spots stay over their thresholds on run 53's map (VDD-1, 2, 3, 5 and 35, VSS-1, 2,
+  3 and 5), the sync search and wobble channel among them, and run 53 has 44 VDD and 33 VSS hot spots of its
+  own. More rail straps, or the sync search's cells spread over more area, were not tried.
+- Run 52's 2.13 mV VDD spot, 1.19 mV over the tiles around it, was not traced.
+- The sign-off command's ``clock_skew_ns`` is 0.777 ns on run 53 (0.892 ns on run 50); it has no bar.
+- The chain-test campaign of run 54 failed on a redundant scan enable fault that the generator credits to
+  the chain test (section 7); the generator's rule is not mended in this release.
+- The kit's extra DRC rules ran on run 53's GDS beside the release run and are not part of ``make signoff``;
+  the own slit check in ``make signoff`` holds the one rule that had failed.

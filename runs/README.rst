@@ -66,7 +66,9 @@ again for a TopMetal2 shape wider than the slit width and a second round of
 hot spots: run 52 is a layout with 8 um TopMetal1 straps, which missed the
 insertion target, run 53 the layout with 6 um straps, which recorded
 ``runs/signoff.csv``, and run 54 the release run, the single ``make
-signoff`` call with ``--release`` from a clean clone of 9ddbc81.
+signoff`` call with ``--release`` from a clean clone of 9ddbc81. Run 55 ran
+the antenna decks and the timed runs on a copy of run 54's build, so it has
+no row.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -651,7 +653,7 @@ Area is the standard-cell area. Each run that decided something has its own reco
    * - 54
      - 9ddbc81
      - 3.58 mm
-     - release 1.8, SIGNOFF PASS
+     - release 1.8, SIGNOFF PASS, chain-test campaign FAIL
      - +0.455
      - 0.00
      - +0.071
