@@ -752,3 +752,25 @@ the specification (or the reason for none) and the test or run that covers it.
        as seen through stored SRAM bits; RE, AB, BL and UD faults must still pass.
      - Run 44 on run 43's build: the campaign with the correction, and with
        ``--sram-classes`` empty, which must fail on that fault.
+   * - R74
+     - The kit's extra DRC rules found a TopMetal2 shape 30.3 um wide on release
+       1.8's first layout (Slt.c.TM2): the grid script filled a 0.32 um gap between
+       a 20 um VSS strap and the inner ring's edge along the reserved corner.
+     - medium
+     - A strap beside a ring edge of its own net keeps 5 um from it wherever strap,
+       gap and ring would be wider than 30 um, and only a narrower pair has a gap
+       under the spacing filled (specification 12).
+     - ``make slit-widths`` (fails on run 50's GDS at the kit's marker, passes on
+       run 54's), ``make slit-widths-case``, and the kit's extra rules on run 53's
+       GDS.
+   * - R75
+     - The pattern generator credits the scan enable faults of every scan flop to
+       the chain test. Where the chain feeds a flop's scan input from the net of
+       its data input (26 flops of release 1.8's netlist, among them the second
+       stage of the fe_clk reset synchronizer), those faults change nothing. Run
+       54's chain-test campaign drew one and failed.
+     - low
+     - Open. The rule should class such faults as redundant, which lowers the
+       coverage by at most 52 faults and needs every pattern replayed and both
+       campaigns run again.
+     - Chain-test campaign of run 54 (``runs/21_release_1_8.rst`` section 7).
