@@ -479,9 +479,30 @@ class ChainRules:
                          if cell.startswith("sg13g2_mux2") and "scan_mux" in label and not label.startswith("spare_"))
         self.scan_pins = self.trace_chains()
         self.clock_pins = self.trace_clocks(flops)
-        self.trees = [("scan enable low at a scan flop", self.trace_back([(flop, "SCE") for flop in flops])),
+        # A flop whose scan and data inputs carry one value starts no scan
+        # enable tree, as in the generator: its scan enable selects nothing
+        enabled = [flop for flop in flops if not self.same_value(flop)]
+        self.trees = [("scan enable low at a scan flop", self.trace_back([(flop, "SCE") for flop in enabled])),
                       ("reset held at a scan flop", self.trace_back([(flop, "RESET_B") for flop in flops])),
                       ("scan-out mux select", self.trace_back(selects))]
+
+    def source(self, net):
+        # The net and inversion parity that a net takes through buffers and
+        # inverters
+        parity = 0
+        for _ in range(len(self.cells) + 1):
+            driver = self.drivers.get(net)
+            if driver is None or not PASS_CELL.match(self.cells[driver[0]][0]):
+                break
+            cell, pins = self.cells[driver[0]]
+            parity ^= cell.startswith("sg13g2_inv")
+            net = pins.get("A")
+        return net, parity
+
+    def same_value(self, flop):
+        pins = self.cells[flop][1]
+        return pins.get("SCD") is not None and pins.get("D") is not None and \
+            self.source(pins["SCD"]) == self.source(pins["D"])
 
     def is_output(self, label, pin):
         return pin in OUTPUT_PINS or (self.cells[label][0].startswith("sg13g2_IOPadOut") and pin == "pad")

@@ -223,10 +223,29 @@ void FaultList::setClass(int rep, int cls, const std::string &rule) {
 void FaultList::structuralClasses(const std::set<int> &scanPins, const std::set<int> &clockPins,
                                   const std::vector<uint8_t> &constAll) {
   // Scan enable, reset and test-mode select trees
+  // A flop whose scan input and data input carry one value (one net, or
+  // one net through buffers and inverters of equal parity), such as a
+  // synchronizer's second stage chained behind its first, captures the same
+  // bit whichever input its scan enable selects: a stuck scan enable there
+  // changes nothing, so that flop starts no scan enable tree and its own
+  // scan enable faults are left to the generator to class
+  auto source = [&](int net) {
+    int parity = 0;
+    for (size_t guard = 0; net >= 0 && guard <= nl.instances.size(); ++guard) {
+      auto drv = nl.driver[net];
+      if (drv.first < 0 || !isPassCell(nl.instances[drv.first])) break;
+      auto &cell = nl.instances[drv.first];
+      parity ^= (int)isInverter(cell);
+      net = cell.pins[pinOf(cell, "A")].net;
+    }
+    return std::make_pair(net, parity);
+  };
   std::vector<int> flopSce, flopReset, gateSce, scanSelect, otherSelect;
   for (auto &st : m.states) {
     auto &inst = nl.instances[st.inst];
-    flopSce.push_back(pinKey(st.inst, inst.pinIndex("SCE")));
+    int scdPin = inst.pinIndex("SCD"), dPin = inst.pinIndex("D");
+    int scd = scdPin < 0 ? -1 : inst.pins[scdPin].net, d = dPin < 0 ? -1 : inst.pins[dPin].net;
+    if (scd < 0 || d < 0 || source(scd) != source(d)) flopSce.push_back(pinKey(st.inst, inst.pinIndex("SCE")));
     flopReset.push_back(pinKey(st.inst, inst.pinIndex("RESET_B")));
   }
   std::set<int> selectSeen;

@@ -8,8 +8,6 @@
 #include <regex>
 #include <set>
 
-namespace {
-
 bool isPassCell(const Instance &inst) {
   static const std::regex pass("^sg13g2_(buf|dlygate|inv)");
   return inst.kind == CELL_COMB && std::regex_search(inst.cell, pass);
@@ -17,13 +15,15 @@ bool isPassCell(const Instance &inst) {
 
 bool isInverter(const Instance &inst) { return inst.cell.rfind("sg13g2_inv", 0) == 0; }
 
-bool isMux2(const Instance &inst) { return inst.cell.rfind("sg13g2_mux2", 0) == 0; }
-
 int pinOf(const Instance &inst, const std::string &name) {
   int k = inst.pinIndex(name);
   if (k < 0) fail("cell " + inst.cell + " of " + inst.name + " has no pin " + name);
   return k;
 }
+
+namespace {
+
+bool isMux2(const Instance &inst) { return inst.cell.rfind("sg13g2_mux2", 0) == 0; }
 
 int outputPin(const Instance &inst) {
   for (size_t k = 0; k < inst.pins.size(); ++k)

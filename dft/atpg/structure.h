@@ -9,6 +9,9 @@
 #include <set>
 
 int pinKey(int inst, int pin);
+bool isPassCell(const Instance &inst);
+bool isInverter(const Instance &inst);
+int pinOf(const Instance &inst, const std::string &name);
 std::vector<uint8_t> constantNets(const Model &m, bool testConstants);
 void traceClocks(Model &m, const std::vector<uint8_t> &constant, std::set<int> &clockPins);
 void traceChains(Model &m, std::set<int> &scanPins);

@@ -11,6 +11,7 @@ INPUTS = ["clk", "fe_clk", "hc_clk", "rst_n", "hc_rst_n", "test_mode", "scan_en"
 BUSES_IN = [("fe_bits", 8), ("fe_wob", 8), ("hc_data", 4)]
 OUTPUTS = ["ho_clk", "ho_valid", "ho_start"]
 CHAIN_CLOCK = {1: "fe", 3: "hc"}
+SYNC_STAGES = {(9, 1), (10, 1)}
 
 
 def cell(kind, name, pins):
@@ -69,7 +70,10 @@ def netlist(name, title, unknown_cell, with_sram=False):
     lines.append(cell("sg13g2_buf_2", "u_core/u_clk/u_scan_en_buf", [("A", "scan_en_core"), ("X", "scan_en_tree")]))
     lines.append(cell("sg13g2_buf_1", "ho_clk_driver", [("A", "clk_core"), ("X", "ho_clk_core")]))
 
-    # Chains of two flip-flops; chain 6 has an inverter between its cells
+    # Chains of two flip-flops; chain 6 has an inverter between its cells.
+    # Chains 9 and 10 end on a synchronizer's second stage, whose scan and
+    # data inputs carry one value: one net in chain 9, and in chain 10 the
+    # scan input through a delay cell
     for c in range(16):
         scan_in = f"fe_bits_core_{c}" if c < 8 else f"fe_wob_core_{c - 8}"
         domain = CHAIN_CLOCK.get(c, "clk")
@@ -77,12 +81,15 @@ def netlist(name, title, unknown_cell, with_sram=False):
         if c == 4:
             clock = "clk_gated"
         for k in range(2):
-            link = scan_in if k == 0 else (f"link_{c}" if c == 6 else f"q_{c}_0")
+            link = scan_in if k == 0 else (f"link_{c}" if c in (6, 10) else f"q_{c}_0")
+            data = f"q_{c}_0" if (c, k) in SYNC_STAGES else f"d_{c}_{k}"
             lines.append(cell("sg13g2_sdfrbpq_1", f"u_core/u_fe/ff_{c}_{k}",
                               [("Q", f"q_{c}_{k}"), ("CLK", clock), ("RESET_B", "reset_tree"),
-                               ("SCD", link), ("D", f"d_{c}_{k}"), ("SCE", "scan_en_tree")]))
+                               ("SCD", link), ("D", data), ("SCE", "scan_en_tree")]))
         if c == 6:
             lines.append(cell("sg13g2_inv_1", "u_core/u_fe/link_inv_6", [("A", "q_6_0"), ("Y", "link_6")]))
+        if c == 10:
+            lines.append(cell("sg13g2_dlygate4sd3_1", "u_core/u_fe/link_delay_10", [("A", "q_10_0"), ("X", "link_10")]))
         lines.append(cell("sg13g2_mux2_1", f"\\g_scan_mux[{c}].u_scan_mux ",
                           [("A0", f"func_{c}"), ("A1", f"q_{c}_1"), ("S", "test_mode_core"), ("X", f"ho_data_core_{c}")]))
 
@@ -96,7 +103,7 @@ def netlist(name, title, unknown_cell, with_sram=False):
     # Ordinary logic into every other D input
     for c in range(16):
         for k in range(2):
-            if (c, k) == (2, 1):
+            if (c, k) == (2, 1) or (c, k) in SYNC_STAGES:
                 continue
             a = f"q_{(c + 1) % 16}_{k}"
             b = f"fe_bits_core_{c % 8}" if c < 8 else f"hc_data_core_{c % 4}"

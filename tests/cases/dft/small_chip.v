@@ -104,10 +104,11 @@ module efmd_chip (clk, fe_clk, hc_clk, rst_n, hc_rst_n, test_mode, scan_en, fe_l
  sg13g2_sdfrbpq_1 \u_core/u_fe/ff_8_1  (.Q(q_8_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(q_8_0), .D(d_8_1), .SCE(scan_en_tree));
  sg13g2_mux2_1 \g_scan_mux[8].u_scan_mux  (.A0(func_8), .A1(q_8_1), .S(test_mode_core), .X(ho_data_core_8));
  sg13g2_sdfrbpq_1 \u_core/u_fe/ff_9_0  (.Q(q_9_0), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(fe_wob_core_1), .D(d_9_0), .SCE(scan_en_tree));
- sg13g2_sdfrbpq_1 \u_core/u_fe/ff_9_1  (.Q(q_9_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(q_9_0), .D(d_9_1), .SCE(scan_en_tree));
+ sg13g2_sdfrbpq_1 \u_core/u_fe/ff_9_1  (.Q(q_9_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(q_9_0), .D(q_9_0), .SCE(scan_en_tree));
  sg13g2_mux2_1 \g_scan_mux[9].u_scan_mux  (.A0(func_9), .A1(q_9_1), .S(test_mode_core), .X(ho_data_core_9));
  sg13g2_sdfrbpq_1 \u_core/u_fe/ff_10_0  (.Q(q_10_0), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(fe_wob_core_2), .D(d_10_0), .SCE(scan_en_tree));
- sg13g2_sdfrbpq_1 \u_core/u_fe/ff_10_1  (.Q(q_10_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(q_10_0), .D(d_10_1), .SCE(scan_en_tree));
+ sg13g2_sdfrbpq_1 \u_core/u_fe/ff_10_1  (.Q(q_10_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(link_10), .D(q_10_0), .SCE(scan_en_tree));
+ sg13g2_dlygate4sd3_1 \u_core/u_fe/link_delay_10  (.A(q_10_0), .X(link_10));
  sg13g2_mux2_1 \g_scan_mux[10].u_scan_mux  (.A0(func_10), .A1(q_10_1), .S(test_mode_core), .X(ho_data_core_10));
  sg13g2_sdfrbpq_1 \u_core/u_fe/ff_11_0  (.Q(q_11_0), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(fe_wob_core_3), .D(d_11_0), .SCE(scan_en_tree));
  sg13g2_sdfrbpq_1 \u_core/u_fe/ff_11_1  (.Q(q_11_1), .CLK(clk_tree), .RESET_B(reset_tree), .SCD(q_11_0), .D(d_11_1), .SCE(scan_en_tree));
@@ -147,9 +148,7 @@ module efmd_chip (clk, fe_clk, hc_clk, rst_n, hc_rst_n, test_mode, scan_en, fe_l
  sg13g2_xor2_1 \u_core/u_efm/u_d_8_0  (.A(q_9_0), .B(hc_data_core_0), .X(d_8_0));
  sg13g2_xor2_1 \u_core/u_efm/u_d_8_1  (.A(q_9_1), .B(hc_data_core_0), .X(d_8_1));
  sg13g2_xor2_1 \u_core/u_efm/u_d_9_0  (.A(q_10_0), .B(hc_data_core_1), .X(d_9_0));
- sg13g2_xor2_1 \u_core/u_efm/u_d_9_1  (.A(q_10_1), .B(hc_data_core_1), .X(d_9_1));
  sg13g2_xor2_1 \u_core/u_efm/u_d_10_0  (.A(q_11_0), .B(hc_data_core_2), .X(d_10_0));
- sg13g2_xor2_1 \u_core/u_efm/u_d_10_1  (.A(q_11_1), .B(hc_data_core_2), .X(d_10_1));
  sg13g2_xor2_1 \u_core/u_efm/u_d_11_0  (.A(q_12_0), .B(hc_data_core_3), .X(d_11_0));
  sg13g2_xor2_1 \u_core/u_efm/u_d_11_1  (.A(q_12_1), .B(hc_data_core_3), .X(d_11_1));
  sg13g2_xor2_1 \u_core/u_efm/u_d_12_0  (.A(q_13_0), .B(hc_data_core_0), .X(d_12_0));
