@@ -770,7 +770,12 @@ the specification (or the reason for none) and the test or run that covers it.
        stage of the fe_clk reset synchronizer), those faults change nothing. Run
        54's chain-test campaign drew one and failed.
      - low
-     - Open. The rule should class such faults as redundant, which lowers the
-       coverage by at most 52 faults and needs every pattern replayed and both
-       campaigns run again.
-     - Chain-test campaign of run 54 (``runs/21_release_1_8.rst`` section 7).
+     - A scan flop whose scan and data inputs carry one value (one net, or one
+       net through buffers and inverters of equal parity) starts no scan enable
+       trace in the generator or in the campaign's own trace of the rules. On
+       release 1.8's netlist 26 collapsed faults move from DI to BL and the test
+       coverage stays 98.17 % (fault coverage 91.90 % to 91.89 %).
+     - ``make atpg-case`` (two such synchronizer stages in the small netlist; the
+       previous generator fails it on both scan enable stuck-at-0 faults), and
+       the release run's replay and chain-test campaign (``runs/21_release_1_8.rst``
+       section 8).

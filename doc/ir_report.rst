@@ -674,7 +674,7 @@ of its map are cleared in two rounds. Run 46 is the first layout, on release 1.7
 1 gives run 47 (rail straps over the south arm, 20 um TopMetal2 straps and a rail segment of its own for each
 large clock buffer), whose layout with three antenna diodes is run 49 and was rebuilt by run 50. Round 2
 gives run 53, with TopMetal1 straps of 6 um instead of 4 um and the narrowed strap of section 12, which the
-release run (run 54) rebuilds. The drop of each is given below at 1.25 times each run's own power, from the
+release runs (runs 54 and 56) rebuild. The drop of each is given below at 1.25 times each run's own power, from the
 sign-off command's ir check.
 
 ======================  ==========  ==========  ==========  =============================================
@@ -942,8 +942,8 @@ and beside SRAM 9 in the east arm.
 15.9 Release layout
 -------------------
 
-The release layout is run 53's, which the release run (run 54) rebuilt byte for byte (DEF, GDS and final
-netlist). On its map the worst drop is
+The release layout is run 53's, which the release runs (run 54, and run 56 of the release commit) rebuilt
+byte for byte (DEF, GDS and final netlist). On its map the worst drop is
 0.80 mV on VDD and 0.69 mV on VSS. Its TopMetal1 and TopMetal2 shapes pass the own slit check
 (``make slit-widths``, no shape wider than 30 um), and the kit's extra DRC rules pass on its GDS (run 53,
 ``signoff run --only drc`` with the extra rules switched on, 3,813 s).

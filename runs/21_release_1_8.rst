@@ -3,13 +3,15 @@
 .. ============================================================================
 
 =====================================
-Runs 46 to 55: release 1.8
+Runs 46 to 57: release 1.8
 =====================================
 
 Release 1.8 repairs the lock rule of the wobble channel's unit and frame search (review finding R72), adds a
 testbench case that fails on release 1.7, lays the chip out again and clears the hot spots of the new
 layout's IR map. Its first layout (runs 49 and 50) left a TopMetal2 shape wider than the slit width and the
-hot spots of its own map, so it was laid out a second time (runs 52 to 55). The runs are listed below.
+hot spots of its own map, so it was laid out a second time (runs 52 to 55). The release run of that layout
+failed one own check on a rule of the pattern generator, which was mended and signed off with the same
+layout (runs 56 and 57). The runs are listed below.
 
 ======  ==========================  ===================================================================
 Run     Commit or tree              What it is
@@ -36,6 +38,11 @@ Run     Commit or tree              What it is
                                     the lock, empty build folder: SIGNOFF PASS, own checks PASS, own
                                     checks of the release FAIL (chain-test campaign)
 55      9ddbc81 on run 54's build   Antenna decks and timed runs on a copy of the build
+56      9009785                     ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside
+                                    the lock, empty build folder: SIGNOFF PASS, own checks PASS, own
+                                    checks of the release PASS
+57      9009785, run 54's results   ``make own-patterns own-pattern-cases`` on a copy of run 54's routed
+                                    results
 ======  ==========================  ===================================================================
 
 1 The repair
@@ -341,7 +348,7 @@ copies of one net and its faults change nothing. The generator credits every sca
 to the chain test by rule. 26 scan flops of run 54's netlist and 31 of run 50's have their scan and data
 inputs on one net, so up to 52 credited faults are redundant. Run 50's campaign drew none of them. The fix
 belongs to the generator's rule and changes its coverage, after which every pattern has to be replayed and
-the campaigns run again; it is not in this release. The call ended with exit status 2 after 13,014 s (3 h 37
+the campaigns run again (section 8). The call ended with exit status 2 after 13,014 s (3 h 37
 min), with the kit's extra DRC rules on run 53's GDS, run 55 and a CI run beside it for part of the time.
 
 Run 55 ran ``make antenna-decks`` and ``make timed-sims timed-cases`` from a clone of 9ddbc81 on a copy of run
@@ -351,7 +358,73 @@ BIST at 9.433 ns, the chain flush and the first 20 patterns of each capture cloc
 with the SDF landed in full and no timing check violation outside the exempt list, and every bad-input case
 failed as it must (1,238 s for both targets).
 
-8 What failed or went unchecked
+8 The chain-test rule mended
+============================
+
+Commit 9009785 mends the generator's rule (``dft/README.rst`` section 4.1): a scan flop whose scan and data
+inputs carry one value, on one net or on one net through buffers and inverters of equal parity, starts no
+scan enable trace, since its scan enable selects between two copies of one bit. The generator then classes
+that flop's own scan enable faults: stuck-at 0 as BL (held at the stuck value by the test constants) and
+stuck-at 1 as RE, as before. The campaign's own trace of the rules leaves out the same flops. The small
+netlist of ``make atpg-case`` gained two such synchronizer stages, chain 9's on one net and chain 10's with
+a delay cell on the scan input; the generator of 9ddbc81 fails the case on both scan enable stuck-at-0
+faults (class DI where BL is expected), and the campaign's new trace stops on run 54's fault list, where a
+fault on ``rebuffer12758``, an inverter that feeds only such flops, is credited:
+
+.. code-block:: text
+
+   u_core/u_fe/ff_9_1 SCE stuck-at-0: class DI, expected BL
+   u_core/u_fe/ff_10_1 SCE stuck-at-0: class DI, expected BL
+   FAIL  atpg case: 2 of 38 faults in another class than expected
+
+   RunError: fault 6286 (rebuffer12758/Y SA0) is credited to the chain test, but no member lies on a
+   traced chain, clock or tree
+
+On the release netlist the mended rule moves 26 collapsed faults (34 uncollapsed) from DI to BL. The
+generator writes the same 2,106 patterns (the STIL file is byte for byte run 54's); the test coverage stays
+98.167 % and the fault coverage goes from 91.904 % to 91.886 %.
+
+Run 57 ran ``make own-patterns own-pattern-cases`` from a clone of 9009785 on a copy of run 54's routed
+results, on CPUs 0 to 6 beside run 56, so that the result was in early: every check passed in 3,053 s, the
+replay with 0 of 7,690,914 compares wrong, the fault campaign agreeing on 24 detected and 6 undetected
+faults, and the chain-test campaign catching all 15 of its chain-test faults.
+
+Run 56, ``make signoff SIGNOFF_FLAGS=--release BACKEND_CPUS=7-13 BACKEND_THREADS=7 LAYOUT_CPUS=7-13`` from a
+clean clone of 9009785 beside the lock with an empty build folder, rebuilt run 53's layout byte for byte a
+second time (final DEF c22815bd5fbd2f689f679a9468e4e11d, GDS b93d41b5a78281b32d9b51c17fcf4e3e, netlist
+9325a266d896527c0cf71109216bcdb9) and gave SIGNOFF PASS under the release bars, with every own check and
+every own check of the release passing:
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 2820 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS efmd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks PASS
+   PASS  coverage_report: build/own/atpg/coverage.rst, test coverage 98.17 %, fault coverage 91.89 %,
+         2106 patterns
+   PASS  pattern_run: 2106 patterns of build/own/atpg/efmd_chip.stil on build/be/results/final.v: 579429
+         cycles, 7690914 compares, 0 mismatches, 1091 s (0.52 s per pattern)
+   PASS  pattern_run: every fault injection agrees with the generator; 24 detected faults in 11 units and
+         6 undetected ones injected, 1848 s on 6 jobs
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; 15
+         chain-test faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced,
+         47 s on 6 jobs
+   PASS  antenna decks: 0 markers unexplained
+   timed-sims wall times: timed-bist 161 s, timed-scan-slow 9 s, timed-scan-fast 6 s, timed-patterns-slow
+         153 s, timed-patterns-fast 138 s on CPUs 7-10
+   timed-sims PASS
+   timed-cases PASS
+   own checks of the release PASS
+
+The chain-test campaign drew three faults of each rule, the scan enable rule's at
+``u_core/u_host/snapshot[29]``, ``u_core/u_fb/u_sram_read_pipe.gen_capture[3].captured[14]`` and
+``u_core/u_cmd/u_config.cmd_dropped``; each failed the chain shift run (103 to 259 wrong bits) and the
+patterns. The sign-off command's bench took 50 s (85 s in run 54) against the 40 s that the design file
+gives. The call ended with exit status 0 after 8,308 s (2 h 18 min), with run 57 and a CI run (.ci/run on a
+clean clone of 9009785 with an empty HOME, passed in 715 s) beside it for part of the time.
+
+9 What failed or went unchecked
 ===============================
 
 - The wobble run's release part catches release 1.7's fault at the 9.433 ns core only and its slip part at
@@ -370,7 +443,10 @@ failed as it must (1,238 s for both targets).
   own. More rail straps, or the sync search's cells spread over more area, were not tried.
 - Run 52's 2.13 mV VDD spot, 1.19 mV over the tiles around it, was not traced.
 - The sign-off command's ``clock_skew_ns`` is 0.777 ns on run 53 (0.892 ns on run 50); it has no bar.
-- The chain-test campaign of run 54 failed on a redundant scan enable fault that the generator credits to
-  the chain test (section 7); the generator's rule is not mended in this release.
+- The chain-test campaign of run 54 failed on a redundant scan enable fault that the generator credited to
+  the chain test (section 7); the rule was mended (section 8). The mended rule finds only scan and data
+  inputs that carry one value through buffers and inverters; a flop whose two inputs agree through other
+  logic would still have its scan enable faults credited. The other chain-test rules credit by rule as
+  before, and the campaign forces 15 of their 36,302 collapsed faults.
 - The kit's extra DRC rules ran on run 53's GDS beside the release run and are not part of ``make signoff``;
   the own slit check in ``make signoff`` holds the one rule that had failed.

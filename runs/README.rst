@@ -65,10 +65,13 @@ the own checks on its build, so it has no row. Release 1.8 was laid out
 again for a TopMetal2 shape wider than the slit width and a second round of
 hot spots: run 52 is a layout with 8 um TopMetal1 straps, which missed the
 insertion target, run 53 the layout with 6 um straps, which recorded
-``runs/signoff.csv``, and run 54 the release run, the single ``make
-signoff`` call with ``--release`` from a clean clone of 9ddbc81. Run 55 ran
-the antenna decks and the timed runs on a copy of run 54's build, so it has
-no row.
+``runs/signoff.csv``, and run 54 a release call from a clean clone of
+9ddbc81, which failed the chain-test campaign on a rule of the pattern
+generator. Run 55 ran the antenna decks and the timed runs on a copy of run
+54's build, so it has no row. Run 56 is the release run, the single ``make
+signoff`` call with ``--release`` from a clean clone of 9009785, which
+mends that rule and builds the same layout; run 57 ran the pattern checks
+at 9009785 on a copy of run 54's results, so it has no row.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -654,6 +657,18 @@ Area is the standard-cell area. Each run that decided something has its own reco
      - 9ddbc81
      - 3.58 mm
      - release 1.8, SIGNOFF PASS, chain-test campaign FAIL
+     - +0.455
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 35,679
+     - 569,107
+     - ``21_release_1_8.rst``
+   * - 56
+     - 9009785
+     - 3.58 mm
+     - release 1.8, SIGNOFF PASS, own checks of the release PASS
      - +0.455
      - 0.00
      - +0.071
