@@ -782,6 +782,77 @@ foreach net_name {VDD VSS} {
 }
 puts "PDN removed $removed via arrays under [llength $bond_boxes] bond pads"
 
+# ----------------------------------------------------------------------------
+# No via where a pad cell joins its own pins
+# ----------------------------------------------------------------------------
+
+# A pad cell whose supply pin has shapes on TopMetal1 and TopMetal2 over one
+# another joins them with TopVia2 cuts of its own: the core supply pad's
+# rail at its inner edge is one. The pass above puts an array of the grid's
+# pitch over that overlap too, and its cuts then meet the pad cell's, which
+# merges them into cuts of the wrong width and too close together (TV2.a,
+# TV2.b). So every TopVia2 array that lies inside such an overlap of its own
+# net goes; the ring and the links still reach the pad on both layers.
+set joint_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      continue
+    }
+    set lower {}
+    set upper {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry shape_layer box
+      switch [$shape_layer getName] {
+        TopMetal1 { lappend lower $box }
+        TopMetal2 { lappend upper $box }
+      }
+    }
+    foreach one $lower {
+      foreach two $upper {
+        set x0 [expr {max([$one xMin], [$two xMin])}]
+        set y0 [expr {max([$one yMin], [$two yMin])}]
+        set x1 [expr {min([$one xMax], [$two xMax])}]
+        set y1 [expr {min([$one yMax], [$two yMax])}]
+        if {$x1 > $x0 && $y1 > $y0} {
+          lappend joint_boxes [list [$net getName] $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal2" || [[$via getBottomLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      foreach joint $joint_boxes {
+        lassign $joint joint_net x0 y0 x1 y1
+        if {$joint_net eq $net_name && [$box xMin] >= $x0 && [$box yMin] >= $y0
+            && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "PDN removed $removed via arrays inside [llength $joint_boxes] joined pin shapes of the pad cells"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
