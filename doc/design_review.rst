@@ -779,3 +779,17 @@ the specification (or the reason for none) and the test or run that covers it.
        previous generator fails it on both scan enable stuck-at-0 faults), and
        the release run's replay and chain-test campaign (``runs/21_release_1_8.rst``
        section 8).
+   * - R76
+     - The kit's main DRC deck, run on a cut of release 1.8's GDS with the pad
+       cells' own layout, finds TV2.a and TV2.b at all six VDD pads: the grid
+       put a TopVia2 array over each pad's core-side rail, where the pad cell's
+       TopMetal1 and TopMetal2 pin shapes overlap and the cell has cuts of its
+       own, so the two sets merge. The sign-off command reads the pad cells as
+       black boxes and does not see the pad cells' cuts.
+     - medium
+     - No grid via lies inside a pad cell's overlapping TopMetal1 and TopMetal2
+       pin shapes of its own net (specification 12). The kit's main and maximal
+       decks run on windows around every pad cell, bond pad and SRAM with their
+       own layout.
+     - ``make kit-cell-drc`` and ``make kit-cell-drc-case`` (a TopVia2 array over
+       the pad cell's rail fails on TV2.a and TV2.b).

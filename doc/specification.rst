@@ -1050,7 +1050,9 @@ TopMetal2 wider than 30 um. For the same reason a strap that runs beside a ring 
 than 5 um is narrowed there, and a spacing past the edge's ends, to keep 5 um from it wherever strap, gap and
 ring would together be wider than 30 um. A narrower pair has its gap filled when the gap is under the layer's
 spacing. No via lies under a bond pad: the bond pad and its pad cell join their own metal layers, and the grid
-takes the supply from the pad cell's rails. Over the standard cells a second set of 6 um TopMetal1 straps
+takes the supply from the pad cell's rails. Nor does a grid via lie where a pad cell's supply pin has
+TopMetal1 and TopMetal2 shapes over one another, as on the core-side rail of each VDD pad: the pad cell joins
+them with TopVia2 cuts of its own, which the grid's cuts would meet (rules TV2.a and TV2.b). Over the standard cells a second set of 6 um TopMetal1 straps
 stands 10 um east of each mesh strap of the other net, so each net has a strap, with its via stacks down to
 the rails and up to TopMetal2, every 27.8 um and 47.8 um in turn. The grid tool cuts these straps at the SRAM
 halos, the reserved corner and its band as it cuts the mesh, and a strap that starts in the band goes. They

@@ -59,6 +59,8 @@ OWN_CHECKS       := own-scan \
                     pinout-check \
                     slit-widths \
                     slit-widths-case \
+                    kit-cell-drc \
+                    kit-cell-drc-case \
                     spares-check \
                     scan-enable \
                     scan-enable-case
@@ -170,6 +172,34 @@ slit-widths-case:
 	@$(OWN_PYTHON) scripts/slit_widths.py --gds $(SLIT_CASES)/gap_5.0.gds --top slit_case > /dev/null || \
 	  { echo "FAIL  slit-widths-case: a strap 5 um from its ring edge failed"; exit 1; }
 	@echo "PASS  slit-widths-case: straps 0.32 and 1.0 um from a ring edge fail, 5 um passes"
+
+# The kit's main and maximal DRC decks on windows around every pad cell,
+# bond pad and SRAM of the final GDS, with the cells' own layout, which the
+# sign-off command reads as black boxes. The small layout must fail with a
+# TopVia2 array over a pad cell's own cuts and pass without it.
+KIT_CELL_GDS     ?= $(OWN_RESULTS)/final.gds
+KIT_CELL_DIR     ?= $(OWN_DIR)/kit_cell_drc
+KIT_CELL_THREADS ?= 4
+KIT_CELL_CASES   := build/kit_cell_cases
+KIT_CELL_IO_GDS  := $(OWN_PLATFORM)/gds/sg13g2_io.gds
+
+kit-cell-drc:
+	$(OWN_RUN) $(OWN_PYTHON) scripts/kit_cell_drc.py --gds $(KIT_CELL_GDS) --top $(TOP) --work $(KIT_CELL_DIR) \
+	  --threads $(KIT_CELL_THREADS)
+
+kit-cell-drc-case:
+	@mkdir -p $(KIT_CELL_CASES)
+	$(OWN_PYTHON) tests/cases/checks/kit_cell_layout.py $(KIT_CELL_CASES)/clash.gds $(KIT_CELL_IO_GDS) clash
+	$(OWN_PYTHON) tests/cases/checks/kit_cell_layout.py $(KIT_CELL_CASES)/clear.gds $(KIT_CELL_IO_GDS) clear
+	@if $(OWN_RUN) $(OWN_PYTHON) scripts/kit_cell_drc.py --gds $(KIT_CELL_CASES)/clash.gds --top kit_cell_case \
+	    --work $(KIT_CELL_CASES)/clash --threads 2 > $(KIT_CELL_CASES)/clash.txt; then \
+	  echo "FAIL  kit-cell-drc-case: a TopVia2 array over the pad cell's own cuts passed"; exit 1; fi
+	@grep -q '^main  *TV2.a ' $(KIT_CELL_CASES)/clash.txt && grep -q '^main  *TV2.b ' $(KIT_CELL_CASES)/clash.txt || \
+	  { echo "FAIL  kit-cell-drc-case: the clash did not fail on TV2.a and TV2.b"; cat $(KIT_CELL_CASES)/clash.txt; exit 1; }
+	@$(OWN_RUN) $(OWN_PYTHON) scripts/kit_cell_drc.py --gds $(KIT_CELL_CASES)/clear.gds --top kit_cell_case \
+	    --work $(KIT_CELL_CASES)/clear --threads 2 > $(KIT_CELL_CASES)/clear.txt || \
+	  { echo "FAIL  kit-cell-drc-case: the pad cell with its link alone failed"; cat $(KIT_CELL_CASES)/clear.txt; exit 1; }
+	@echo "PASS  kit-cell-drc-case: a TopVia2 array over the pad cell's own cuts fails on TV2.a and TV2.b, the link alone passes"
 
 # The pads of the layout against the settings and the pinout document
 pinout-check:
