@@ -105,10 +105,16 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The release's layout, its sign-off and the project's own checks on it
+# The own kit-cell DRC check, which takes about an hour, runs beside the
+# sign-off command on its own CPUs, and own-checks then leaves it out.
 signoff:
 	$(MAKE) --no-print-directory gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(OWN_DIR)
+	$(MAKE) --no-print-directory kit-cell-drc > $(OWN_DIR)/kit_cell_drc.log 2>&1 & kit_cell=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	  wait $$kit_cell || status=1; tail -n 12 $(OWN_DIR)/kit_cell_drc.log; \
+	  grep -q '^PASS  kit-cell-drc:' $(OWN_DIR)/kit_cell_drc.log || { echo "own check kit-cell-drc FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS_DONE=kit-cell-drc || status=1; \
 	  $(MAKE) --no-print-directory own-checks-release || status=1; exit $$status
 
 # Capture-mode paths into the host output registers, which the test clock mux

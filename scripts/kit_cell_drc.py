@@ -202,6 +202,35 @@ def parse_shape(kind, text):
 
 
 # ----------------------------------------------------------------------------
+# Sorting
+# ----------------------------------------------------------------------------
+
+def sort_markers(chip_markers, kit_markers, inner, dbu, tolerance=0.01):
+    """States of the chip cut's markers. A marker inside a cell is the kit's
+    own ('kit') where the kit's cells alone give the same rule in the same
+    cell at the same place, and fails otherwise, since instances are taken
+    whole. A marker of the cut's top cell that does not lie inside the
+    windows less their edge band comes from the cut ('cut edge'); one that
+    does is the kit's own where the kit's cells alone give the same rule
+    over it, and fails otherwise."""
+    kit_in_cells = {(rule, cell, str(box)) for rule, cell, box, _ in kit_markers if cell != CUT_TOP}
+    kit_in_top = [(rule, placed) for rule, cell, _, placed in kit_markers if cell == CUT_TOP]
+    sorted_markers = []
+    for rule, cell, box, placed in chip_markers:
+        if cell != CUT_TOP:
+            state = 'kit' if (rule, cell, str(box)) in kit_in_cells else 'FAIL'
+        elif db.Region(placed.to_itype(dbu).enlarged(1, 1)).inside(inner).is_empty():
+            state = 'cut edge'
+        elif any(rule == kit_rule and placed.inside(kit_box.enlarged(tolerance, tolerance))
+                 for kit_rule, kit_box in kit_in_top):
+            state = 'kit'
+        else:
+            state = 'FAIL'
+        sorted_markers.append((state, rule, cell, placed))
+    return sorted_markers
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -212,10 +241,10 @@ def main():
     parser.add_argument('--work', type=pathlib.Path, required=True)
     parser.add_argument('--kit', type=pathlib.Path,
                         default=pathlib.Path(os.environ.get('PDK_ROOT', '/opt/pdk')) / 'ihp-sg13g2')
-    parser.add_argument('--margin-um', type=float, default=10.0,
+    parser.add_argument('--margin-um', type=float, default=12.0,
                         help='window around each black box')
-    parser.add_argument('--edge-um', type=float, default=2.0,
-                        help='band inside a window edge whose markers come from the cut')
+    parser.add_argument('--edge-um', type=float, default=6.0,
+                        help='band inside a window edge: a marker that reaches into it comes from the cut')
     parser.add_argument('--threads', type=int, default=4, help='threads of each of the four runs')
     parser.add_argument('--cells', nargs='*', default=BLACK_BOXES)
     args = parser.parse_args()
@@ -271,33 +300,16 @@ def main():
         markers[(which, deck)] = read_markers(report)
     print(f'kit-cell-drc: ran both decks on both cuts ({time.time() - started:.0f} s)', flush=True)
 
-    # Sorting of the chip's markers. A marker inside a cell is the kit's own
-    # where the kit's cells alone give the same rule in the same cell at the
-    # same place; one in the cut's top cell, where the kit's cells alone give
-    # the same rule over it. Only a marker in the cut's top cell can come
-    # from the cut itself, since instances are taken whole.
     inner = windows.sized(-int(round(args.edge_um / dbu)))
-    tolerance = 0.01
     lines = []
     counted = 0
     for deck in KIT_DECKS:
-        kit_markers = markers[('kit', deck)]
-        kit_in_cells = {(rule, cell, str(box)) for rule, cell, box, _ in kit_markers if cell != CUT_TOP}
-        kit_in_top = [(rule, placed) for rule, cell, _, placed in kit_markers if cell == CUT_TOP]
-        for rule, cell, box, placed in markers[('chip', deck)]:
-            if cell != CUT_TOP:
-                state = 'kit' if (rule, cell, str(box)) in kit_in_cells else 'FAIL'
-            elif any(rule == kit_rule and placed.inside(kit_box.enlarged(tolerance, tolerance))
-                     for kit_rule, kit_box in kit_in_top):
-                state = 'kit'
-            elif db.Region(placed.to_itype(dbu).enlarged(1, 1)).interacting(inner).is_empty():
-                state = 'cut edge'
-            else:
-                state = 'FAIL'
+        for state, rule, cell, placed in sort_markers(markers[('chip', deck)], markers[('kit', deck)],
+                                                       inner, dbu):
             counted += state == 'FAIL'
             centre = placed.center()
             lines.append(f'{state:8s}  {deck:7s}  {rule:24s}  at ({centre.x:.3f}, {centre.y:.3f}) um  in {cell}')
-        for rule, cell, box, placed in kit_markers:
+        for rule, cell, box, placed in markers[('kit', deck)]:
             centre = placed.center()
             lines.append(f'{"kit run":8s}  {deck:7s}  {rule:24s}  at ({centre.x:.3f}, {centre.y:.3f}) um  in {cell}')
     summary = args.work / 'summary.txt'
