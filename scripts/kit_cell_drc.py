@@ -17,7 +17,7 @@
 # that lies within the edge band of the windows, where the cut ends the
 # wires and fill. The summary lists every marker of both runs.
 #
-#   kit_cell_drc.py --gds FINAL.gds --top efmd_chip --work DIR [--threads N]
+#   kit_cell_drc.py --gds FINAL.gds --top efmd_chip --work DIR [--threads 1]
 
 import argparse
 import fnmatch
@@ -245,7 +245,10 @@ def main():
                         help='window around each black box')
     parser.add_argument('--edge-um', type=float, default=6.0,
                         help='band inside a window edge: a marker that reaches into it comes from the cut')
-    parser.add_argument('--threads', type=int, default=4, help='threads of each of the four runs')
+    # KLayout 0.30.8 crashed (signal 11) in a worker thread of the maximal
+    # deck's deep mode with 4 threads, so each of the four runs takes one by
+    # default; they run side by side.
+    parser.add_argument('--threads', type=int, default=1, help='threads of each of the four runs')
     parser.add_argument('--cells', nargs='*', default=BLACK_BOXES)
     args = parser.parse_args()
 

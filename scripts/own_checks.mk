@@ -179,7 +179,7 @@ slit-widths-case:
 # TopVia2 array over a pad cell's own cuts and pass without it.
 KIT_CELL_GDS     ?= $(OWN_RESULTS)/final.gds
 KIT_CELL_DIR     ?= $(OWN_DIR)/kit_cell_drc
-KIT_CELL_THREADS ?= 4
+KIT_CELL_THREADS ?= 1
 KIT_CELL_CASES   := build/kit_cell_cases
 KIT_CELL_IO_GDS  := $(OWN_PLATFORM)/gds/sg13g2_io.gds
 
@@ -194,12 +194,12 @@ kit-cell-drc-case:
 	$(OWN_PYTHON) tests/cases/checks/kit_cell_layout.py $(KIT_CELL_CASES)/clash.gds $(KIT_CELL_IO_GDS) clash
 	$(OWN_PYTHON) tests/cases/checks/kit_cell_layout.py $(KIT_CELL_CASES)/clear.gds $(KIT_CELL_IO_GDS) clear
 	@if $(OWN_RUN) $(OWN_PYTHON) scripts/kit_cell_drc.py --gds $(KIT_CELL_CASES)/clash.gds --top kit_cell_case \
-	    --work $(KIT_CELL_CASES)/clash --threads 2 > $(KIT_CELL_CASES)/clash.txt; then \
+	    --work $(KIT_CELL_CASES)/clash --threads $(KIT_CELL_THREADS) > $(KIT_CELL_CASES)/clash.txt; then \
 	  echo "FAIL  kit-cell-drc-case: a TopVia2 array over the pad cell's own cuts passed"; exit 1; fi
 	@grep -q '^main  *TV2.a ' $(KIT_CELL_CASES)/clash.txt && grep -q '^main  *TV2.b ' $(KIT_CELL_CASES)/clash.txt || \
 	  { echo "FAIL  kit-cell-drc-case: the clash did not fail on TV2.a and TV2.b"; cat $(KIT_CELL_CASES)/clash.txt; exit 1; }
 	@$(OWN_RUN) $(OWN_PYTHON) scripts/kit_cell_drc.py --gds $(KIT_CELL_CASES)/clear.gds --top kit_cell_case \
-	    --work $(KIT_CELL_CASES)/clear --threads 2 > $(KIT_CELL_CASES)/clear.txt || \
+	    --work $(KIT_CELL_CASES)/clear --threads $(KIT_CELL_THREADS) > $(KIT_CELL_CASES)/clear.txt || \
 	  { echo "FAIL  kit-cell-drc-case: the pad cell with its link alone failed"; cat $(KIT_CELL_CASES)/clear.txt; exit 1; }
 	@echo "PASS  kit-cell-drc-case: a TopVia2 array over the pad cell's own cuts fails on TV2.a and TV2.b, the link alone passes"
 
