@@ -947,3 +947,8 @@ byte for byte (DEF, GDS and final netlist). On its map the worst drop is
 0.80 mV on VDD and 0.69 mV on VSS. Its TopMetal1 and TopMetal2 shapes pass the own slit check
 (``make slit-widths``, no shape wider than 30 um), and the kit's extra DRC rules pass on its GDS (run 53,
 ``signoff run --only drc`` with the extra rules switched on, 3,813 s).
+
+Release 1.9's layout is run 53's without the six TopVia2 arrays over the VDD pad cells' core-side rails,
+where the pad cells join TopMetal1 and TopMetal2 with cuts of their own (specification section 12). Its
+release run (run 61) gives the same drops: 0.80 mV on VDD and 0.69 mV on VSS by the sign-off command at 1.25
+times the power, 0.79 and 0.69 mV on the own map, and 0.93 and 0.93 mV with the SRAMs' access power.

@@ -71,7 +71,13 @@ generator. Run 55 ran the antenna decks and the timed runs on a copy of run
 54's build, so it has no row. Run 56 is the release run, the single ``make
 signoff`` call with ``--release`` from a clean clone of 9009785, which
 mends that rule and builds the same layout; run 57 ran the pattern checks
-at 9009785 on a copy of run 54's results, so it has no row.
+at 9009785 on a copy of run 54's results, so it has no row. Release 1.9
+removes six via arrays from release 1.8's layout: run 58 rebuilt run 53's
+layout from 54b6291 for the kit's decks at the pad cells, run 59 is the
+layout without the arrays, which run 61 rebuilt byte for byte, and run 60 a
+release call at fddbdf5 stopped in its sign-off checks, so none of them has
+a row. Run 61 is the release run, the single ``make signoff`` call with
+``--release`` from a clean clone of 1ff50e2.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -677,6 +683,18 @@ Area is the standard-cell area. Each run that decided something has its own reco
      - 35,679
      - 569,107
      - ``21_release_1_8.rst``
+   * - 61
+     - 1ff50e2
+     - 3.58 mm
+     - release 1.9, SIGNOFF PASS
+     - +0.455
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 35,679
+     - 569,107
+     - ``22_release_1_9.rst``
 
 RTL freeze
 ==========
