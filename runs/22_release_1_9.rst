@@ -127,8 +127,17 @@ beside the sign-off command; KLayout 0.30.8 ended its maximal deck on the chip's
 worker thread of the deep mode (4 threads) after about 30 minutes, and the check failed on the crash.
 Commit f54a71b gives each of the check's four deck runs one thread. Run 62 runs ``make kit-cell-drc`` at
 f54a71b on a copy of run 61's GDS, on CPUs 0 to 6: its main deck gives no failing marker (the kit's own
-Pad.fR and SRAM pin markers, and 1,380 markers at the cut's edges). Its maximal deck, and run 61's fault
-campaigns, antenna decks and timed runs, were still running when this record was written.
+Pad.fR and SRAM pin markers, and 1,380 markers at the cut's edges), and the whole check passed:
+
+.. code-block:: text
+
+   PASS  kit-cell-drc: no marker of the main and maximal decks in the windows around 487 black boxes,
+         5.903 mm2 (3112 listed as the kit's own and 31242 at a cut edge; 5982 s)
+
+Run 61's own checks of the release all passed: the fault campaign, the chain-test campaign (15 of 15
+caught), both antenna decks (0 markers unexplained), the timed runs (BIST, flush and 60 patterns at slow
+and fast) and their cases. Run 61 ended with exit status 2 after 13,470 s, for its kit-cell check alone. A
+single ``make signoff`` call at f54a71b was not run.
 
 5 What failed or went unchecked
 ===============================
