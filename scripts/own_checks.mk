@@ -59,6 +59,8 @@ OWN_CHECKS       := own-scan \
                     pinout-check \
                     slit-widths \
                     slit-widths-case \
+                    wide-line-space \
+                    wide-line-space-case \
                     kit-cell-drc \
                     kit-cell-drc-case \
                     spares-check \
@@ -172,6 +174,31 @@ slit-widths-case:
 	@$(OWN_PYTHON) scripts/slit_widths.py --gds $(SLIT_CASES)/gap_5.0.gds --top slit_case > /dev/null || \
 	  { echo "FAIL  slit-widths-case: a strap 5 um from its ring edge failed"; exit 1; }
 	@echo "PASS  slit-widths-case: straps 0.32 and 1.0 um from a ring edge fail, 5 um passes"
+
+# TopMetal2 of the final GDS against the space beside a wide line (TM2.bR),
+# unshielded, which the kit's deck reports for a narrow line beside a wide
+# one but not for two wide lines. The small layouts must fail with two wide
+# lines or a narrow and a wide line 3 um apart over 300 um, and pass at 5 um,
+# over a 40 um run, and with lines of 5 and 4 um.
+WIDE_LINE_GDS    ?= $(OWN_RESULTS)/final.gds
+WIDE_LINE_CASES  := build/wide_line_cases
+
+wide-line-space:
+	$(OWN_PYTHON) scripts/wide_line_space.py --gds $(WIDE_LINE_GDS) --top $(TOP)
+
+wide-line-space-case:
+	@mkdir -p $(WIDE_LINE_CASES)
+	@for variant in close beside; do \
+	  $(OWN_PYTHON) tests/cases/checks/wide_line_layout.py $(WIDE_LINE_CASES)/$$variant.gds $$variant || exit 1; \
+	  if $(OWN_PYTHON) scripts/wide_line_space.py --gds $(WIDE_LINE_CASES)/$$variant.gds --top wide_line_case > /dev/null; then \
+	    echo "FAIL  wide-line-space-case: the $$variant lines passed"; exit 1; fi; \
+	done
+	@for variant in clear short narrow; do \
+	  $(OWN_PYTHON) tests/cases/checks/wide_line_layout.py $(WIDE_LINE_CASES)/$$variant.gds $$variant || exit 1; \
+	  $(OWN_PYTHON) scripts/wide_line_space.py --gds $(WIDE_LINE_CASES)/$$variant.gds --top wide_line_case > /dev/null || \
+	    { echo "FAIL  wide-line-space-case: the $$variant lines failed"; exit 1; }; \
+	done
+	@echo "PASS  wide-line-space-case: wide lines, or a narrow line beside a wide one, 3 um apart over 300 um fail; 5 um apart, a 40 um run and lines of 5 and 4 um pass"
 
 # The kit's main and maximal DRC decks on windows around every pad cell,
 # bond pad and SRAM of the final GDS, with the cells' own layout, which the
