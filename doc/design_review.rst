@@ -793,3 +793,16 @@ the specification (or the reason for none) and the test or run that covers it.
        own layout.
      - ``make kit-cell-drc`` and ``make kit-cell-drc-case`` (a TopVia2 array over
        the pad cell's rail fails on TV2.a and TV2.b).
+   * - R77
+     - The VDD and VSS supply rings, each 10 um wide, ran 3 um apart along the
+       south and north arms and the inner edge along the reserved corner, where
+       they are TopMetal2: rule TM2.bR asks 5 um beside a line wider than 5 um
+       over a parallel run of more than 50 um. The kit's deck codes the rule as a
+       shielded separation between TopMetal2 and its own wide part, which
+       reports a narrow line beside a wide one but no pair of two wide lines, so
+       neither that deck nor the sign-off command showed the three pairs.
+     - medium
+     - The rings are 5 um apart on both layers (specification 12).
+     - ``make wide-line-space`` (the rule without shielding on the whole GDS;
+       fails on release 1.9's GDS at the three pairs) and ``make
+       wide-line-space-case``.

@@ -9,6 +9,16 @@ foreach lef_file $lef_files {
 }
 read_def $::env(LAYOUT_DEF)
 
+# PICTURE_AREA, "x0 y0 x1 y1" in microns, draws that area alone at 0.1 um
+# a pixel with the supply wires shown; without it the whole die is drawn.
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  save_image -resolution 0.1 -area $::env(PICTURE_AREA) \
+    -display_option {Misc/Instances/Names false} \
+    -display_option {{Misc/Scale bar} true} \
+    $::env(PICTURE)
+  return
+}
+
 # One micron a pixel, so that standard cells are drawn
 set pixel 1.0
 
