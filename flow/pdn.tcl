@@ -853,6 +853,116 @@ foreach net_name {VDD VSS} {
 }
 puts "PDN removed $removed via arrays inside [llength $joint_boxes] joined pin shapes of the pad cells"
 
+# ----------------------------------------------------------------------------
+# Space beside the wide rings on TopMetal2
+# ----------------------------------------------------------------------------
+
+# Both nets' rings are 10 um wide and run ring_spacing apart on every edge.
+# Two TopMetal2 lines of which one is wider than 5 um keep wide_line_spacing
+# apart where they run side by side over more than 50 um (TM2.bR), so the
+# VDD ring, the outer one, gives up the difference on the side that faces
+# the VSS ring, along the south and north arms and the inner edge beside the
+# reserved corner. Where a TopVia2 array of VDD lies in that strip, the ring
+# keeps its full width over the array, so no cut loses its enclosure; each
+# such part runs as far as the array, far under 50 um. TopMetal1, which has
+# no such rule, and the ring's place are unchanged, so the cells, the clock
+# tree and the signal wires, which stay below TopMetal2, do not move.
+set wide_space [expr {round($wide_line_spacing * $dbu)}]
+set wide_run   [expr {round(50.0 * $dbu)}]
+set tm2_layer  [$tech findLayer TopMetal2]
+
+proc tm2_rings {net_name} {
+  set found {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getTechLayer] eq $::tm2_layer
+          && [$box getDX] > [$box getDY]} {
+        lappend found [list $swire $box]
+      }
+    }
+  }
+  return $found
+}
+
+set narrowings {}
+foreach outer [tm2_rings VDD] {
+  lassign $outer swire box
+  foreach other [tm2_rings VSS] {
+    set vss [lindex $other 1]
+    set run [expr {min([$box xMax], [$vss xMax]) - max([$box xMin], [$vss xMin])}]
+    if {$run <= $wide_run} {
+      continue
+    }
+    if {[$vss yMin] >= [$box yMax]} {
+      set gap [expr {[$vss yMin] - [$box yMax]}]
+      set side top
+    } elseif {[$box yMin] >= [$vss yMax]} {
+      set gap [expr {[$box yMin] - [$vss yMax]}]
+      set side bottom
+    } else {
+      continue
+    }
+    if {$gap < $wide_space} {
+      lappend narrowings [list $swire $box $side [expr {$wide_space - $gap}]]
+    }
+  }
+}
+
+set kept 0
+foreach entry $narrowings {
+  lassign $entry swire box side cut
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$side eq "top"} {
+    lassign [list [expr {$y1 - $cut}] $y1 $y0 [expr {$y1 - $cut}]] strip_low strip_high new_low new_high
+  } else {
+    lassign [list $y0 [expr {$y0 + $cut}] [expr {$y0 + $cut}] $y1] strip_low strip_high new_low new_high
+  }
+  # TopVia2 arrays of VDD that reach into the strip, as spans in x, merged
+  set spans {}
+  foreach net_swire [[$block findNet VDD] getSWires] {
+    foreach via_box [$net_swire getWires] {
+      if {![$via_box isVia] || [$via_box xMax] <= $x0 || [$via_box xMin] >= $x1
+          || [$via_box yMax] <= $strip_low || [$via_box yMin] >= $strip_high} {
+        continue
+      }
+      set via [$via_box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$via_box getTechVia]
+      }
+      if {[$via getTopLayer] eq $tm2_layer} {
+        lappend spans [list [expr {max([$via_box xMin], $x0)}] [expr {min([$via_box xMax], $x1)}]]
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $merged end 1] >= [lindex $span 0]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $tm2_layer $x0 $new_low $x1 $new_high RING
+  foreach span $merged {
+    odb::dbSBox_create $swire $tm2_layer [lindex $span 0] $strip_low [lindex $span 1] $strip_high RING
+    incr kept
+  }
+  # The ring is a pin shape of the net too
+  foreach bterm [[$block findNet VDD] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[$pin_box getTechLayer] eq $tm2_layer && [$pin_box xMin] == $x0 && [$pin_box yMin] == $y0
+            && [$pin_box xMax] == $x1 && [$pin_box yMax] == $y1} {
+          odb::dbBox_destroy $pin_box
+          odb::dbBox_create $bpin $tm2_layer $x0 $new_low $x1 $new_high
+        }
+      }
+    }
+  }
+}
+puts "PDN narrowed [llength $narrowings] VDD ring edges on TopMetal2 beside the VSS ring, full width kept over $kept via spans"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -180,12 +180,11 @@ set macro_halo        10.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Each net's ring is 10 um wide on both layers. The two rings run side by
-# side along every edge, so on TopMetal2 they keep the 5 um that the layer
-# asks beside a line wider than 5 um over a run of more than 50 um (TM2.bR);
-# TopMetal1 takes the same spacing, so that the rings' corners meet.
+# Each net's ring is 10 um wide on both layers, 3 um from the other net's.
+# On TopMetal2 the grid script narrows the VDD ring to keep the space
+# beside a wide line (wide_line_spacing, TM2.bR).
 set ring_width        10.0
-set ring_spacing      5.0
+set ring_spacing      3.0
 set ring_offset       4.0
 
 # TopMetal1 straps are 6 um wide. TopMetal1 carries signals too, but the
