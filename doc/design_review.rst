@@ -802,7 +802,11 @@ the specification (or the reason for none) and the test or run that covers it.
        reports a narrow line beside a wide one but no pair of two wide lines, so
        neither that deck nor the sign-off command showed the three pairs.
      - medium
-     - The rings are 5 um apart on both layers (specification 12).
+     - On TopMetal2 the VDD ring is narrowed to 8 um on the side that faces the
+       VSS ring, but over its TopVia2 arrays; the rings stay in place, so the
+       placement, clock tree and signal wires are release 1.9's (specification
+       12). Moving the rings 5 um apart on both layers moved the placement and
+       missed the clock insertion and transition targets (run 63).
      - ``make wide-line-space`` (the rule without shielding on the whole GDS;
        fails on release 1.9's GDS at the three pairs) and ``make
        wide-line-space-case``.

@@ -952,3 +952,9 @@ Release 1.9's layout is run 53's without the six TopVia2 arrays over the VDD pad
 where the pad cells join TopMetal1 and TopMetal2 with cuts of their own (specification section 12). Its
 release run (run 61) gives the same drops: 0.80 mV on VDD and 0.69 mV on VSS by the sign-off command at 1.25
 times the power, 0.79 and 0.69 mV on the own map, and 0.93 and 0.93 mV with the SRAMs' access power.
+
+Release 1.10's layout is release 1.9's with the VDD ring 8 um wide on TopMetal2 beside the VSS ring (10 um
+over its TopVia2 arrays), for the space that TopMetal2 keeps beside a wide line (TM2.bR, specification
+section 12). Its release run (run 64) gives 0.654 mV on VDD and 0.553 mV on VSS at the virus power by the
+sign-off command, 0.82 and 0.69 mV at 1.25 times the power (own map: 0.82 and 0.69 mV), and 0.96 and 0.93
+mV with the SRAMs' access power; the narrower ring adds 0.02 to 0.03 mV on VDD.

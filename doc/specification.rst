@@ -1039,9 +1039,11 @@ repair may not touch; they have no timing path, so no repair changes them. Each 
 =============
 
 TopMetal2 (horizontal) and TopMetal1 (vertical) carry the grid as a core ring around the L and a mesh over it,
-fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 5 um apart and 4 um off the core: two TopMetal2
+fed from the 6 VDD and 6 VSS pads. The ring is 10 um wide, 3 um apart and 4 um off the core. Two TopMetal2
 lines of which one is wider than 5 um keep 5 um apart where they run side by side over more than 50 um
-(TM2.bR), and TopMetal1 takes the same spacing, so that the corners meet. The grid tool
+(TM2.bR), so on TopMetal2 (the south and north arms and the inner edge beside the reserved corner) the VDD
+ring, the outer one, is 8 um wide, narrowed on the side that faces the VSS ring, but for its full width
+over each of its TopVia2 arrays, which no part of the strip reaches for more than 50 um. The grid tool
 rings the bounding box of the core and leaves the ring open at the reserved corner, so the layout closes each
 ring along the two inner edges of the L at the same distance from the core, with vias wherever the new edges
 cross straps of their own net. The mesh straps are 75.6 um apart on both layers, 18 um from the core's edge,

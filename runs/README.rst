@@ -77,7 +77,11 @@ layout from 54b6291 for the kit's decks at the pad cells, run 59 is the
 layout without the arrays, which run 61 rebuilt byte for byte, and run 60 a
 release call at fddbdf5 stopped in its sign-off checks, so none of them has
 a row. Run 61 is the release run, the single ``make signoff`` call with
-``--release`` from a clean clone of 1ff50e2.
+``--release`` from a clean clone of 1ff50e2. Release 1.10 narrows the VDD
+ring on TopMetal2: run 63, a release call at 1feb4a1 with the rings 5 um
+apart, moved the placement and failed its sign-off, and run 64 is the
+release run, the single ``make signoff`` call with ``--release`` from a
+clean clone of 5304469.
 Area is the standard-cell area. Each run that decided something has its own record.
 
 .. list-table::
@@ -695,6 +699,30 @@ Area is the standard-cell area. Each run that decided something has its own reco
      - 35,679
      - 569,107
      - ``22_release_1_9.rst``
+   * - 63
+     - 1feb4a1
+     - 3.58 mm
+     - rings 5 um apart, SIGNOFF FAIL (rtl, record), stopped
+     - +0.396
+     - 0.00
+     - +0.066
+     - 0
+     - 0
+     - 35,765
+     - 576,814
+     - ``23_release_1_10.rst``
+   * - 64
+     - 5304469
+     - 3.58 mm
+     - release 1.10, SIGNOFF PASS
+     - +0.455
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 35,679
+     - 569,107
+     - ``23_release_1_10.rst``
 
 RTL freeze
 ==========
