@@ -155,9 +155,20 @@ Its figures are release 1.9's but for the drop: setup +0.455 ns (slow), hold +0.
 14.898 mW, 18.966 mW with the pads; drop 0.654 mV on VDD and 0.553 mV on VSS at the virus power (0.82 and
 0.69 mV at 1.25 times), 0.96 and 0.93 mV with the SRAMs' access power (own check). The own clock checks
 pass in all 12 mode and corner pairs and on all 86,856 clock pins. The bench took 80 s in the sign-off
-command (56 s in run 61). The own checks of the release (the replay of every pattern, the fault and chain-test
-campaigns, both antenna decks and the timed runs) were still running when this record was written, and
-their outcome is not recorded here; run 61 passed them on the same final netlist.
+command (56 s in run 61). Of its own checks of the release, these passed:
+
+.. code-block:: text
+
+   PASS  pattern_run: 2106 patterns of build/own/atpg/efmd_chip.stil on build/be/results/final.v: 579429
+         cycles, 7690914 compares, 0 mismatches, 1324 s (0.63 s per pattern)
+   PASS  pattern_run: every fault injection agrees with the generator; 24 detected faults in 11 units and
+         6 undetected ones injected, 2408 s on 6 jobs
+   PASS  pattern_run: every chain-test fault makes the chain shift run or the pattern run fail; 15
+         chain-test faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced
+   PASS  fault-chain-case: the fault that changes nothing is reported as a miss and fails the campaign
+
+Both antenna decks and the timed runs were still running when this record was written, and their outcome
+is not recorded here; run 61 passed them on the same final netlist.
 
 6 What failed or went unchecked
 ===============================
