@@ -155,7 +155,7 @@ Its figures are release 1.9's but for the drop: setup +0.455 ns (slow), hold +0.
 14.898 mW, 18.966 mW with the pads; drop 0.654 mV on VDD and 0.553 mV on VSS at the virus power (0.82 and
 0.69 mV at 1.25 times), 0.96 and 0.93 mV with the SRAMs' access power (own check). The own clock checks
 pass in all 12 mode and corner pairs and on all 86,856 clock pins. The bench took 80 s in the sign-off
-command (56 s in run 61). Of its own checks of the release, these passed:
+command (56 s in run 61). Its own checks of the release:
 
 .. code-block:: text
 
@@ -167,8 +167,10 @@ command (56 s in run 61). Of its own checks of the release, these passed:
          chain-test faults (flush and patterns 15, flush 0, patterns 0, missed 0) and 3 others forced
    PASS  fault-chain-case: the fault that changes nothing is reported as a miss and fails the campaign
 
-Both antenna decks and the timed runs were still running when this record was written, and their outcome
-is not recorded here; run 61 passed them on the same final netlist.
+Both antenna decks passed too (``PASS  antenna decks: 0 markers unexplained``), the timed runs
+(``timed-sims PASS``: BIST 220 s, flush at slow and fast, 60 patterns at slow 222 s and fast 209 s) and
+their cases (``timed-cases PASS``), so ``own checks of the release PASS``. Run 64 ended with exit status 0
+after 12,162 s.
 
 6 What failed or went unchecked
 ===============================
