@@ -810,3 +810,20 @@ the specification (or the reason for none) and the test or run that covers it.
      - ``make wide-line-space`` (the rule without shielding on the whole GDS;
        fails on release 1.9's GDS at the three pairs) and ``make
        wide-line-space-case``.
+   * - R78
+     - The specification (section 9.3) and the integration notes (sections 6.2
+       and 9.2) gave the pattern figures of release 1.5's netlist (2,102
+       patterns, 98.36 % test coverage, 1,920 SRAM shadow faults), and both
+       chain tables the chains of release 1.5's layout (4,046 registers, the
+       clk_hc chain as chain 3), while the README and the coverage reports of
+       releases 1.8 to 1.10 give 2,106 patterns and 98.17 %, and the chain
+       report 4,050 registers with the clk_hc chain as chain 8.
+     - low
+     - Specification 9 and 9.3 give the chains and the pattern set of the
+       released netlist from run 64's chain and coverage reports; the
+       integration notes give the chains and point to specification 9.3 for
+       the pattern figures rather than repeating them.
+     - Read against run 64's ``build/own/atpg/coverage.rst`` and
+       ``build/pnr/reports/scan_chains.rpt``; the pin table's chain entries
+       (``fe_wob_0`` and ``ho_data_8`` for chain 8) agree. No check compares
+       the documents with the reports.

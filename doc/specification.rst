@@ -752,14 +752,15 @@ see clk_core through the test clock mux in test mode and join core chains. Withi
 into groups of equal size by position, each group goes to the free chain whose ends lie nearest, and the chain
 is ordered by nearest neighbour from its scan input. No chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the SCE pins of the scan flops through a buffer tree of fan-out at most 8, which the
-timing-driven placement builds. The chains of the released layout are listed below (the layout's chain report).
+timing-driven placement builds. The chains of the released layout are listed below, 4,050 flops in all (the
+layout's chain report of release 1.10, run 64).
 
 =====================  ==========  ============
 Chains                 Domain      Flops each
 =====================  ==========  ============
-0, 2, 4 to 15          clk_core    271 or 272
+0, 2 to 7, 9 to 15     clk_core    272
 1                      clk_fe      174
-3                      clk_hc      68
+8                      clk_hc      68
 =====================  ==========  ============
 
 Large enabled register groups are clocked through ``clock_gate`` (kit cell sg13g2_slgcp_1): the FIR delay
@@ -815,27 +816,31 @@ The stuck-at patterns are made by the project's own generator and fault simulato
 netlist. Faults sit on every pin of every standard cell and are collapsed by equivalence. Pads, bond pads and
 SRAM macros are boxes whose pin faults are counted apart. Random patterns with fault dropping come first,
 deterministic patterns for the faults they leave follow, and the set is compacted. The patterns are written in
-STIL (IEEE 1450), from which the testbench takes its vectors. The figures of the released netlist are given
-below.
+STIL (IEEE 1450), from which the testbench takes its vectors. The figures of the released netlist (final
+netlist of releases 1.8 to 1.10) are given below, from the generator's coverage report in run 64, the
+recording run of release 1.10 (``runs/23_release_1_10.rst``).
 
 ==========================================  ===========================================
 Item                                        Value
 ==========================================  ===========================================
-Patterns                                    2,102 (clk 2,026, fe_clk 53, hc_clk 23)
-Test length                                 578,329 cycles, 23.1 ms at 25 MHz
-Stuck-at faults, uncollapsed / collapsed    226,408 / 139,603
-Fault coverage, collapsed                   92.10 %
-Test coverage, collapsed                    98.36 % (target at least 95 %)
-Lowest unit                                 frame_buffer, 95.3 %, held down by the SRAM
-                                            shadow (1,920 collapsed faults, mostly the
-                                            tied bit masks and address pins)
+Patterns                                    2,106 (clk 2,031, fe_clk 51, hc_clk 24)
+Test length                                 579,429 cycles, 23.18 ms at 25 MHz
+Stuck-at faults, uncollapsed / collapsed    231,712 / 140,024
+Fault coverage, collapsed                   91.89 %
+Test coverage, collapsed                    98.17 % (target at least 95 %)
+Lowest unit                                 frame_buffer, 94.6 % test coverage, held
+                                            down by the SRAM shadow (2,158 of its
+                                            45,093 collapsed faults; 2,159 in the
+                                            chip, 1,280 of them reaching only the
+                                            tied bit masks and 318 only address or
+                                            delay inputs)
 ==========================================  ===========================================
 
 Test coverage counts the detected faults over all faults less those that are tied, blocked by the test
 constants, on spare cells, unused or redundant. Faults in the SRAM shadow and aborted faults stay in its base.
 Faults that stop or corrupt every shift are counted as detected by the chain test. The classes, the figures of
-each unit and the box faults are in the generator's coverage report, and ``runs/`` holds the run that made
-these figures.
+each unit and the box faults are in the generator's coverage report (``make patterns``,
+``build/atpg/coverage.rst``).
 
 The memories are tested by the BIST of section 8, started by a command packet. Scan shift through every
 chain, every scan pattern and a BIST run are simulated on the final netlist in zero delay, and the chain
